@@ -1,0 +1,105 @@
+Hacksaw-DBF interface
+=====================
+
+This document gives what is seen at the ports and registers of ``hacksaw_dbf``.
+Sample formats, orders and the algorithms behind the outputs are in the
+specification (Hacksaw-DBF specification), which this document cites by section.
+
+Ports
+-----
+
+=============== ===== ====== ========= =============================================
+Port            Dir   Width  Clock     Function
+=============== ===== ====== ========= =============================================
+clk             in    1                core clock, 909 ps
+rst_n           in    1      async     core reset, active low
+rec_valid       in    1      clk       reconstruction word valid
+rec_data        in    40     clk       four reconstructed samples (spec 3.1)
+rec_ready       out   1      clk       block accepts a rec word
+org_valid       in    1      clk       original word valid
+org_data        in    40     clk       four original samples (spec 3.3)
+org_ready       out   1      clk       block accepts an org word
+side_valid      in    1      clk       side-information word valid
+side_data       in    32     clk       one block's side information (spec 3.2)
+side_ready      out   1      clk       block accepts a side word
+dbk_valid       out   1      clk       deblocked word valid
+dbk_data        out   40     clk       four deblocked samples (spec 3.3)
+dbk_ready       in    1      clk       receiver accepts a dbk word
+par_valid       out   1      clk       parameter word valid
+par_data        out   64     clk       parameter word (spec 7.5)
+par_ready       in    1      clk       receiver accepts a parameter word
+reg_clk         in    1                register clock, 4 ns
+reg_rst_n       in    1      async     register reset, active low
+reg_req         in    1      reg_clk   register request
+reg_write       in    1      reg_clk   1 write, 0 read
+reg_addr        in    8      reg_clk   register address
+reg_wdata       in    32     reg_clk   write data
+reg_ack         out   1      reg_clk   request acknowledged
+reg_rdata       out   32     reg_clk   read data, valid with reg_ack
+test_mode       in    1                0 in functional mode
+scan_en         in    1                scan shift enable
+scan_in         in    16               scan chain inputs
+scan_out        out   16               scan chain outputs
+=============== ===== ====== ========= =============================================
+
+Links
+-----
+
+A word moves in a cycle where valid and ready are both high. A sender holds
+valid and the word until it moves; the block does the same on dbk and par, and
+raises valid without waiting for ready. The block may hold ready low for any
+number of cycles, and it holds rec, org and side ready low while the core is in
+reset and until it has swept its statistics and taken its first configuration
+(spec 10.1). The three input links are independent: each may run ahead of the
+others by any amount, and the block throttles each with its ready.
+
+Registers
+---------
+
+Addresses are word addresses on ``reg_addr``. Unlisted addresses read as zero and
+ignore writes.
+
+======= ================= ====== ============================================== =========
+Address Name              Access Fields                                         Reset
+======= ================= ====== ============================================== =========
+0x00    CONTROL           rw     [0] deblock_enable, [1] sao_enable luma,       0x1F
+                                 [2] sao_enable Cb, [3] sao_enable Cr,
+                                 [4] merge_enable
+0x01    PICTURE_SIZE      rw     [7:0] width in regions, [24:16] height in      0x010E00F0
+                                 regions; a write clamps width to 1..240 and
+                                 height to 1..270
+0x02    LAMBDA            rw     [15:0] lambda                                  0x40
+0x03    DEBLOCK_OFFSETS   rw     [4:0] alpha_offset, [12:8] beta_offset,        0
+                                 [20:16] chroma_qp_offset, each two's
+                                 complement
+0x04    COMMIT            w      any write commits the register file (spec 8.2) n/a
+0x05    STATUS            r      [15:0] picture count, [23:16] sequence number  0
+                                 of the last transfer the core took, [24]
+                                 transfer open, [25] commit waiting, [26] core
+                                 in reset
+0x06    COMMIT_SEQ        r      [7:0] sequence number of the last transfer     0
+                                 opened
+======= ================= ====== ============================================== =========
+
+Unused bits read as zero. A transfer carries CONTROL, PICTURE_SIZE, LAMBDA,
+DEBLOCK_OFFSETS and the transfer's sequence number. The sequence number counts
+transfers opened since the register reset, including the automatic ones after a
+reset, and wraps at 256.
+
+Outcomes where requests meet
+----------------------------
+
+- A register write and a commit are never simultaneous, because the port takes
+  one request at a time. A write after a commit changes the register file but not
+  the open transfer.
+- A commit while a transfer is open sets *commit waiting*; one transfer with the
+  file's values at the time it opens follows the first. Further commits while
+  waiting add nothing.
+- A transfer that is open when a picture's first region is about to enter is
+  taken for that picture. One that opens later waits for the next picture.
+- The statistics of a class hit by consecutive samples, by both luma lanes in the
+  same cycle, or across a CTU boundary are exact (spec 6); no hit is lost.
+- The order in which the rec, side and org words of one region arrive relative to
+  each other is free.
+- STATUS read in the same cycle as a status update from the core shows either
+  the old or the new value, never a mix, because status crosses as held values.

@@ -1,0 +1,672 @@
+Hacksaw-DBF specification
+=========================
+
+Hacksaw-DBF deblocks the reconstructed picture of one 3840-wide tile column of an
+AVS3 8K60 4:2:0 10-bit encoder, classifies every deblocked sample for enhanced SAO,
+gathers per-class statistics of the coding error, and chooses each CTU's offsets
+with a rate-distortion search. The chip carries two copies, one per tile column.
+The block is one flat level, ``hacksaw_dbf``, in ASAP7, clocked at 1.1 GHz
+(909 ps) at SS 0.63 V 100 C.
+
+This document is the plan worked out to the bit. The reference model
+(``model/hacksaw_model.py``) implements sections 2 to 8 exactly, and the testbench
+checks every output word against it. Ports and registers are in the interface
+document (``doc/interface.rst``).
+
+.. contents::
+   :local:
+   :depth: 1
+
+1. Terms
+--------
+
+Sample values are unsigned 10-bit integers (0 to 1023). ``>>`` is an arithmetic
+shift right, ``clip3(a, b, v)`` is ``min(b, max(a, v))``, ``|v|`` is the absolute
+value and ``sign(v)`` is -1, 0 or 1.
+
+A *region* is 16x16 luma samples with the two 8x8 chroma blocks (Cb, Cr) under
+them. A *CTU* is 64x64 luma, that is 4x4 regions. A *block* is an 8x8 luma block
+with its two 4x4 chroma blocks, and carries one side-information word.
+
+The picture is ``W`` regions wide and ``H`` regions high (register
+``PICTURE_SIZE``; 1 <= W <= 240, 1 <= H <= 270). The luma plane is ``16W x 16H``
+and each chroma plane ``8W x 8H``. Region ``(x, y)`` has its luma corner at
+``(16x, 16y)`` and its chroma corner at ``(8x, 8y)``. CTU ``(cx, cy)`` holds the
+regions with ``x >> 2 == cx`` and ``y >> 2 == cy``. There are ``CW = ceil(W/4)``
+CTU columns and ``CH = ceil(H/4)`` CTU rows. The CTUs of the right column and
+the bottom row can be narrower or shorter than four regions.
+
+2. Processing order
+-------------------
+
+Regions enter in *slot order*: CTUs in raster order, and inside a CTU, down each
+region column and then to the right::
+
+    for cy in 0 .. CH-1
+      for cx in 0 .. CW-1
+        for x in 4cx .. min(4cx+3, W-1)
+          for y in 4cy .. min(4cy+3, H-1)
+            region (x, y)
+
+We call ``q = y mod 4`` the region row inside the CTU. The left neighbour of a
+region was processed one CTU column's worth of slots earlier, which is four slots
+except in a CTU row of fewer region rows (the last row of an 8K picture has two).
+Data kept for the left neighbour is therefore indexed by ``q``. The region above
+is the previous slot when ``q > 0``; when ``q == 0`` its data comes from row
+storage, written a CTU row earlier.
+
+The first region of a picture is region (0, 0). After the last region
+``(W-1, H-1)`` the next region entering is region (0, 0) of the next picture.
+
+3. Links
+--------
+
+All four sample links carry 40-bit words of four samples. Sample ``i`` of a word
+(i = 0 to 3) sits in bits ``10i+9 : 10i`` and is the leftmost first. A word
+transfers in a cycle where its link's valid and ready are both high.
+
+3.1 Reconstruction link (``rec``)
+  96 words a region, in this order: luma rows 0 to 15 of the region (four words a
+  row), then Cb rows 0 to 7 (two words a row), then Cr rows 0 to 7.
+
+3.2 Side-information link (``side``)
+  Four words a region, one for each of its blocks, in raster order: top-left,
+  top-right, bottom-left, bottom-right. The fields are:
+
+  ======= ========= ==============================================================
+  Bits    Field     Meaning
+  ======= ========= ==============================================================
+  5:0     qp        quantization parameter of the block, 0 to 63
+  6       intra     the block is intra coded
+  7       coded     the block has non-zero coefficients
+  15:8    motion    motion tag; two inter blocks with equal tags share motion
+  31:16   (unused)  ignored by the block
+  ======= ========= ==============================================================
+
+  The side words of a region may arrive before, between or after its rec words.
+  The block needs all four before it filters the region.
+
+3.3 Output areas, and the deblocked (``dbk``) and original (``org``) links
+  Region ``(x, y)`` emits one *area*: the samples that its processing makes final.
+  In luma picture coordinates the area covers columns ``X0 .. X1`` and rows
+  ``Y0 .. Y1``:
+
+  - ``X0 = max(16x - 4, 0)``, ``X1 = 16W - 1`` if ``x == W-1``, else ``16x + 11``
+  - ``Y0 = max(16y - 4, 0)``, ``Y1 = 16H - 1`` if ``y == H-1``, else ``16y + 11``
+
+  and in each chroma plane:
+
+  - ``XC0 = max(8x - 3, 0)``, ``XC1 = 8W - 1`` if ``x == W-1``, else ``8x + 4``
+  - ``YC0 = max(8y - 3, 0)``, ``YC1 = 8H - 1`` if ``y == H-1``, else ``8y + 4``
+
+  So the output grid lags the input grid by four luma rows and columns and three
+  chroma rows and columns, the areas at the left and top edges are clipped, and the
+  last region of each row and column also flushes the rest of the picture. Luma
+  areas are 12, 16 or 20 samples wide and chroma areas 5, 8 or 11.
+
+  The dbk link carries each area in row order: the luma rows, then the Cb rows,
+  then the Cr rows. Every row starts a new word and takes ``ceil(width/4)`` words.
+  Positions past the end of a row are padding and are zero. A normal area is 96
+  words; the largest (the bottom-right region) is 100 + 2 x 33 = 166 words.
+
+  The org link carries the original samples in exactly the same order and packing,
+  one original for each deblocked sample. The block ignores org padding positions.
+
+3.4 Parameter link (``par``)
+  64-bit words, one CTU after another in CTU raster order (section 7.5).
+
+4. Deblocking
+-------------
+
+Deblocking changes samples next to the edges of the 8x8 luma grid and the 8x8
+chroma grid (16x16 luma). It is done by region (section 4.5), and the result is
+the same as filtering every vertical edge of the picture first and every
+horizontal edge afterwards, because no vertical edge reads a sample that a
+horizontal edge has already changed.
+
+4.1 Which edges are filtered
+  A luma vertical edge lies at every column ``X`` that is a multiple of 8 with
+  ``0 < X < 16W``, and a horizontal edge at every row ``Y`` multiple of 8 with
+  ``0 < Y < 16H``. Chroma edges lie at chroma columns and rows that are multiples
+  of 8, again excluding 0. The left edge of the tile column and the top edge of the
+  picture are never filtered: the left neighbour is in the other copy. Nothing is
+  filtered when ``CONTROL.deblock_enable`` is 0.
+
+  An edge is graded in *segments*: eight luma lines between two blocks, or four
+  chroma lines between the chroma parts of two blocks. Each line across an edge is
+  filtered on its own.
+
+4.2 Boundary strength
+  For the blocks P (left or above) and Q (right or below) of a segment::
+
+    BS = 2  if P.intra or Q.intra
+    BS = 1  else if P.coded or Q.coded or P.motion != Q.motion
+    BS = 0  otherwise
+
+  A chroma line at chroma row ``r`` (vertical edge) or chroma column ``c``
+  (horizontal edge) takes the BS of the luma blocks that cover luma row ``2r`` or
+  luma column ``2c``.
+
+4.3 Thresholds
+  ``qp_avg = (P.qp + Q.qp + 1) >> 1``. For luma
+  ``alpha = 4 * ALPHA[clip3(0, 63, qp_avg + alpha_offset)]`` and
+  ``beta = 4 * BETA[clip3(0, 63, qp_avg + beta_offset)]``. For chroma, ``qp_avg``
+  is replaced by ``qpc = clip3(0, 63, qp_avg + chroma_qp_offset)`` in both
+  formulas. The offsets are signed 5-bit fields of ``DEBLOCK_OFFSETS``.
+
+  ``ALPHA[0..63]``::
+
+     0   0   0   0   0   0   0   0   0   0   0   0   0   0   0   0
+     4   4   5   6   6   7   8   9  10  11  13  14  16  18  20  23
+    25  29  32  36  40  45  51  57  64  72  81  91 102 114 128 144
+   161 181 203 228 255 255 255 255 255 255 255 255 255 255 255 255
+
+  ``BETA[i] = 0`` for ``i < 16``, else ``2 + ((i - 16) >> 1)`` (2 to 25).
+
+4.4 Line filters
+  All outputs of a line are computed from the line's values before the line is
+  filtered. Results stay within 0 to 1023 without clipping.
+
+  *Luma* reads three samples on each side, ``p2 p1 p0 | q0 q1 q2``, and changes up
+  to three on each side. With ``d = |p0 - q0|``::
+
+    if BS == 0 or d >= alpha: no change
+    FL = (|p1 - p0| < beta) + (|p2 - p0| < beta)
+    FR = (|q1 - q0| < beta) + (|q2 - q0| < beta)
+    FS = FL + FR                                   (0 to 4)
+
+    strong, if BS == 2 and FS == 4 and d < (alpha >> 2) + 2:
+      p0' = (p2 + 2p1 + 2p0 + 2q0 + q1 + 4) >> 3
+      p1' = (p2 + p1 + p0 + q0 + 2) >> 2
+      p2' = (5p2 + p1 + p0 + q0 + 4) >> 3
+      q0' = (q2 + 2q1 + 2q0 + 2p0 + p1 + 4) >> 3
+      q1' = (q2 + q1 + q0 + p0 + 2) >> 2
+      q2' = (5q2 + q1 + q0 + p0 + 4) >> 3
+    else normal, if FS >= 3:
+      p0' = (p1 + 2p0 + q0 + 2) >> 2
+      p1' = (2p1 + p0 + q0 + 2) >> 2
+      q0' = (q1 + 2q0 + p0 + 2) >> 2
+      q1' = (2q1 + q0 + p0 + 2) >> 2
+    else weak, if FS == 2:
+      p0' = (3p0 + q0 + 2) >> 2
+      q0' = (3q0 + p0 + 2) >> 2
+    else: no change
+
+  *Chroma* reads two samples on each side, ``p1 p0 | q0 q1``, and changes up to
+  two on each side::
+
+    if BS == 0 or d >= alpha: no change
+    A = |p1 - p0| < beta and |q1 - q0| < beta
+    if BS == 2 and A:  the luma "normal" equations above (p1, p0, q0, q1 change)
+    else if A:         the luma "weak" equations above (p0, q0 change)
+    else: no change
+
+  Here ``alpha`` and ``beta`` are the chroma thresholds of 4.3.
+
+4.5 Deblocking by region
+  The filter works on a window of 20x20 luma and 11x11 samples of each chroma
+  component. For region ``(x, y)`` the luma window row ``R`` and column ``C``
+  (0 to 19) hold picture sample ``(16x - 4 + C, 16y - 4 + R)``, and the chroma
+  window ``(8x - 3 + C, 8y - 3 + R)`` (0 to 10). Window positions outside the
+  picture hold don't-care values that never reach an output.
+
+  Loading:
+
+  - rows 4 to 19, columns 4 to 19 (chroma 3 to 10, 3 to 10): the region's rec samples;
+  - rows 4 to 19, columns 0 to 3 (chroma rows 3 to 10, columns 0 to 2): the
+    *strip*, which is the window columns 16 to 19 (chroma 8 to 10) of the left
+    region as it left that region's processing;
+  - rows 0 to 3, columns 0 to 19 (chroma rows 0 to 2, columns 0 to 10): window rows
+    16 to 19 (chroma 8 to 10) of the region above as it left that region's
+    processing. For ``q == 0`` and ``y > 0`` these come from the pre-filter row
+    store (section 9.1).
+
+  Filtering, in this order:
+
+  1. Vertical edges at luma window columns 4 and 12, rows 4 to 19; at chroma window
+     column 3, rows 3 to 10. An edge at picture column 0 is skipped.
+  2. Horizontal edges at luma window rows 4 and 12, columns 1 to 16 (1 to 19 when
+     ``x == W-1``); at chroma window row 3, columns 1 to 8 (1 to 10 when
+     ``x == W-1``). An edge at picture row 0 is skipped.
+
+  After filtering, luma window rows 0 to 16 and columns 0 to 16 are final (all of
+  rows and columns up to 19 in the last region row and column), and so are chroma
+  rows and columns 0 to 8 (to 10). The area of section 3.3 is the window part
+  ``R, C = 0 .. 15`` (chroma ``0 .. 7``), clipped and extended as that section
+  says. Row 16 and column 16 (chroma 8) are the final neighbours that
+  classification needs below and to the right.
+
+  The next region down takes the window rows 16 to 19 (chroma 8 to 10) as its rows
+  0 to 3 (0 to 2). The next region to the right takes columns 16 to 19 (chroma 8
+  to 10), rows 4 to 19 (chroma 3 to 10), as its strip. The bottom region of each
+  CTU row (the last ``q`` of the CTU row) writes rows 16 to 19 of window columns
+  0 to 15 (chroma rows 8 to 10 of columns 0 to 7; all columns when ``x == W-1``)
+  to the pre-filter row store, for the next CTU row.
+
+  The side information needed for region ``(x, y)``, with block column
+  ``bx = 2x`` and block row ``by = 2y``: its own four blocks; the left blocks
+  ``(bx-1, by)`` and ``(bx-1, by+1)``; the blocks above ``(bx, by-1)`` and
+  ``(bx+1, by-1)``; and the block above-left ``(bx-1, by-1)``, which the
+  horizontal edges at window columns 1 to 3 need.
+
+5. Classification
+-----------------
+
+Every sample of an area is classified with its eight neighbours in the deblocked
+picture of the same component. A neighbour outside the picture takes the value of
+the sample itself. For sample ``s`` with neighbours ``a`` and ``b`` on either side
+along a direction, the direction's type bit is ``2s > a + b``. The four
+directions and their bits are:
+
+===== ============================= ================================
+Bit   Direction                      Neighbours a, b
+===== ============================= ================================
+0     horizontal                     left, right
+1     vertical                       above, below
+2     diagonal 135 degrees           above-left, below-right
+3     diagonal 45 degrees            above-right, below-left
+===== ============================= ================================
+
+``type`` is the 4-bit number of these bits. The band is the top of the sample:
+``band = s >> 6`` for luma (16 bands) and ``s >> 8`` for chroma (4 bands).
+
+- luma ``class = 16 * band + type`` (0 to 255)
+- chroma ``class = 16 * band + type`` (0 to 63, per component)
+
+The residual of a sample is ``org - dbk``, a signed value from -1023 to 1023.
+
+6. Statistics
+-------------
+
+Statistics are gathered per *output CTU*: all areas emitted by the regions of one
+CTU. For each component and class, ``count`` is the number of samples of that
+class and ``sum`` is the sum of their residuals. Counts fit 13 bits and sums 24
+bits two's complement for every CTU, including the extended areas at the right and
+bottom edges (at most 68 x 68 luma samples, all of one class).
+
+7. Offset search and parameters
+-------------------------------
+
+The search runs once per output CTU, after its last area has been accumulated.
+All settings it uses are those of the picture that the CTU belongs to.
+
+7.1 Class cost
+  For a class with count ``n`` and sum ``s``, and a magnitude ``m`` from 1 to 7::
+
+    J(m) = n * m*m - 2 * m * |s| + lambda * (m + 1)
+
+  with ``J(0) = 0``. The chosen magnitude ``m*`` is the ``m`` in 0..7 with the
+  least ``J``; on equal cost the smaller ``m`` wins. The class offset is
+  ``sign(s) * m*`` (0 when ``m*`` is 0). ``lambda`` is the 16-bit ``LAMBDA``
+  register. Costs are exact integers (at most 36 bits with sign, summed).
+
+7.2 Component decision
+  For component ``k`` (Y, Cb, Cr) ``best_k`` is the sum of ``J(m*)`` over its
+  classes (luma 256, chroma 64 each). The component is *on* when
+  ``CONTROL.sao_enable[k]`` is 1 and ``best_k < 0``. An off component has all
+  offsets zero. The new set's cost is ``J_new`` = sum of ``best_k`` over the
+  components that are on.
+
+7.3 Merge left
+  If ``CONTROL.merge_enable`` is 1 and ``cx > 0``, the left CTU's final set
+  (on flags and offsets) is evaluated on this CTU's statistics::
+
+    D(o) = n * o*o - 2 * o * s          (o signed, D(0) = 0)
+    J_left = sum over the components on in the left set, of the sum over classes of D(o_left)
+
+  The CTU merges left when ``J_left <= J_new``. Its final set is then the left
+  CTU's set. Otherwise the final set is the new set.
+
+7.4 Merge above and the signature
+  The *signature* of a set is 64 bits. Start with ``sig = {61'b0, on_Cr, on_Cb,
+  on_Y}``; then for each of the 24 offset words of section 7.5 in order (16 luma,
+  4 Cb, 4 Cr, a word of zeros for an off component),
+  ``sig = {sig[62:0], sig[63]} ^ word``.
+
+  If ``CONTROL.merge_enable`` is 1, ``cy > 0``, the CTU did not merge left, and the
+  signature of its final set equals the stored signature of CTU ``(cx, cy-1)``, the
+  CTU merges above. Every CTU stores the signature of its final set for the CTU
+  below it. A signature collision codes merge-above for a slightly different set;
+  the decoder and the encoder's own SAO stage both follow the coded flag, so only
+  that CTU's choice is off.
+
+7.5 Parameter words
+  Each CTU sends a header word, then, unless it merged left or above, the offset
+  words of each component that is on, luma first, then Cb, then Cr.
+
+  ======== ================================================================
+  Bits     Header field
+  ======== ================================================================
+  7:0      ``cx``
+  15:8     ``cy``
+  16       luma on
+  17       Cb on
+  18       Cr on
+  19       merge left
+  20       merge above
+  23:21    zero
+  39:24    picture count (section 8.3) of the CTU's picture, low 16 bits
+  62:40    zero
+  63       1
+  ======== ================================================================
+
+  When the CTU merged, the on bits are those of the final set. An offset word ``j``
+  of a component holds classes ``16j`` to ``16j + 15``; class ``16j + i`` sits in
+  bits ``4i+3 : 4i`` as a 4-bit two's complement offset (-7 to 7). Luma has 16
+  words and each chroma component 4, so a CTU sends at most 25 words.
+
+8. Configuration
+----------------
+
+8.1 Settings
+  The core filters, classifies and searches each picture with one set of settings:
+  ``CONTROL``, ``PICTURE_SIZE``, ``LAMBDA`` and ``DEBLOCK_OFFSETS`` as they stood
+  at the last commit before the picture's first region entered (interface
+  document, Registers). Every stage switches to a picture's settings when that
+  picture's first data reaches it, so the last CTU of picture ``N`` is searched
+  with picture ``N``'s lambda even when picture ``N+1`` has begun.
+
+8.2 Commit
+  Ordinary register writes change only the register file. A write to ``COMMIT``
+  opens a *transfer* that carries the whole register file to the core. The core
+  takes an open transfer when the next picture's first region is about to enter,
+  or at once if it has just left reset and has taken none yet. A commit written
+  while a transfer is open is remembered, and a new transfer with the register
+  file's values at that time opens as soon as the first one has closed.
+
+8.3 Picture count and status
+  The core counts pictures since its reset; the count becomes 1 when the first
+  region of the first picture enters. ``STATUS`` shows the count, the sequence
+  number of the last commit that the core took, and whether a transfer is open.
+
+9. Memory maps
+--------------
+
+All row-store SRAMs are fakeram_256x128 (256 words of 128 bits), single ported. A
+word holds twelve samples, sample ``i`` in bits ``10i+9 : 10i``, and an 8-bit spare
+field in bits 127:120.
+
+9.1 Pre-filter row store (nine SRAMs)
+  Luma row ``r`` (0 to 3: window rows 16 to 19 of the CTU row's bottom regions)
+  at picture column ``X``: word ``w = 320r + X div 12``, sample ``X mod 12``; SRAM
+  ``u_pre_luma_(w div 256)``, address ``w mod 256``.
+
+  Chroma component ``k`` (0 Cb, 1 Cr), row ``r`` (0 to 2: window rows 8 to 10), at
+  chroma column ``XC``: word ``w = 160(3k + r) + XC div 12``; SRAM
+  ``u_pre_chroma_(w div 240)``, address ``w mod 240``.
+
+  Spare fields carry the side information of the bottom block row for the next
+  CTU row, sixteen bits a block: ``{motion[7:0], coded, intra, qp[5:0]}``. Chroma
+  word column ``j = XC div 12`` covers blocks ``3j``, ``3j+1`` and ``3j+2``. Block
+  ``3j + r`` has its low byte ``{coded, intra, qp}`` in the Cb word of row ``r`` and
+  its high byte ``motion`` in the Cr word of row ``r``. Luma spare fields are zero.
+
+  Words are written whole, in increasing column order, by the bottom regions of a
+  CTU row. A word is written once all twelve of its samples are known (the last
+  word of a row is completed with zeros at the end of the picture's width). A
+  region column reads its rows before any word that it needs is overwritten,
+  because the words are completed one region column late.
+
+9.2 Strip
+  The strip of region row ``q`` sits in ``u_pre_chroma_q`` at addresses 240 to 249.
+  Luma: words 0 to 5 at addresses 240 to 245, word ``k`` holding window rows
+  ``4 + 3k`` to ``6 + 3k`` (stopping at 19), each row's columns 16 to 19 as four
+  consecutive samples. Chroma: Cb at 246 and 247, Cr at 248 and 249, each word four
+  window rows (3 to 6, then 7 to 10) of columns 8 to 10. Addresses 250 to 255 are
+  unused.
+
+9.3 Deblocked row store (three SRAMs)
+  For the classifier, the last area row of the CTU row above (luma picture row
+  ``64cy - 5``, chroma row ``32cy - 4``) is kept by picture column. Luma word ``i``
+  (``X div 12``, 0 to 319): ``u_dbk_row_0`` addresses 0 to 255, then
+  ``u_dbk_row_1`` addresses 0 to 63. Cb word ``j`` (0 to 159): ``u_dbk_row_1``
+  address ``64 + j``. Cr word ``j``: ``u_dbk_row_2`` address ``j``. The merge
+  signature of CTU column ``cx`` (0 to 59) sits in bits 63:0 of ``u_dbk_row_2``
+  address ``160 + cx``. The bottom regions of each CTU row overwrite the row in
+  place, written whole and in column order as in 9.1. The top region of each
+  region column keeps the above-right sample that the next column needs, because
+  the next column's own read would find it overwritten.
+
+9.4 Statistics SRAMs (ten fakeregfile_128x64)
+  A word holds one class: ``sum`` in bits 23:0 (two's complement), ``count`` in
+  bits 36:24, zero above. Each luma lane has two banks of two SRAMs;
+  ``class[7]`` selects the SRAM (``_lo``, ``_hi``) and ``class[6:0]`` is the
+  address. The chroma lane has one SRAM per bank, Cb classes at addresses 0 to 63
+  and Cr at 64 to 127.
+
+10. Clocks, resets and modes
+----------------------------
+
+====== ======== ======= ======== ==================================================
+Clock  Port     func    shift    Sinks
+====== ======== ======= ======== ==================================================
+clk    clk      909 ps  10 ns    core flops; 32 SRAM clock pins on the 22 SRAMs
+reg    reg_clk  4 ns    10 ns    register bank
+====== ======== ======= ======== ==================================================
+
+The clocks are asynchronous. Modes: ``func`` (``test_mode`` = 0, ``scan_en`` = 0)
+and ``shift`` (both 1).
+
+10.1 Resets
+  ``rst_n`` and ``reg_rst_n`` are active low and asynchronous. Each passes a
+  two-flop reset synchronizer (``reset_sync``), bypassed in test mode, and the
+  logic behind it is reset synchronously. The minimum assertion is 8 cycles of
+  its own clock for ``rst_n`` and 8 cycles of ``reg_clk`` for ``reg_rst_n``: two
+  for the synchronizer, one for the clock gate's latch, and the rest to clear the
+  handshakes that cross to the other domain (10.3).
+
+  A core reset alone discards every picture in flight, empties all pipelines and
+  output links (``dbk_valid`` and ``par_valid`` fall), clears the ten statistics
+  SRAMs (128 cycles after the reset ends), and keeps the input links not ready
+  until the sweep has ended and the core has taken a configuration transfer. The
+  register bank sees the core leave reset and opens a transfer of its register
+  file without a commit. The picture count restarts at 0.
+
+  A register reset alone returns the register file to its defaults and opens a
+  transfer of them. The core finishes the current picture with the settings it
+  has, and takes the new transfer at the next picture. ``reg_ack`` stays low
+  during the reset, and a request must not be raised before the reset ends.
+
+  With both in reset, both of the above apply.
+
+10.2 Register port
+  Four-phase: the requester raises ``reg_req`` with ``reg_write``, ``reg_addr``
+  and ``reg_wdata`` held; the bank performs the access and raises ``reg_ack`` (with
+  ``reg_rdata`` valid for a read); the requester drops ``reg_req``; the bank drops
+  ``reg_ack``. A new request may be raised once ``reg_ack`` is low.
+
+10.3 Crossings
+  Configuration crosses from ``reg_clk`` to ``clk`` as held values with a
+  four-phase request and acknowledge, each through a two-flop synchronizer
+  (``bit_sync``). The held values change only while no transfer is open. Status
+  crosses back the same way. Each side also sees the other's reset as a
+  synchronized level. Each crossing's data path is bounded by a ``set_max_delay``
+  of one destination period.
+
+10.4 Clock gating
+  Register groups are clocked through ``clock_gate`` (ICGx*_ASAP7_75t_R, test
+  enable on ``test_mode``). Each unit has a root gate that closes when the unit
+  has no valid input and an empty pipeline, and leaf gates follow the write
+  enables of register groups. Each domain's synchronized reset is ORed into every
+  gate enable. The synchronizers, the reset synchronizers and the link input
+  registers stay ungated. Each statistics bank has its own gate on its ``rclk``
+  and ``wclk``, enabled by the bank's current user. The row SRAMs hang on the
+  ``row_store`` gate.
+
+11. Microarchitecture
+---------------------
+
+11.1 Units and files
+  One module per file in ``rtl/``. Types and constants shared between units are
+  in ``rtl/hacksaw_pkg.sv``.
+
+  ==================== ==========================================================
+  Module               Function
+  ==================== ==========================================================
+  ``hacksaw_dbf``      top: ports, reset synchronizers, unit instances
+  ``reset_sync``       two-flop reset synchronizer, bypassed in test mode
+  ``bit_sync``         two-flop synchronizer (flops ``meta_q``, ``sync_q``)
+  ``clock_gate``       ICG wrapper (instance ``u_icg``)
+  ``sram_row``         fakeram_256x128 wrapper (instance ``u_macro``)
+  ``sram_stat``        fakeregfile_128x64 wrapper (instance ``u_macro``)
+  ``link_in``          rec, org and side skid buffers at the west pins
+  ``reg_bank``         register port, register file, held copy (reg_clk)
+  ``config_shadow``    core side of the crossings, shadow settings (clk)
+  ``region_control``   slot order, picture settings, window loading, strip,
+                       pre-filter rows and side information
+  ``row_store``        the twelve row SRAMs and their clock gate
+  ``filter_window``    the 20x20 and 2 x 11x11 window with its load, shift and
+                       filter ports
+  ``edge_decision``    boundary strength and thresholds for each segment
+  ``filter_line``      one luma or chroma line filter (parameter ``CHROMA``)
+  ``filter_control``   sequence of vertical and horizontal edge passes
+  ``dbk_out``          output window, classifier rings, deblocked-row store,
+                       dbk link, classifier streams, signature port
+  ``classify``         org splitter and the three classifier lanes
+  ``stat_accumulate``  statistics banks, read-modify-write loops, sweep
+  ``rd_search``        offset search, merge, signatures, parameter words
+  ``param_out``        parameter word FIFO and par link registers
+  ==================== ==========================================================
+
+  Instance names in the top: ``u_core_reset``, ``u_reg_reset``, ``u_link_in``,
+  ``u_reg_bank``, ``u_config_shadow``, ``u_region_control``, ``u_row_store``,
+  ``u_filter_window``, ``u_filter_control``, ``u_dbk_out``, ``u_classify``,
+  ``u_stat_accumulate``, ``u_rd_search``, ``u_param_out``. SRAM wrappers:
+  ``u_row_store.u_pre_luma_0`` to ``_4``, ``u_pre_chroma_0`` to ``_3``,
+  ``u_dbk_row_0`` to ``_2``; ``u_stat_accumulate.u_stat_l0_b0_lo``,
+  ``_l0_b0_hi``, ``_l0_b1_lo``, ``_l0_b1_hi``, ``_l1_b0_lo``, ``_l1_b0_hi``,
+  ``_l1_b1_lo``, ``_l1_b1_hi``, ``_c_b0``, ``_c_b1``.
+
+11.2 Common rules
+  Internal streams use valid and ready; a beat moves when both are high, and
+  valid and the payload hold until it moves. Every unit takes ``clk``, ``rst``
+  (synchronous, active high, from ``u_core_reset``) and ``test_mode``. The
+  settings of a picture travel as ``cfg_t`` (package) with its data.
+
+11.3 Wrappers
+  ``clock_gate (clk_in, enable, test_enable, clk_out)``: ``clk_out`` follows
+  ``clk_in`` in cycles whose ``enable`` was high before the rising edge.
+  ``test_enable`` is ``test_mode``.
+
+  ``reset_sync (clk, rst_n_in, test_mode, rst)``: ``rst`` is high while
+  ``rst_n_in`` was low at either of the last two rising edges; in test mode
+  ``rst = !rst_n_in``.
+
+  ``bit_sync (clk, d, q)``: ``q`` is ``d`` after two flops.
+
+  ``sram_row (clk, test_mode, ce, we, addr[7:0], wd[127:0], rd[127:0])``: read
+  data of a read with ``ce`` high appears on ``rd`` after the rising edge and is
+  used by the logic in the next cycle only. ``ce`` is forced low in test mode. A
+  write stores ``wd`` whole.
+
+  ``sram_stat (rclk, wclk, test_mode, ren, raddr[6:0], rdata[63:0], wen,
+  waddr[6:0], wdata[63:0])``: same rules. A read and a write of one address in the
+  same cycle give undefined read data, and the logic never relies on it.
+
+11.4 Front end: region_control, filter_window, filter_control
+  ``region_control`` walks the slot order of section 2 and, for each region:
+
+  1. at a picture boundary, asks ``config_shadow`` for the settings
+     (``take_req``/``take_ack``) and keeps them for the picture;
+  2. pushes a CTU descriptor to ``rd_search`` at the first region of each CTU,
+     and an area descriptor to ``classify`` (``area_desc_t``);
+  3. loads the window: rec words through the rec load port, the strip (words of
+     section 9.2, read from ``u_pre_chroma_q``), and the top rows (the
+     ``shift_up`` command for ``q > 0``; rows assembled from pre-filter words for
+     ``q == 0`` and ``y > 0``);
+  4. collects the four side words, and passes the nine blocks of section 4.5 to
+     ``filter_control`` (``side_blocks_t``);
+  5. starts ``filter_control`` and waits for ``filter_done``;
+  6. when ``dbk_out`` is ready, pulses ``area_copy`` with the region descriptor;
+  7. stores the strip (window columns 16 to 19), and for the bottom region of a
+     CTU row the pre-filter rows with their spare side-information fields;
+  8. moves on. Loading of the next region overlaps steps 6 and 7 where the window
+     allows it (the strip and bottom rows are read before they are overwritten).
+
+  The input links are closed (``links_open`` low) from a core reset until the
+  statistics sweep has ended and the first configuration has been taken.
+
+  ``filter_window`` ports (all writes happen at the rising edge; reads are
+  combinational from the flops):
+
+  ======================== ==== =========================================================
+  Port                     Dir  Meaning
+  ======================== ==== =========================================================
+  rec_we, rec_index[6:0],  in   rec word ``rec_index`` (0 to 95 in link order) of the
+  rec_data[39:0]                region into rows 4..19 / cols 4..19 (chroma 3..10)
+  strip_we,                in   strip word 0..9 of section 9.2 into columns 0..3
+  strip_index[3:0],             (chroma 0..2); samples in row order, as in 9.2
+  strip_data[119:0]
+  top_we, top_plane[1:0],  in   one top row: plane 0 luma (row 0..3, 20 samples),
+  top_row[1:0],                 1 Cb, 2 Cr (row 0..2, 11 samples in bits 109:0)
+  top_data[199:0]
+  shift_up                 in   rows 16..19 to 0..3, chroma 8..10 to 0..2, all columns
+  luma[19:0][19:0][9:0]    out  the whole luma window ``[row][col]``
+  cb[10:0][10:0][9:0],     out  the chroma windows
+  cr[10:0][10:0][9:0]
+  ======================== ==== =========================================================
+
+  ``filter_window`` also has the private read and write ports that
+  ``filter_control`` and the filter lines use; their form is internal to those
+  two modules. ``filter_control`` takes ``filter_start`` (a pulse) with the
+  region descriptor, ``cfg_t`` and ``side_blocks_t``, which stay stable until it
+  answers with ``filter_done`` (a pulse). No load port is used in between.
+
+11.5 dbk_out
+  ``dbk_out`` copies the luma rows and columns 0 to 19 and chroma 0 to 10 of the
+  window, with the region descriptor and settings, in the cycle of
+  ``area_copy`` (``area_ready`` high means its output window is free). It adds
+  the top ring (row -1) and left ring (column -1): the left ring is kept per
+  ``q`` from the left region's area column 15; the top ring is the previous
+  area's row 15 for ``q > 0``, or is read from the deblocked-row store for
+  ``q == 0`` and ``y > 0``, with its column -1 sample taken from the left ring
+  (it is the sample that the store has lost, section 9.3). Neighbours outside the
+  picture are replaced by the sample itself (section 5) before the classifier
+  streams are formed. ``dbk_out`` then
+
+  - sends the area on the dbk link in the order of section 3.3;
+  - sends the luma samples as pairs (two neighbouring samples of a row with the
+    3x4 patch around them) and the chroma samples one at a time (3x3 patch),
+    marking the last pair and the last chroma item of each CTU;
+  - writes the bottom areas' row 15 (chroma row 7) to the deblocked-row store;
+  - serves ``rd_search``'s signature reads and writes on ``u_dbk_row_2``.
+
+  The output window is free again when the dbk link, both classifier streams and
+  the store writes have taken all they need from it.
+
+11.6 Back end: classify, stat_accumulate, rd_search, param_out
+  ``classify`` splits org words by the area descriptors into a luma FIFO and a
+  chroma FIFO (padding dropped), pairs each classifier item with its original,
+  and forms class and residual for lanes 0 and 1 (the two samples of a luma pair)
+  and lane 2 (chroma, address ``{comp, class[5:0]}``). The FIFOs are deep enough
+  that the luma lanes never wait for the chroma originals of the same area, which
+  follow the luma originals on the link.
+
+  ``stat_accumulate`` keeps two banks; after reset it sweeps all ten SRAMs to zero
+  (``sweep_busy``). Each lane issues its read in cycle ``t``, adds in cycle
+  ``t+1`` and writes from a register in cycle ``t+2``. An update whose
+  ``{bank, class}`` matches one of the two previous updates of its lane takes that
+  update's result instead of the SRAM data; the tag compares are made from
+  registered tags, so that only the three-way select and the 24-bit add sit in
+  the loop. At the end of a CTU (all three lanes have passed their last item) the
+  lanes switch banks; a lane that reaches the next CTU's first item while the
+  other bank is still being searched stalls. Three cycles after the last update
+  of a closed bank entered its loop, the bank is offered to ``rd_search``, which
+  reads each class once (``{count, sum}`` of the two luma lanes or of the chroma
+  lane, one cycle after the request); ``stat_accumulate`` writes zero to each word
+  read, one cycle later. ``search_done`` frees the bank.
+
+  ``rd_search`` pops the CTU descriptor, evaluates ``CANDIDATES`` magnitudes a
+  cycle (``ceil(7 / CANDIDATES)`` cycles a class, classes in order luma 0 to 255,
+  Cb 0 to 63, Cr 0 to 63), keeps the new offsets in one of two offset files and
+  the left CTU's in the other, reads the signature above, decides, and sends the
+  words of section 7.5 to ``param_out``. At ``CANDIDATES`` = 4 a CTU takes 768
+  cycles plus about 40, against 4096 of accumulation at the required rate.
+
+11.7 Clock gates
+  Large register groups (window rows, output window rows, FIFO entries, offset
+  files, ring stores, register file) sit behind leaf ``clock_gate`` instances
+  whose enables are their write enables ORed with ``rst``. Each unit's leaf gates
+  hang below the unit's root gate, whose enable is the unit's activity (valid
+  input or non-empty pipeline) ORed with ``rst``. The link input registers, the
+  synchronizers and the reset synchronizers are not gated.
