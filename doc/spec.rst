@@ -219,7 +219,12 @@ horizontal edge has already changed.
   - rows 0 to 3, columns 0 to 19 (chroma rows 0 to 2, columns 0 to 10): window rows
     16 to 19 (chroma 8 to 10) of the region above as it left that region's
     processing. For ``q == 0`` and ``y > 0`` these come from the pre-filter row
-    store (section 9.1).
+    store (section 9.1);
+  - then, over those, column 0 rows 1 to 3 (chroma column 0, rows 1 and 2): column
+    16 (chroma 8) of the left region's window as it left that region's processing.
+    The left region's horizontal edge at its row 4 changes these samples after the
+    copy above them was taken, so the copy from above is stale there. They travel
+    with the strip (section 9.2).
 
   Filtering, in this order:
 
@@ -330,6 +335,10 @@ All settings it uses are those of the picture that the CTU belongs to.
   the decoder and the encoder's own SAO stage both follow the coded flag, so only
   that CTU's choice is off.
 
+  Note that a CTU whose components are all off merges left when the left set is
+  all off too (both costs are 0), and otherwise merges above when the set above is
+  all off (both signatures are 0).
+
 7.5 Parameter words
   Each CTU sends a header word, then, unless it merged left or above, the offset
   words of each component that is on, luma first, then Cb, then Cr.
@@ -408,12 +417,15 @@ field in bits 127:120.
   because the words are completed one region column late.
 
 9.2 Strip
-  The strip of region row ``q`` sits in ``u_pre_chroma_q`` at addresses 240 to 249.
+  The strip of region row ``q`` sits in ``u_pre_chroma_q`` at addresses 240 to 250.
   Luma: words 0 to 5 at addresses 240 to 245, word ``k`` holding window rows
   ``4 + 3k`` to ``6 + 3k`` (stopping at 19), each row's columns 16 to 19 as four
-  consecutive samples. Chroma: Cb at 246 and 247, Cr at 248 and 249, each word four
-  window rows (3 to 6, then 7 to 10) of columns 8 to 10. Addresses 250 to 255 are
-  unused.
+  consecutive samples. Word 5 holds row 19 as samples 0 to 3, and window column 16
+  rows 1 to 3 as samples 4 to 6. Chroma: Cb at 246 and 247, Cr at 248 and 249,
+  each word four window rows (3 to 6, then 7 to 10) of columns 8 to 10. Word 10,
+  at address 250, holds chroma window column 8 rows 1 and 2, Cb as samples 0 and
+  1 and Cr as samples 2 and 3. Addresses 251 to 255 are unused. Unused sample
+  positions are zero.
 
 9.3 Deblocked row store (three SRAMs)
   For the classifier, the last area row of the CTU row above (luma picture row
@@ -571,7 +583,7 @@ and ``shift`` (both 1).
   2. pushes a CTU descriptor to ``rd_search`` at the first region of each CTU,
      and an area descriptor to ``classify`` (``area_desc_t``);
   3. loads the window: rec words through the rec load port, the strip (words of
-     section 9.2, read from ``u_pre_chroma_q``), and the top rows (the
+     section 9.2, read from ``u_pre_chroma_q``, word 5 and word 10 after the top rows), and the top rows (the
      ``shift_up`` command for ``q > 0``; rows assembled from pre-filter words for
      ``q == 0`` and ``y > 0``);
   4. collects the four side words, and passes the nine blocks of section 4.5 to
@@ -594,7 +606,7 @@ and ``shift`` (both 1).
   ======================== ==== =========================================================
   rec_we, rec_index[6:0],  in   rec word ``rec_index`` (0 to 95 in link order) of the
   rec_data[39:0]                region into rows 4..19 / cols 4..19 (chroma 3..10)
-  strip_we,                in   strip word 0..9 of section 9.2 into columns 0..3
+  strip_we,                in   strip word 0..10 of section 9.2 into columns 0..3
   strip_index[3:0],             (chroma 0..2); samples in row order, as in 9.2
   strip_data[119:0]
   top_we, top_plane[1:0],  in   one top row: plane 0 luma (row 0..3, 20 samples),
