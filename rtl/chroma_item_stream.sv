@@ -1,0 +1,172 @@
+// Chroma classifier stream: one sample a cycle with its 3x3 patch, Cb rows then Cr rows.
+// It works like the luma pair stream, with a three-row buffer and a row fetched ahead.
+// The first three rows of a component are always the same window rows, so the buffer
+// loads them in one cycle and the stream passes from Cb to Cr without a gap.
+module chroma_item_stream (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  test_mode,
+
+  input  logic                  start,
+  input  logic                  first_row,
+  input  logic                  last_row,
+  input  logic                  first_col,
+  input  logic                  last_col,
+  input  logic                  ctu_last,
+  input  logic [2:0][11:0][9:0] start_rows_cb,
+  input  logic [2:0][11:0][9:0] start_rows_cr,
+  output logic                  busy,
+
+  output logic                  port_claim,
+  output logic                  port_comp,
+  output logic [3:0]            port_index,
+  input  logic [11:0][9:0]      port_row,
+
+  output logic                  cp_valid,
+  output logic                  cp_comp,
+  output logic [2:0][2:0][9:0]  cp_patch,
+  output logic [2:0][2:0]       cp_outside,
+  output logic                  cp_ctu_last,
+  input  logic                  cp_ready
+);
+
+  logic       active;
+  logic       comp;
+  logic [3:0] row;
+  logic [3:0] col;
+
+  logic       step;
+  logic [3:0] first_row_index;
+  logic [3:0] last_row_index;
+  logic [3:0] first_col_index;
+  logic [3:0] last_col_index;
+  logic       row_end;
+  logic       plane_end;
+
+  assign first_row_index = first_row ? 4'd3 : 4'd0;
+  assign last_row_index = last_row ? 4'd10 : 4'd7;
+  assign first_col_index = first_col ? 4'd3 : 4'd0;
+  assign last_col_index = last_col ? 4'd10 : 4'd7;
+
+  logic next_valid;
+
+  assign row_end = col == last_col_index;
+  assign plane_end = row_end & (row == last_row_index);
+  assign step = active & (~cp_valid | cp_ready) & (~row_end | plane_end | next_valid);
+
+  // row buffer and the row fetched ahead, as in the luma stream
+  logic                   buffer_clk;
+  logic                   next_clk;
+  logic [2:0][11:0][9:0]  buffer;
+  logic [11:0][9:0]       next_row;
+
+  assign port_claim = active & ~next_valid & (row != last_row_index);
+  assign port_comp = comp;
+  assign port_index = row + 4'd3;
+
+  clock_gate u_buffer_gate (
+    .clk_in(clk),
+    .enable(start | (step & row_end) | rst),
+    .test_enable(test_mode),
+    .clk_out(buffer_clk)
+  );
+
+  clock_gate u_next_gate (
+    .clk_in(clk),
+    .enable(port_claim | rst),
+    .test_enable(test_mode),
+    .clk_out(next_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    if (start) begin
+      buffer <= start_rows_cb;
+    end else if (plane_end) begin
+      buffer <= start_rows_cr;
+    end else begin
+      buffer[0] <= buffer[1];
+      buffer[1] <= buffer[2];
+      buffer[2] <= next_row;
+    end
+  end
+
+  always_ff @(posedge next_clk) begin
+    next_row <= port_row;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      next_valid <= 1'b0;
+    else if (start || (step && row_end))
+      next_valid <= 1'b0;
+    else if (port_claim)
+      next_valid <= 1'b1;
+  end
+
+  // item cursor
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      comp <= 1'b0;
+      row <= 4'd0;
+      col <= 4'd0;
+    end else if (start) begin
+      active <= 1'b1;
+      comp <= 1'b0;
+      row <= first_row_index;
+      col <= first_col_index;
+    end else if (step) begin
+      if (!row_end) begin
+        col <= col + 4'd1;
+      end else if (!plane_end) begin
+        col <= first_col_index;
+        row <= row + 4'd1;
+      end else begin
+        col <= first_col_index;
+        row <= first_row_index;
+        comp <= 1'b1;
+        active <= ~comp;
+      end
+    end
+  end
+
+  // patch of the cursor
+  logic [2:0][2:0][9:0] patch;
+  logic [2:0][2:0]      outside;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      for (int j = 0; j < 3; j++) begin
+        patch[i][j] = '0;
+        if (col + 4'(j) <= 4'd11)
+          patch[i][j] = buffer[i][col + 4'(j)];
+        outside[i][j] = (i == 0 && first_row && row == 4'd3)
+                      || (i == 2 && last_row && row == 4'd10)
+                      || (j == 0 && first_col && col == 4'd3)
+                      || (j == 2 && last_col && col == 4'd10);
+      end
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (rst)
+      cp_valid <= 1'b0;
+    else if (step)
+      cp_valid <= 1'b1;
+    else if (cp_ready)
+      cp_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (step) begin
+      cp_comp <= comp;
+      cp_patch <= patch;
+      cp_outside <= outside;
+      cp_ctu_last <= ctu_last & comp & plane_end;
+    end
+  end
+
+  assign busy = active;
+
+endmodule

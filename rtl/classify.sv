@@ -1,0 +1,409 @@
+// Org splitter and the three classifier lanes.
+// The splitter walks the org words of each area by its descriptor and sends luma words to one FIFO
+// and chroma words, padding dropped, to another. Each luma pair and each chroma item is joined with
+// its originals, then classified from its 3x3 neighbourhood and given its residual org - dbk.
+// Lanes 0 and 1 take the left and right sample of a pair and move together, lane 2 takes chroma.
+module classify
+  import hacksaw_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  test_mode,
+
+  input  logic                  org_s_valid,
+  input  logic [39:0]           org_s_data,
+  output logic                  org_s_ready,
+
+  input  logic                  area_desc_valid,
+  input  area_desc_t            area_desc,
+  output logic                  area_desc_ready,
+
+  input  logic                  lp_valid,
+  input  logic [2:0][3:0][9:0]  lp_patch,
+  input  logic [2:0][3:0]       lp_outside,
+  input  logic                  lp_ctu_last,
+  output logic                  lp_ready,
+
+  input  logic                  cp_valid,
+  input  logic                  cp_comp,
+  input  logic [2:0][2:0][9:0]  cp_patch,
+  input  logic [2:0][2:0]       cp_outside,
+  input  logic                  cp_ctu_last,
+  output logic                  cp_ready,
+
+  output logic [2:0]            lane_valid,
+  output logic [2:0][7:0]       lane_class,
+  output logic [2:0][10:0]      lane_resid,
+  output logic [2:0]            lane_ctu_last,
+  input  logic [2:0]            lane_ready
+);
+
+  // neighbours of a sample: centre, left, right, above, below, above-left, below-right,
+  // above-right, below-left
+  typedef logic [8:0][9:0] hood_t;
+
+  localparam logic [8:0][1:0] HOOD_ROW = {2'd2, 2'd0, 2'd2, 2'd0, 2'd2, 2'd0, 2'd1, 2'd1, 2'd1};
+  localparam logic [8:0][1:0] HOOD_COLUMN = {2'd0, 2'd2, 2'd2, 2'd0, 2'd1, 2'd1, 2'd2, 2'd0, 2'd1};
+
+  function automatic logic [3:0] edge_type(input hood_t hood);
+    logic [10:0] twice;
+    twice = {hood[0], 1'b0};
+    edge_type[0] = twice > ({1'b0, hood[1]} + {1'b0, hood[2]});
+    edge_type[1] = twice > ({1'b0, hood[3]} + {1'b0, hood[4]});
+    edge_type[2] = twice > ({1'b0, hood[5]} + {1'b0, hood[6]});
+    edge_type[3] = twice > ({1'b0, hood[7]} + {1'b0, hood[8]});
+  endfunction
+
+  function automatic logic [10:0] residual(input logic [9:0] original, input logic [9:0] sample);
+    residual = {1'b0, original} - {1'b0, sample};
+  endfunction
+
+  logic unit_clk;
+  logic root_enable;
+  logic reset_tail;
+
+  // input buffers
+  logic             org_valid;
+  logic [39:0]      org_word;
+  logic             org_pop;
+  logic             desc_valid;
+  area_desc_t       desc_head;
+  logic             desc_pop;
+  logic             pair_valid;
+  logic [132:0]     pair_entry;
+  logic             pair_pop;
+  logic             chroma_valid;
+  logic [100:0]     chroma_entry;
+  logic             chroma_pop;
+
+  sync_fifo #(.WIDTH(40), .ADDR_BITS(1)) u_org_buffer (
+    .clk(unit_clk),
+    .rst(rst),
+    .test_mode(test_mode),
+    .in_valid(org_s_valid),
+    .in_ready(org_s_ready),
+    .in_data(org_s_data),
+    .out_valid(org_valid),
+    .out_ready(org_pop),
+    .out_data(org_word)
+  );
+
+  sync_fifo #(.WIDTH($bits(area_desc_t)), .ADDR_BITS(1)) u_desc_buffer (
+    .clk(unit_clk),
+    .rst(rst),
+    .test_mode(test_mode),
+    .in_valid(area_desc_valid),
+    .in_ready(area_desc_ready),
+    .in_data(area_desc),
+    .out_valid(desc_valid),
+    .out_ready(desc_pop),
+    .out_data(desc_head)
+  );
+
+  sync_fifo #(.WIDTH(133), .ADDR_BITS(1)) u_pair_buffer (
+    .clk(unit_clk),
+    .rst(rst),
+    .test_mode(test_mode),
+    .in_valid(lp_valid),
+    .in_ready(lp_ready),
+    .in_data({lp_ctu_last, lp_outside, lp_patch}),
+    .out_valid(pair_valid),
+    .out_ready(pair_pop),
+    .out_data(pair_entry)
+  );
+
+  sync_fifo #(.WIDTH(101), .ADDR_BITS(1)) u_chroma_buffer (
+    .clk(unit_clk),
+    .rst(rst),
+    .test_mode(test_mode),
+    .in_valid(cp_valid),
+    .in_ready(cp_ready),
+    .in_data({cp_ctu_last, cp_comp, cp_outside, cp_patch}),
+    .out_valid(chroma_valid),
+    .out_ready(chroma_pop),
+    .out_data(chroma_entry)
+  );
+
+  // org splitter
+  logic             split_active;
+  logic             split_chroma;
+  logic [4:0]       luma_rows_last;
+  logic [2:0]       luma_words_last;
+  logic [4:0]       chroma_rows_last;
+  logic [1:0]       chroma_words_last;
+  logic [1:0]       chroma_tail_last;
+  logic [4:0]       row_count;
+  logic [2:0]       word_count;
+  logic             luma_push;
+  logic             chroma_push;
+  logic             luma_store_ready;
+  logic             chroma_store_ready;
+  logic             row_end;
+  logic             area_end;
+  logic [1:0]       chroma_samples_last;
+  logic [3:0]       chroma_width_sum;
+
+  assign chroma_width_sum = desc_head.chroma_width + 4'd3;
+  assign desc_pop = desc_valid & ~split_active;
+  assign luma_push = split_active & ~split_chroma & org_valid;
+  assign chroma_push = split_active & split_chroma & org_valid;
+  assign org_pop = (luma_push & luma_store_ready) | (chroma_push & chroma_store_ready);
+
+  always_comb begin
+    if (split_chroma) begin
+      row_end = word_count[1:0] == chroma_words_last;
+      area_end = row_end & (row_count == chroma_rows_last);
+    end else begin
+      row_end = word_count == luma_words_last;
+      area_end = row_end & (row_count == luma_rows_last);
+    end
+  end
+
+  assign chroma_samples_last = row_end ? chroma_tail_last : 2'd3;
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      split_active <= 1'b0;
+      split_chroma <= 1'b0;
+      row_count <= '0;
+      word_count <= '0;
+      luma_rows_last <= '0;
+      luma_words_last <= '0;
+      chroma_rows_last <= '0;
+      chroma_words_last <= '0;
+      chroma_tail_last <= '0;
+    end else if (desc_pop) begin
+      split_active <= 1'b1;
+      split_chroma <= 1'b0;
+      row_count <= '0;
+      word_count <= '0;
+      luma_rows_last <= desc_head.luma_rows - 5'd1;
+      luma_words_last <= desc_head.luma_width[4:2] - 3'd1;
+      chroma_rows_last <= {desc_head.chroma_rows, 1'b0} - 5'd1;
+      chroma_words_last <= chroma_width_sum[3:2] - 2'd1;
+      chroma_tail_last <= desc_head.chroma_width[1:0] - 2'd1;
+    end else if (org_pop) begin
+      if (row_end) begin
+        word_count <= '0;
+        row_count <= row_count + 5'd1;
+      end else begin
+        word_count <= word_count + 3'd1;
+      end
+      if (area_end) begin
+        row_count <= '0;
+        split_chroma <= ~split_chroma;
+        split_active <= ~split_chroma;
+      end
+    end
+  end
+
+  // Original stores. The chroma lane needs the first chroma original of an area in the cycle that the
+  // area starts, and on the link it sits behind all 64 luma words of a normal area, of which the luma
+  // lanes have used none yet, so the luma store holds 64 words. The chroma store holds 16 words: the
+  // splitter then passes the last chroma word about 60 cycles into an area, and the link still has
+  // time to bring the next area's 64 luma words before that area starts about 140 cycles in. After
+  // a taller area of the last region row the next area can wait a cycle for its first chroma original.
+  logic             luma_org_valid;
+  logic [39:0]      luma_org_word;
+  logic             luma_org_pop;
+  logic             chroma_org_valid;
+  logic [41:0]      chroma_org_entry;
+  logic             chroma_org_pop;
+
+  sync_fifo #(.WIDTH(40), .ADDR_BITS(6)) u_luma_store (
+    .clk(unit_clk),
+    .rst(rst),
+    .test_mode(test_mode),
+    .in_valid(luma_push),
+    .in_ready(luma_store_ready),
+    .in_data(org_word),
+    .out_valid(luma_org_valid),
+    .out_ready(luma_org_pop),
+    .out_data(luma_org_word)
+  );
+
+  sync_fifo #(.WIDTH(42), .ADDR_BITS(4)) u_chroma_store (
+    .clk(unit_clk),
+    .rst(rst),
+    .test_mode(test_mode),
+    .in_valid(chroma_push),
+    .in_ready(chroma_store_ready),
+    .in_data({chroma_samples_last, org_word}),
+    .out_valid(chroma_org_valid),
+    .out_ready(chroma_org_pop),
+    .out_data(chroma_org_entry)
+  );
+
+  // luma pair capture
+  logic [2:0][3:0][9:0] pair_patch;
+  logic [2:0][3:0]      pair_outside;
+  logic                 pair_last;
+  logic                 pair_half;
+  logic                 luma_stage_valid;
+  logic                 luma_stage_move;
+  logic                 luma_out_move;
+  hood_t [1:0]          luma_hood;
+  hood_t [1:0]          luma_hood_next;
+  logic [1:0][9:0]      luma_original;
+  logic                 luma_stage_last;
+
+  assign pair_patch = pair_entry[119:0];
+  assign pair_outside = pair_entry[131:120];
+  assign pair_last = pair_entry[132];
+
+  assign luma_out_move = luma_stage_valid & (~lane_valid[0] | lane_ready[0]) & (~lane_valid[1] | lane_ready[1]);
+  assign luma_stage_move = pair_valid & luma_org_valid & (~luma_stage_valid | luma_out_move);
+  assign pair_pop = luma_stage_move;
+  assign luma_org_pop = luma_stage_move & pair_half;
+
+  // Sample j of the pair sits in patch column j + 1. An outside neighbour takes the sample's own value.
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      for (int n = 0; n < 9; n++) begin
+        if (pair_outside[HOOD_ROW[n]][2'(HOOD_COLUMN[n] + j)]) begin
+          luma_hood_next[j][n] = pair_patch[1][j + 1];
+        end else begin
+          luma_hood_next[j][n] = pair_patch[HOOD_ROW[n]][2'(HOOD_COLUMN[n] + j)];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      pair_half <= 1'b0;
+      luma_stage_valid <= 1'b0;
+    end else begin
+      if (luma_stage_move) begin
+        pair_half <= ~pair_half;
+      end
+      if (luma_stage_move) begin
+        luma_stage_valid <= 1'b1;
+      end else if (luma_out_move) begin
+        luma_stage_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (luma_stage_move) begin
+      luma_hood <= luma_hood_next;
+      luma_original[0] <= pair_half ? luma_org_word[29:20] : luma_org_word[9:0];
+      luma_original[1] <= pair_half ? luma_org_word[39:30] : luma_org_word[19:10];
+      luma_stage_last <= pair_last;
+    end
+  end
+
+  // chroma item capture
+  logic [2:0][2:0][9:0] item_patch;
+  logic [2:0][2:0]      item_outside;
+  logic                 item_comp;
+  logic                 item_last;
+  logic [1:0]           chroma_index;
+  logic                 chroma_stage_valid;
+  logic                 chroma_stage_move;
+  logic                 chroma_out_move;
+  hood_t                chroma_hood;
+  hood_t                chroma_hood_next;
+  logic [9:0]           chroma_original;
+  logic                 chroma_stage_comp;
+  logic                 chroma_stage_last;
+  logic [39:0]          chroma_org_word;
+  logic [1:0]           chroma_org_last;
+
+  assign item_patch = chroma_entry[89:0];
+  assign item_outside = chroma_entry[98:90];
+  assign item_comp = chroma_entry[99];
+  assign item_last = chroma_entry[100];
+  assign chroma_org_word = chroma_org_entry[39:0];
+  assign chroma_org_last = chroma_org_entry[41:40];
+
+  assign chroma_out_move = chroma_stage_valid & (~lane_valid[2] | lane_ready[2]);
+  assign chroma_stage_move = chroma_valid & chroma_org_valid & (~chroma_stage_valid | chroma_out_move);
+  assign chroma_pop = chroma_stage_move;
+  assign chroma_org_pop = chroma_stage_move & (chroma_index == chroma_org_last);
+
+  always_comb begin
+    for (int n = 0; n < 9; n++) begin
+      if (item_outside[HOOD_ROW[n]][HOOD_COLUMN[n]]) begin
+        chroma_hood_next[n] = item_patch[1][1];
+      end else begin
+        chroma_hood_next[n] = item_patch[HOOD_ROW[n]][HOOD_COLUMN[n]];
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      chroma_index <= '0;
+      chroma_stage_valid <= 1'b0;
+    end else begin
+      if (chroma_org_pop) begin
+        chroma_index <= '0;
+      end else if (chroma_stage_move) begin
+        chroma_index <= chroma_index + 2'd1;
+      end
+      if (chroma_stage_move) begin
+        chroma_stage_valid <= 1'b1;
+      end else if (chroma_out_move) begin
+        chroma_stage_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (chroma_stage_move) begin
+      chroma_hood <= chroma_hood_next;
+      chroma_original <= chroma_org_word[chroma_index * 10 +: 10];
+      chroma_stage_comp <= item_comp;
+      chroma_stage_last <= item_last;
+    end
+  end
+
+  // lane outputs
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      lane_valid <= '0;
+      lane_class <= '0;
+      lane_resid <= '0;
+      lane_ctu_last <= '0;
+    end else begin
+      for (int j = 0; j < 2; j++) begin
+        if (luma_out_move) begin
+          lane_valid[j] <= 1'b1;
+          lane_class[j] <= {luma_hood[j][0][9:6], edge_type(luma_hood[j])};
+          lane_resid[j] <= residual(luma_original[j], luma_hood[j][0]);
+          lane_ctu_last[j] <= luma_stage_last;
+        end else if (lane_ready[j]) begin
+          lane_valid[j] <= 1'b0;
+        end
+      end
+      if (chroma_out_move) begin
+        lane_valid[2] <= 1'b1;
+        lane_class[2] <= {1'b0, chroma_stage_comp, chroma_hood[0][9:8], edge_type(chroma_hood)};
+        lane_resid[2] <= residual(chroma_original, chroma_hood[0]);
+        lane_ctu_last[2] <= chroma_stage_last;
+      end else if (lane_ready[2]) begin
+        lane_valid[2] <= 1'b0;
+      end
+    end
+  end
+
+  // root clock gate
+  // Stored originals alone make no progress, so they leave the gate closed.
+  assign root_enable = rst | reset_tail | org_s_valid | area_desc_valid | lp_valid | cp_valid
+                     | org_valid | desc_valid | pair_valid | chroma_valid
+                     | luma_stage_valid | chroma_stage_valid | (|lane_valid);
+
+  clock_gate u_root_gate (
+    .clk_in(clk),
+    .enable(root_enable),
+    .test_enable(test_mode),
+    .clk_out(unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
+    reset_tail <= rst;
+  end
+
+endmodule

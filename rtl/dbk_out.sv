@@ -1,0 +1,456 @@
+// Output window of the deblocked area, its classifier rings, and the readers behind them.
+// At area_copy the whole filtered window is copied, and the dbk link, the luma pair stream
+// and the chroma item stream then read it each at its own pace. The left ring (window
+// column -1) is kept per region row of the CTU from the left area's column 15. The top
+// ring (row -1) is the previous area's row 15, or at the top of a CTU row it is read from
+// the deblocked-row store, whose copy of the corner sample was overwritten (we take that
+// one from the left ring). The window is free again once every reader and the store
+// traffic have finished with it.
+module dbk_out
+  import hacksaw_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   test_mode,
+
+  input  logic                   area_copy,
+  input  region_t                area_region,
+  input  cfg_t                   area_cfg,
+  output logic                   area_ready,
+  input  logic [19:0][19:0][9:0] luma,
+  input  logic [10:0][10:0][9:0] cb,
+  input  logic [10:0][10:0][9:0] cr,
+
+  output logic                   dbk_valid,
+  output logic [39:0]            dbk_data,
+  input  logic                   dbk_ready,
+
+  output logic                   lp_valid,
+  output logic [2:0][3:0][9:0]   lp_patch,
+  output logic [2:0][3:0]        lp_outside,
+  output logic                   lp_ctu_last,
+  input  logic                   lp_ready,
+
+  output logic                   cp_valid,
+  output logic                   cp_comp,
+  output logic [2:0][2:0][9:0]   cp_patch,
+  output logic [2:0][2:0]        cp_outside,
+  output logic                   cp_ctu_last,
+  input  logic                   cp_ready,
+
+  output logic [2:0]             dbk_row_ce,
+  output logic [2:0]             dbk_row_we,
+  output logic [2:0][7:0]        dbk_row_addr,
+  output logic [2:0][127:0]      dbk_row_wd,
+  input  logic [2:0][127:0]      dbk_row_rd,
+
+  input  logic                   sig_req_valid,
+  input  logic                   sig_req_write,
+  input  logic [5:0]             sig_req_cx,
+  input  logic [63:0]            sig_req_data,
+  output logic                   sig_req_ready,
+  output logic                   sig_rsp_valid,
+  output logic [63:0]            sig_rsp_data
+);
+
+  logic unit_clk;
+  logic root_enable;
+
+  logic link_busy;
+  logic luma_busy;
+  logic chroma_busy;
+  logic port_busy;
+  logic sig_busy;
+
+  // area state
+  region_t    region;
+  logic       held;
+  logic       area_start;
+  logic       luma_pending;
+  logic       chroma_pending;
+  logic       luma_ring_ok;
+  logic       chroma_ring_ok;
+  logic [6:0] col_third;
+  logic [1:0] col_phase;
+
+  logic       luma_start;
+  logic       chroma_start;
+  logic       luma_ring_done;
+  logic       chroma_ring_done;
+  logic       ring_read;
+  logic [3:0] digit_sum;
+  logic [15:0] third_product;
+
+  // The store position of a region column needs x / 3 and x mod 3. The remainder comes
+  // from the sum of the base-4 digits of x; x / 3 is floor(171x / 512), exact for x < 256.
+  assign digit_sum = {2'b00, area_region.x[1:0]} + {2'b00, area_region.x[3:2]}
+                   + {2'b00, area_region.x[5:4]} + {2'b00, area_region.x[7:6]};
+  assign third_product = {8'd0, area_region.x} * 16'd171;
+  assign ring_read = area_region.ctu_top & ~area_region.first_row;
+
+  always_ff @(posedge unit_clk) begin
+    if (area_copy) begin
+      region <= area_region;
+      col_third <= third_product[15:9];
+      col_phase <= 2'(digit_sum % 4'd3);
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      held <= 1'b0;
+      area_start <= 1'b0;
+      luma_pending <= 1'b0;
+      chroma_pending <= 1'b0;
+      luma_ring_ok <= 1'b0;
+      chroma_ring_ok <= 1'b0;
+    end else begin
+      area_start <= area_copy;
+      if (area_copy)
+        held <= 1'b1;
+
+      if (area_copy)
+        luma_pending <= 1'b1;
+      else if (luma_start)
+        luma_pending <= 1'b0;
+
+      if (area_copy)
+        chroma_pending <= 1'b1;
+      else if (chroma_start)
+        chroma_pending <= 1'b0;
+
+      if (area_copy)
+        luma_ring_ok <= ~ring_read;
+      else if (luma_ring_done)
+        luma_ring_ok <= 1'b1;
+
+      if (area_copy)
+        chroma_ring_ok <= ~ring_read;
+      else if (chroma_ring_done)
+        chroma_ring_ok <= 1'b1;
+    end
+  end
+
+  assign luma_start = luma_pending & luma_ring_ok;
+  assign chroma_start = chroma_pending & chroma_ring_ok;
+
+  assign area_ready = ~rst & ~(area_start | luma_pending | chroma_pending
+                               | link_busy | luma_busy | chroma_busy | port_busy);
+
+  // root gate
+  assign root_enable = rst | area_copy | area_start | luma_pending | chroma_pending
+                     | link_busy | luma_busy | chroma_busy | port_busy
+                     | dbk_valid | lp_valid | cp_valid | sig_req_valid | sig_busy;
+
+  clock_gate u_root_gate (
+    .clk_in(clk),
+    .enable(root_enable),
+    .test_enable(test_mode),
+    .clk_out(unit_clk)
+  );
+
+  // output window, one gate per row
+  logic [19:0][19:0][9:0] window_luma;
+  logic [10:0][10:0][9:0] window_cb;
+  logic [10:0][10:0][9:0] window_cr;
+  logic                   window_enable;
+
+  assign window_enable = area_copy | rst;
+
+  for (genvar r = 0; r < 20; r++) begin : g_luma_row
+    logic row_clk;
+
+    clock_gate u_row_gate (
+      .clk_in(unit_clk),
+      .enable(window_enable),
+      .test_enable(test_mode),
+      .clk_out(row_clk)
+    );
+
+    logic [19:0][9:0] row_samples;
+
+    always_ff @(posedge row_clk) begin
+      row_samples <= luma[r];
+    end
+
+    assign window_luma[r] = row_samples;
+  end
+
+  for (genvar r = 0; r < 11; r++) begin : g_chroma_row
+    logic row_clk;
+
+    clock_gate u_row_gate (
+      .clk_in(unit_clk),
+      .enable(window_enable),
+      .test_enable(test_mode),
+      .clk_out(row_clk)
+    );
+
+    logic [10:0][9:0] cb_samples;
+    logic [10:0][9:0] cr_samples;
+
+    always_ff @(posedge row_clk) begin
+      cb_samples <= cb[r];
+      cr_samples <= cr[r];
+    end
+
+    assign window_cb[r] = cb_samples;
+    assign window_cr[r] = cr_samples;
+  end
+
+  // top ring
+  logic                top_clk;
+  logic                top_enable;
+  logic [19:0][9:0]    top_luma;
+  logic [10:0][9:0]    top_cb;
+  logic [10:0][9:0]    top_cr;
+  logic [19:0]         top_luma_en;
+  logic [19:0][9:0]    top_luma_value;
+  logic [10:0]         top_cb_en;
+  logic [10:0][9:0]    top_cb_value;
+  logic [10:0]         top_cr_en;
+  logic [10:0][9:0]    top_cr_value;
+
+  // The copy always moves row 15 into the ring. A top area replaces it with the store words.
+  assign top_enable = area_copy | (|top_luma_en) | (|top_cb_en) | (|top_cr_en) | rst;
+
+  clock_gate u_top_gate (
+    .clk_in(unit_clk),
+    .enable(top_enable),
+    .test_enable(test_mode),
+    .clk_out(top_clk)
+  );
+
+  always_ff @(posedge top_clk) begin
+    for (int c = 0; c < 20; c++) begin
+      if (area_copy)
+        top_luma[c] <= window_luma[15][c];
+      else if (top_luma_en[c])
+        top_luma[c] <= top_luma_value[c];
+    end
+    for (int c = 0; c < 11; c++) begin
+      if (area_copy)
+        top_cb[c] <= window_cb[7][c];
+      else if (top_cb_en[c])
+        top_cb[c] <= top_cb_value[c];
+      if (area_copy)
+        top_cr[c] <= window_cr[7][c];
+      else if (top_cr_en[c])
+        top_cr[c] <= top_cr_value[c];
+    end
+  end
+
+  // Left ring of each region row: rows -1 to 19 (chroma -1 to 10) of the area's column 15
+  // (chroma 7), saved when the next area is copied. Row -1 is that area's top ring.
+  logic [3:0][20:0][9:0] left_luma;
+  logic [3:0][11:0][9:0] left_cb;
+  logic [3:0][11:0][9:0] left_cr;
+
+  for (genvar q = 0; q < 4; q++) begin : g_left_ring
+    logic left_clk;
+    logic left_enable;
+
+    assign left_enable = (area_copy & held & (region.q == 2'(q))) | rst;
+
+    clock_gate u_left_gate (
+      .clk_in(unit_clk),
+      .enable(left_enable),
+      .test_enable(test_mode),
+      .clk_out(left_clk)
+    );
+
+    logic [20:0][9:0] luma_samples;
+    logic [11:0][9:0] cb_samples;
+    logic [11:0][9:0] cr_samples;
+
+    always_ff @(posedge left_clk) begin
+      luma_samples[0] <= top_luma[15];
+      cb_samples[0] <= top_cb[7];
+      cr_samples[0] <= top_cr[7];
+      for (int r = 0; r < 20; r++)
+        luma_samples[r + 1] <= window_luma[r][15];
+      for (int r = 0; r < 11; r++) begin
+        cb_samples[r + 1] <= window_cb[r][7];
+        cr_samples[r + 1] <= window_cr[r][7];
+      end
+    end
+
+    assign left_luma[q] = luma_samples;
+    assign left_cb[q] = cb_samples;
+    assign left_cr[q] = cr_samples;
+  end
+
+  // Window rows extended by the rings: index 0 is row -1, index r + 1 window row r, and
+  // sample 0 of each row is column -1. Rows past the window only ever lie below the
+  // picture and read as zero.
+  logic [20:0][9:0]       left_luma_now;
+  logic [11:0][9:0]       left_cb_now;
+  logic [11:0][9:0]       left_cr_now;
+  logic [21:0][20:0][9:0] luma_ext;
+  logic [12:0][11:0][9:0] cb_ext;
+  logic [12:0][11:0][9:0] cr_ext;
+
+  assign left_luma_now = left_luma[region.q];
+  assign left_cb_now = left_cb[region.q];
+  assign left_cr_now = left_cr[region.q];
+
+  always_comb begin
+    luma_ext[0] = {top_luma, left_luma_now[0]};
+    for (int r = 0; r < 20; r++)
+      luma_ext[r + 1] = {window_luma[r], left_luma_now[r + 1]};
+    luma_ext[21] = '0;
+    cb_ext[0] = {top_cb, left_cb_now[0]};
+    cr_ext[0] = {top_cr, left_cr_now[0]};
+    for (int r = 0; r < 11; r++) begin
+      cb_ext[r + 1] = {window_cb[r], left_cb_now[r + 1]};
+      cr_ext[r + 1] = {window_cr[r], left_cr_now[r + 1]};
+    end
+    cb_ext[12] = '0;
+    cr_ext[12] = '0;
+  end
+
+  // first three rows of each plane, one row above the area's first
+  logic [2:0][20:0][9:0] luma_start_rows;
+  logic [2:0][11:0][9:0] cb_start_rows;
+  logic [2:0][11:0][9:0] cr_start_rows;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      luma_start_rows[i] = region.first_row ? luma_ext[i + 4] : luma_ext[i];
+      cb_start_rows[i] = region.first_row ? cb_ext[i + 3] : cb_ext[i];
+      cr_start_rows[i] = region.first_row ? cr_ext[i + 3] : cr_ext[i];
+    end
+  end
+
+  // One row port per plane. A classifier stream takes it for one cycle in each row to
+  // fetch its row after next, and the dbk link uses it in every other cycle.
+  logic             luma_claim;
+  logic [4:0]       luma_stream_index;
+  logic [4:0]       luma_link_index;
+  logic [4:0]       luma_port_index;
+  logic [20:0][9:0] luma_port_row;
+  logic             chroma_claim;
+  logic             chroma_stream_comp;
+  logic [3:0]       chroma_stream_index;
+  logic             chroma_link_comp;
+  logic [3:0]       chroma_link_index;
+  logic             chroma_port_comp;
+  logic [3:0]       chroma_port_index;
+  logic [11:0][9:0] chroma_port_row;
+
+  assign luma_port_index = luma_claim ? luma_stream_index : luma_link_index;
+  assign luma_port_row = luma_ext[luma_port_index];
+  assign chroma_port_comp = chroma_claim ? chroma_stream_comp : chroma_link_comp;
+  assign chroma_port_index = chroma_claim ? chroma_stream_index : chroma_link_index;
+  assign chroma_port_row = chroma_port_comp ? cr_ext[chroma_port_index] : cb_ext[chroma_port_index];
+
+  // readers
+  dbk_link_words u_link (
+    .clk(unit_clk),
+    .rst(rst),
+    .test_mode(test_mode),
+    .start(area_start),
+    .first_row(region.first_row),
+    .last_row(region.last_row),
+    .first_col(region.first_col),
+    .last_col(region.last_col),
+    .busy(link_busy),
+    .luma_index(luma_link_index),
+    .luma_free(~luma_claim),
+    .luma_row(luma_port_row),
+    .chroma_comp(chroma_link_comp),
+    .chroma_index(chroma_link_index),
+    .chroma_free(~chroma_claim),
+    .chroma_row(chroma_port_row),
+    .dbk_valid(dbk_valid),
+    .dbk_data(dbk_data),
+    .dbk_ready(dbk_ready)
+  );
+
+  luma_pair_stream u_luma_stream (
+    .clk(unit_clk),
+    .rst(rst),
+    .test_mode(test_mode),
+    .start(luma_start),
+    .first_row(region.first_row),
+    .last_row(region.last_row),
+    .first_col(region.first_col),
+    .last_col(region.last_col),
+    .ctu_last(region.ctu_last),
+    .start_rows(luma_start_rows),
+    .busy(luma_busy),
+    .port_claim(luma_claim),
+    .port_index(luma_stream_index),
+    .port_row(luma_port_row),
+    .lp_valid(lp_valid),
+    .lp_patch(lp_patch),
+    .lp_outside(lp_outside),
+    .lp_ctu_last(lp_ctu_last),
+    .lp_ready(lp_ready)
+  );
+
+  chroma_item_stream u_chroma_stream (
+    .clk(unit_clk),
+    .rst(rst),
+    .test_mode(test_mode),
+    .start(chroma_start),
+    .first_row(region.first_row),
+    .last_row(region.last_row),
+    .first_col(region.first_col),
+    .last_col(region.last_col),
+    .ctu_last(region.ctu_last),
+    .start_rows_cb(cb_start_rows),
+    .start_rows_cr(cr_start_rows),
+    .busy(chroma_busy),
+    .port_claim(chroma_claim),
+    .port_comp(chroma_stream_comp),
+    .port_index(chroma_stream_index),
+    .port_row(chroma_port_row),
+    .cp_valid(cp_valid),
+    .cp_comp(cp_comp),
+    .cp_patch(cp_patch),
+    .cp_outside(cp_outside),
+    .cp_ctu_last(cp_ctu_last),
+    .cp_ready(cp_ready)
+  );
+
+  // deblocked-row store and signatures
+  dbk_row_port u_row_port (
+    .clk(unit_clk),
+    .rst(rst),
+    .test_mode(test_mode),
+    .start(area_start),
+    .do_read(region.ctu_top & ~region.first_row),
+    .do_write(region.ctu_bottom & ~region.last_row),
+    .first_col(region.first_col),
+    .last_col(region.last_col),
+    .col_third(col_third),
+    .col_phase(col_phase),
+    .luma_row(window_luma[15]),
+    .cb_row(window_cb[7]),
+    .cr_row(window_cr[7]),
+    .busy(port_busy),
+    .top_luma_en(top_luma_en),
+    .top_luma_value(top_luma_value),
+    .top_cb_en(top_cb_en),
+    .top_cb_value(top_cb_value),
+    .top_cr_en(top_cr_en),
+    .top_cr_value(top_cr_value),
+    .luma_ring_done(luma_ring_done),
+    .chroma_ring_done(chroma_ring_done),
+    .dbk_row_ce(dbk_row_ce),
+    .dbk_row_we(dbk_row_we),
+    .dbk_row_addr(dbk_row_addr),
+    .dbk_row_wd(dbk_row_wd),
+    .dbk_row_rd(dbk_row_rd),
+    .sig_req_valid(sig_req_valid),
+    .sig_req_write(sig_req_write),
+    .sig_req_cx(sig_req_cx),
+    .sig_req_data(sig_req_data),
+    .sig_req_ready(sig_req_ready),
+    .sig_busy(sig_busy),
+    .sig_rsp_valid(sig_rsp_valid),
+    .sig_rsp_data(sig_rsp_data)
+  );
+
+endmodule

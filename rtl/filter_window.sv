@@ -1,0 +1,260 @@
+// The deblocking window holds 20x20 luma samples and 11x11 of each chroma component
+// in flops. Region loading writes it through the rec, strip, top-row and shift ports,
+// and the filter lines write their results back by pass and step. Luma line l always
+// serves edge 4 (l < 2) or 12 (l >= 2) on the rows or columns of parity l % 2, and
+// chroma line 0 serves Cb and line 1 Cr, so every sample has at most one filter
+// writer in each pass. Every window row sits behind its own clock gate.
+module filter_window (
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        test_mode,
+
+  // region loading
+  input  logic                        rec_we,
+  input  logic [6:0]                  rec_index,
+  input  logic [39:0]                 rec_data,
+  input  logic                        strip_we,
+  input  logic [3:0]                  strip_index,
+  input  logic [119:0]                strip_data,
+  input  logic                        top_we,
+  input  logic [1:0]                  top_plane,
+  input  logic [1:0]                  top_row,
+  input  logic [199:0]                top_data,
+  input  logic                        shift_up,
+
+  // filter write-back
+  input  logic                        filter_busy,
+  input  logic [7:0]                  line_vertical,
+  input  logic [9:0]                  line_horizontal,
+  input  logic [3:0][5:0]             luma_line_write,
+  input  logic [3:0][5:0][9:0]        luma_line_data,
+  input  logic [1:0][3:0]             chroma_line_write,
+  input  logic [1:0][3:0][9:0]        chroma_line_data,
+
+  // contents
+  output logic [19:0][19:0][9:0]      luma,
+  output logic [10:0][10:0][9:0]      cb,
+  output logic [10:0][10:0][9:0]      cr
+);
+
+  // root gate
+  logic window_enable;
+  logic window_clock;
+
+  assign window_enable = rec_we | strip_we | top_we | shift_up | filter_busy | rst;
+
+  clock_gate u_window_gate (
+    .clk_in      (clk),
+    .enable      (window_enable),
+    .test_enable (test_mode),
+    .clk_out     (window_clock)
+  );
+
+  // load decode
+  logic [95:0] rec_hit;
+  logic [9:0]  strip_hit;
+  logic [2:0]  top_plane_hit;
+
+  always_comb begin
+    for (int w = 0; w < 96; w++)
+      rec_hit[w] = rec_we && rec_index == 7'(w);
+    for (int w = 0; w < 10; w++)
+      strip_hit[w] = strip_we && strip_index == 4'(w);
+    for (int p = 0; p < 3; p++)
+      top_plane_hit[p] = top_we && top_plane == 2'(p);
+  end
+
+  // filter writes by row
+  logic       filter_horizontal;
+  logic [3:0] luma_line_active;
+  logic [1:0] chroma_line_active;
+
+  assign filter_horizontal = |line_horizontal;
+
+  for (genvar l = 0; l < 4; l++) begin : g_luma_active
+    assign luma_line_active[l] = |luma_line_write[l];
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_chroma_active
+    assign chroma_line_active[m] = |chroma_line_write[m];
+  end
+
+  // luma rows
+  for (genvar r = 0; r < 20; r++) begin : g_luma_row
+    localparam bit ROW_VERTICAL = r >= 4;
+    localparam bit ROW_HORIZONTAL = (r >= 1 && r <= 6) || (r >= 9 && r <= 14);
+    localparam int ROW_STEP = ROW_VERTICAL ? (r - 4) / 2 : 0;
+    localparam int ROW_PARITY = ROW_VERTICAL ? (r - 4) % 2 : 0;
+    localparam int ROW_EDGE = (r < 8) ? 0 : 1;
+    localparam int ROW_SLOT = ROW_HORIZONTAL ? r - 8 * ROW_EDGE - 1 : 0;
+
+    logic row_load;
+    logic row_vertical;
+    logic row_horizontal;
+    logic row_enable;
+    logic row_clock;
+
+    if (r < 4) begin : g_top_load
+      assign row_load = (top_plane_hit[0] && top_row == 2'(r)) || shift_up;
+    end
+    else begin : g_region_load
+      assign row_load = (|rec_hit[4 * (r - 4) +: 4]) || strip_hit[(r - 4) / 3];
+    end
+
+    assign row_vertical = ROW_VERTICAL && line_vertical[ROW_STEP] && (luma_line_active[ROW_PARITY] || luma_line_active[2 + ROW_PARITY]);
+    assign row_horizontal = ROW_HORIZONTAL && filter_horizontal && (luma_line_write[2 * ROW_EDGE][ROW_SLOT] || luma_line_write[2 * ROW_EDGE + 1][ROW_SLOT]);
+    assign row_enable = row_load | row_vertical | row_horizontal | rst;
+
+    clock_gate u_row_gate (
+      .clk_in      (window_clock),
+      .enable      (row_enable),
+      .test_enable (test_mode),
+      .clk_out     (row_clock)
+    );
+
+    for (genvar c = 0; c < 20; c++) begin : g_sample
+      logic [9:0] sample_q;
+      logic [9:0] sample_next;
+
+      // sources that exist at this position
+      localparam bit HAS_TOP = r < 4;
+      localparam bit HAS_REC = r >= 4 && c >= 4;
+      localparam bit HAS_STRIP = r >= 4 && c < 4;
+      localparam bit HAS_VERTICAL = r >= 4 && ((c >= 1 && c <= 6) || (c >= 9 && c <= 14));
+      localparam bit HAS_HORIZONTAL = c >= 1 && ((r >= 1 && r <= 6) || (r >= 9 && r <= 14));
+
+      // writers and slots
+      localparam int REC_WORD = HAS_REC ? 4 * (r - 4) + (c - 4) / 4 : 0;
+      localparam int REC_LANE = HAS_REC ? (c - 4) % 4 : 0;
+      localparam int STRIP_WORD = HAS_STRIP ? (r - 4) / 3 : 0;
+      localparam int STRIP_LANE = HAS_STRIP ? 4 * ((r - 4) % 3) + c : 0;
+      localparam int V_EDGE = (c < 8) ? 0 : 1;
+      localparam int V_LINE = HAS_VERTICAL ? 2 * V_EDGE + (r - 4) % 2 : 0;
+      localparam int V_STEP = HAS_VERTICAL ? (r - 4) / 2 : 0;
+      localparam int V_SLOT = HAS_VERTICAL ? c - 8 * V_EDGE - 1 : 0;
+      localparam int H_EDGE = (r < 8) ? 0 : 1;
+      localparam int H_LINE = HAS_HORIZONTAL ? 2 * H_EDGE + (c - 1) % 2 : 0;
+      localparam int H_STEP = HAS_HORIZONTAL ? (c - 1) / 2 : 0;
+      localparam int H_SLOT = HAS_HORIZONTAL ? r - 8 * H_EDGE - 1 : 0;
+
+      logic top_write;
+      logic shift_write;
+      logic rec_write;
+      logic strip_write;
+      logic vertical_write;
+      logic horizontal_write;
+      logic hold;
+
+      assign top_write = HAS_TOP && top_plane_hit[0] && top_row == 2'(r);
+      assign shift_write = HAS_TOP && shift_up;
+      assign rec_write = HAS_REC && rec_hit[REC_WORD];
+      assign strip_write = HAS_STRIP && strip_hit[STRIP_WORD];
+      assign vertical_write = HAS_VERTICAL && line_vertical[V_STEP] && luma_line_write[V_LINE][V_SLOT];
+      assign horizontal_write = HAS_HORIZONTAL && line_horizontal[H_STEP] && luma_line_write[H_LINE][H_SLOT];
+
+      // Writers never meet on one sample, so the select is a plain AND-OR.
+      assign hold = !(top_write || shift_write || rec_write || strip_write || vertical_write || horizontal_write);
+      assign sample_next = ({10{horizontal_write}} & luma_line_data[H_LINE][H_SLOT])
+                         | ({10{vertical_write}} & luma_line_data[V_LINE][V_SLOT])
+                         | ({10{strip_write}} & strip_data[10 * STRIP_LANE +: 10])
+                         | ({10{rec_write}} & rec_data[10 * REC_LANE +: 10])
+                         | ({10{top_write}} & top_data[10 * c +: 10])
+                         | ({10{shift_write}} & luma[(r + 16) % 20][c])
+                         | ({10{hold}} & sample_q);
+
+      always_ff @(posedge row_clock)
+        sample_q <= sample_next;
+
+      assign luma[r][c] = sample_q;
+    end
+  end
+
+  // chroma rows, Cb (k = 0) and Cr (k = 1)
+  for (genvar k = 0; k < 2; k++) begin : g_chroma
+    logic [10:0][10:0][9:0] plane;
+
+    for (genvar r = 0; r < 11; r++) begin : g_row
+      localparam bit ROW_VERTICAL = r >= 3;
+      localparam bit ROW_HORIZONTAL = r >= 1 && r <= 4;
+      localparam int ROW_STEP = ROW_VERTICAL ? r - 3 : 0;
+      localparam int ROW_SLOT = ROW_HORIZONTAL ? r - 1 : 0;
+
+      logic row_load;
+      logic row_vertical;
+      logic row_horizontal;
+      logic row_enable;
+      logic row_clock;
+
+      if (r < 3) begin : g_top_load
+        assign row_load = (top_plane_hit[1 + k] && top_row == 2'(r)) || shift_up;
+      end
+      else begin : g_region_load
+        assign row_load = (|rec_hit[64 + 16 * k + 2 * (r - 3) +: 2]) || strip_hit[6 + 2 * k + (r - 3) / 4];
+      end
+
+      assign row_vertical = ROW_VERTICAL && line_vertical[ROW_STEP] && chroma_line_active[k];
+      assign row_horizontal = ROW_HORIZONTAL && filter_horizontal && chroma_line_write[k][ROW_SLOT];
+      assign row_enable = row_load | row_vertical | row_horizontal | rst;
+
+      clock_gate u_row_gate (
+        .clk_in      (window_clock),
+        .enable      (row_enable),
+        .test_enable (test_mode),
+        .clk_out     (row_clock)
+      );
+
+      for (genvar c = 0; c < 11; c++) begin : g_sample
+        logic [9:0] sample_q;
+        logic [9:0] sample_next;
+
+        localparam bit HAS_TOP = r < 3;
+        localparam bit HAS_REC = r >= 3 && c >= 3;
+        localparam bit HAS_STRIP = r >= 3 && c < 3;
+        localparam bit HAS_VERTICAL = r >= 3 && c >= 1 && c <= 4;
+        localparam bit HAS_HORIZONTAL = r >= 1 && r <= 4 && c >= 1;
+
+        localparam int REC_WORD = HAS_REC ? 64 + 16 * k + 2 * (r - 3) + (c - 3) / 4 : 0;
+        localparam int REC_LANE = HAS_REC ? (c - 3) % 4 : 0;
+        localparam int STRIP_WORD = HAS_STRIP ? 6 + 2 * k + (r - 3) / 4 : 0;
+        localparam int STRIP_LANE = HAS_STRIP ? 3 * ((r - 3) % 4) + c : 0;
+        localparam int V_STEP = HAS_VERTICAL ? r - 3 : 0;
+        localparam int V_SLOT = HAS_VERTICAL ? c - 1 : 0;
+        localparam int H_STEP = HAS_HORIZONTAL ? c - 1 : 0;
+        localparam int H_SLOT = HAS_HORIZONTAL ? r - 1 : 0;
+
+        logic top_write;
+        logic shift_write;
+        logic rec_write;
+        logic strip_write;
+        logic vertical_write;
+        logic horizontal_write;
+        logic hold;
+
+        assign top_write = HAS_TOP && top_plane_hit[1 + k] && top_row == 2'(r);
+        assign shift_write = HAS_TOP && shift_up;
+        assign rec_write = HAS_REC && rec_hit[REC_WORD];
+        assign strip_write = HAS_STRIP && strip_hit[STRIP_WORD];
+        assign vertical_write = HAS_VERTICAL && line_vertical[V_STEP] && chroma_line_write[k][V_SLOT];
+        assign horizontal_write = HAS_HORIZONTAL && line_horizontal[H_STEP] && chroma_line_write[k][H_SLOT];
+
+        assign hold = !(top_write || shift_write || rec_write || strip_write || vertical_write || horizontal_write);
+        assign sample_next = ({10{horizontal_write}} & chroma_line_data[k][H_SLOT])
+                           | ({10{vertical_write}} & chroma_line_data[k][V_SLOT])
+                           | ({10{strip_write}} & strip_data[10 * STRIP_LANE +: 10])
+                           | ({10{rec_write}} & rec_data[10 * REC_LANE +: 10])
+                           | ({10{top_write}} & top_data[10 * c +: 10])
+                           | ({10{shift_write}} & plane[(r + 8) % 11][c])
+                           | ({10{hold}} & sample_q);
+
+        always_ff @(posedge row_clock)
+          sample_q <= sample_next;
+
+        assign plane[r][c] = sample_q;
+      end
+    end
+  end
+
+  assign cb = g_chroma[0].plane;
+  assign cr = g_chroma[1].plane;
+
+endmodule

@@ -1,0 +1,68 @@
+// Skid buffers of the rec, org and side links
+module link_in (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_mode,
+  input  logic        links_open,
+
+  input  logic        rec_valid,
+  input  logic [39:0] rec_data,
+  output logic        rec_ready,
+  input  logic        org_valid,
+  input  logic [39:0] org_data,
+  output logic        org_ready,
+  input  logic        side_valid,
+  input  logic [31:0] side_data,
+  output logic        side_ready,
+
+  output logic        rec_s_valid,
+  output logic [39:0] rec_s_data,
+  input  logic        rec_s_ready,
+  output logic        side_s_valid,
+  output logic [31:0] side_s_data,
+  input  logic        side_s_ready,
+  output logic        org_s_valid,
+  output logic [39:0] org_s_data,
+  input  logic        org_s_ready
+);
+
+  skid_buffer #(.WIDTH(40)) u_rec (
+    .clk       (clk),
+    .rst       (rst),
+    .test_mode (test_mode),
+    .open      (links_open),
+    .in_valid  (rec_valid),
+    .in_data   (rec_data),
+    .in_ready  (rec_ready),
+    .out_valid (rec_s_valid),
+    .out_data  (rec_s_data),
+    .out_ready (rec_s_ready)
+  );
+
+  skid_buffer #(.WIDTH(40)) u_org (
+    .clk       (clk),
+    .rst       (rst),
+    .test_mode (test_mode),
+    .open      (links_open),
+    .in_valid  (org_valid),
+    .in_data   (org_data),
+    .in_ready  (org_ready),
+    .out_valid (org_s_valid),
+    .out_data  (org_s_data),
+    .out_ready (org_s_ready)
+  );
+
+  skid_buffer #(.WIDTH(32)) u_side (
+    .clk       (clk),
+    .rst       (rst),
+    .test_mode (test_mode),
+    .open      (links_open),
+    .in_valid  (side_valid),
+    .in_data   (side_data),
+    .in_ready  (side_ready),
+    .out_valid (side_s_valid),
+    .out_data  (side_s_data),
+    .out_ready (side_s_ready)
+  );
+
+endmodule

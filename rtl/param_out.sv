@@ -1,0 +1,106 @@
+// Parameter word FIFO and par link registers
+module param_out (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_mode,
+  input  logic        pw_valid,
+  input  logic [63:0] pw_data,
+  output logic        pw_ready,
+  output logic        par_valid,
+  output logic [63:0] par_data,
+  input  logic        par_ready
+);
+
+  localparam int DEPTH = 4;
+
+  logic              unit_clk;
+  logic              out_clk;
+  logic [DEPTH-1:0]  entry_clk;
+
+  logic [63:0]       entry_word [DEPTH];
+  logic [1:0]        write_ptr_q;
+  logic [1:0]        read_ptr_q;
+  logic [2:0]        count_q;
+  logic              ready_q;
+  logic              par_valid_q;
+  logic [63:0]       par_data_q;
+
+  logic              push;
+  logic              advance;
+  logic              pop;
+  logic [2:0]        count_next;
+  logic              active;
+
+  assign push = pw_valid & ready_q;
+  assign advance = !par_valid_q | par_ready;
+  assign pop = advance & (count_q != 3'd0);
+  assign count_next = count_q + {2'b00, push} - {2'b00, pop};
+  assign active = pw_valid | (count_q != 3'd0) | par_valid_q;
+
+  // unit gate
+  clock_gate u_unit_gate (
+    .clk_in      (clk),
+    .enable      (active | rst),
+    .test_enable (test_mode),
+    .clk_out     (unit_clk)
+  );
+
+  // pointers and flags
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      write_ptr_q <= 2'd0;
+      read_ptr_q <= 2'd0;
+      count_q <= 3'd0;
+      ready_q <= 1'b0;
+      par_valid_q <= 1'b0;
+    end
+    else begin
+      if (push) begin
+        write_ptr_q <= write_ptr_q + 2'd1;
+      end
+      if (pop) begin
+        read_ptr_q <= read_ptr_q + 2'd1;
+      end
+      count_q <= count_next;
+      ready_q <= count_next < 3'(DEPTH);
+      if (advance) begin
+        par_valid_q <= count_q != 3'd0;
+      end
+    end
+  end
+
+  // FIFO entries
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    clock_gate u_entry_gate (
+      .clk_in      (unit_clk),
+      .enable      (push & (write_ptr_q == 2'(i)) | rst),
+      .test_enable (test_mode),
+      .clk_out     (entry_clk[i])
+    );
+
+    logic [63:0] word_q;
+
+    always_ff @(posedge entry_clk[i]) begin
+      word_q <= pw_data;
+    end
+
+    assign entry_word[i] = word_q;
+  end
+
+  // output word
+  clock_gate u_out_gate (
+    .clk_in      (unit_clk),
+    .enable      (pop | rst),
+    .test_enable (test_mode),
+    .clk_out     (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    par_data_q <= entry_word[read_ptr_q];
+  end
+
+  assign pw_ready = ready_q;
+  assign par_valid = par_valid_q;
+  assign par_data = par_data_q;
+
+endmodule

@@ -1,0 +1,174 @@
+// Pre-filter row packer: bottom window rows into 12-sample SRAM words
+// Each of the ten rows (luma 0..3, Cb 0..2, Cr 0..2) keeps the samples of its
+// unfinished word from the previous region column. A row is packed as the kept
+// samples followed by the window row, and word k of that sequence is formed in one
+// cycle; the kept samples are renewed on the row's last word. The selected window
+// row also serves as the next region's top row.
+module prefilter_packer (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   test_mode,
+
+  // window rows 16..19 and chroma rows 8..10
+  input  logic [3:0][19:0][9:0]  luma_rows,
+  input  logic [2:0][10:0][9:0]  cb_rows,
+  input  logic [2:0][10:0][9:0]  cr_rows,
+
+  // row 0..9 and word of the row, one-hot, and the column alignment
+  input  logic [9:0]             row_hot,
+  input  logic [2:0]             word_hot,
+  input  logic [3:0]             luma_offset,
+  input  logic [3:0]             chroma_offset,
+  input  logic                   update,
+
+  // side information of blocks 2x-4 .. 2x+1 of the bottom block row
+  input  logic [5:0][15:0]       bottom_side,
+
+  output logic [127:0]           packed_word,
+  output logic [19:0][9:0]       row_samples
+);
+
+  // word and alignment selects
+  logic [2:0][2:0] luma_hot;
+  logic [1:0][2:0] chroma_hot;
+  logic [2:0]      luma_align;
+  logic [2:0]      chroma_align;
+
+  always_comb begin
+    luma_align[0] = luma_offset == 4'd0;
+    luma_align[1] = luma_offset == 4'd4;
+    luma_align[2] = luma_offset == 4'd8;
+    chroma_align[0] = chroma_offset == 4'd9;
+    chroma_align[1] = chroma_offset == 4'd5;
+    chroma_align[2] = chroma_offset == 4'd1;
+    for (int k = 0; k < 3; k++)
+      for (int p = 0; p < 3; p++)
+        luma_hot[k][p] = word_hot[k] && luma_align[p];
+    for (int k = 0; k < 2; k++)
+      for (int p = 0; p < 3; p++)
+        chroma_hot[k][p] = word_hot[k] && chroma_align[p];
+  end
+
+  // kept samples, right-aligned
+  logic [3:0][7:0][9:0] luma_pending;
+  logic [5:0][8:0][9:0] chroma_pending;
+
+  for (genvar r = 0; r < 4; r++) begin : g_luma_keep
+    logic            keep_clock;
+    logic [7:0][9:0] kept;
+
+    clock_gate u_keep_gate (
+      .clk_in      (clk),
+      .enable      ((update && row_hot[r]) || rst),
+      .test_enable (test_mode),
+      .clk_out     (keep_clock)
+    );
+
+    always_ff @(posedge keep_clock) begin
+      for (int s = 0; s < 8; s++)
+        kept[s] <= luma_rows[r][8 + s];
+    end
+
+    assign luma_pending[r] = kept;
+  end
+
+  for (genvar m = 0; m < 6; m++) begin : g_chroma_keep
+    logic             keep_clock;
+    logic [10:0][9:0] window_row;
+    logic [8:0][9:0]  kept;
+
+    assign window_row = (m < 3) ? cb_rows[m % 3] : cr_rows[m % 3];
+
+    clock_gate u_keep_gate (
+      .clk_in      (clk),
+      .enable      ((update && row_hot[m + 4]) || rst),
+      .test_enable (test_mode),
+      .clk_out     (keep_clock)
+    );
+
+    always_ff @(posedge keep_clock) begin
+      kept[0] <= kept[8];
+      for (int s = 0; s < 8; s++)
+        kept[1 + s] <= window_row[s];
+    end
+
+    assign chroma_pending[m] = kept;
+  end
+
+  // row select
+  logic [19:0][9:0] luma_row;
+  logic [10:0][9:0] chroma_row;
+  logic [7:0][9:0]  luma_kept;
+  logic [8:0][9:0]  chroma_kept;
+
+  always_comb begin
+    luma_row = '0;
+    luma_kept = '0;
+    chroma_row = '0;
+    chroma_kept = '0;
+    for (int r = 0; r < 4; r++) begin
+      luma_row = luma_row | (luma_rows[r] & {200{row_hot[r]}});
+      luma_kept = luma_kept | (luma_pending[r] & {80{row_hot[r]}});
+    end
+    for (int m = 0; m < 3; m++) begin
+      chroma_row = chroma_row | (cb_rows[m] & {110{row_hot[m + 4]}}) | (cr_rows[m] & {110{row_hot[m + 7]}});
+      chroma_kept = chroma_kept | (chroma_pending[m] & {90{row_hot[m + 4]}})
+                                | (chroma_pending[m + 3] & {90{row_hot[m + 7]}});
+    end
+  end
+
+  assign row_samples = (|row_hot[3:0]) ? luma_row : {90'd0, chroma_row};
+
+  // luma word k with p kept groups: sample s is kept sample 8 - 4p + s, or window column 12k + s - 4p
+  logic [11:0][9:0] luma_samples;
+
+  always_comb begin
+    luma_samples = '0;
+    for (int s = 0; s < 12; s++) begin
+      for (int k = 0; k < 3; k++) begin
+        for (int p = 0; p < 3; p++) begin
+          if (k == 0 && s < 4 * p)
+            luma_samples[s] = luma_samples[s] | (luma_kept[8 - 4 * p + s] & {10{luma_hot[k][p]}});
+          else if (12 * k + s - 4 * p < 20)
+            luma_samples[s] = luma_samples[s] | (luma_row[12 * k + s - 4 * p] & {10{luma_hot[k][p]}});
+        end
+      end
+    end
+  end
+
+  // chroma word k, kept count 9, 5 or 1 for p = 0, 1, 2
+  logic [11:0][9:0] chroma_samples;
+
+  always_comb begin
+    chroma_samples = '0;
+    for (int s = 0; s < 12; s++) begin
+      for (int k = 0; k < 2; k++) begin
+        for (int p = 0; p < 3; p++) begin
+          if (k == 0 && s < 9 - 4 * p)
+            chroma_samples[s] = chroma_samples[s] | (chroma_kept[4 * p + s] & {10{chroma_hot[k][p]}});
+          else if (12 * k + s - 9 + 4 * p < 11)
+            chroma_samples[s] = chroma_samples[s] | (chroma_row[12 * k + s - 9 + 4 * p] & {10{chroma_hot[k][p]}});
+        end
+      end
+    end
+  end
+
+  // spare byte: block 3j + r of this word column sits at 1 + p + 3k + r in bottom_side
+  logic [15:0] block;
+  logic        chroma_cr;
+
+  assign chroma_cr = |row_hot[9:7];
+
+  always_comb begin
+    block = '0;
+    for (int k = 0; k < 2; k++)
+      for (int p = 0; p < 3; p++)
+        for (int r = 0; r < 3; r++)
+          if (1 + p + 3 * k + r < 6)
+            block = block | (bottom_side[1 + p + 3 * k + r] & {16{chroma_hot[k][p] && (row_hot[4 + r] || row_hot[7 + r])}});
+  end
+
+  assign packed_word = (|row_hot[3:0]) ? {8'd0, luma_samples}
+                                       : {(chroma_cr ? block[15:8] : block[7:0]), chroma_samples};
+
+endmodule

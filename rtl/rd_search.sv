@@ -1,0 +1,638 @@
+// Rate-distortion search of one output CTU a time.
+// We read and clear each class of the offered bank in order (luma 0..255, Cb, Cr) and cost
+// CANDIDATES magnitudes a cycle, so a class takes ceil(7 / CANDIDATES) cycles; a compare tree keeps
+// the cheapest magnitude, and the same class data also prices the left CTU's offset for merge-left.
+// After the last class we decide the components, merge left and merge above, send the header and
+// offset words, and store the signature of the final set for the CTU below.
+module rd_search
+  import hacksaw_pkg::*;
+#(
+  parameter int CANDIDATES = 4
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_mode,
+
+  input  logic        ctu_desc_valid,
+  input  ctu_desc_t   ctu_desc,
+  output logic        ctu_desc_ready,
+
+  input  logic        bank_valid,
+  input  logic        bank_id,
+  output logic        bank_take,
+  output logic        srch_rd_en,
+  output logic [8:0]  srch_rd_class,
+  input  logic [36:0] srch_rd_luma0,
+  input  logic [36:0] srch_rd_luma1,
+  input  logic [36:0] srch_rd_chroma,
+  output logic        search_done,
+
+  output logic        sig_req_valid,
+  output logic        sig_req_write,
+  output logic [5:0]  sig_req_cx,
+  output logic [63:0] sig_req_data,
+  input  logic        sig_req_ready,
+  input  logic        sig_rsp_valid,
+  input  logic [63:0] sig_rsp_data,
+
+  output logic        pw_valid,
+  output logic [63:0] pw_data,
+  input  logic        pw_ready
+);
+
+  localparam int STEPS = (7 + CANDIDATES - 1) / CANDIDATES;
+  localparam int LEVELS = (CANDIDATES > 4) ? 3 : ((CANDIDATES > 2) ? 2 : 1);
+  localparam int SLOTS = 2 ** LEVELS;
+  localparam int STAGES = 7 + LEVELS;
+  localparam int ACCUMULATE_STAGE = 6 + LEVELS;
+  localparam logic [8:0] LAST_CLASS = 9'd383;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    START,
+    RUN,
+    DRAIN,
+    DECIDE_ON,
+    DECIDE_SUM,
+    DECIDE_MERGE,
+    WAIT_ABOVE,
+    HEADER,
+    WORDS,
+    STORE_SIGNATURE
+  } state_t;
+
+  // n * m * m for m = 1..7 given one-hot, as three shifted terms
+  function automatic logic [19:0] count_cost(input logic [12:0] n, input logic [6:0] hot);
+    logic [19:0] wide;
+    logic [19:0] high;
+    logic [19:0] middle;
+    logic [19:0] low;
+    wide = {7'd0, n};
+    high = ({20{hot[0]}} & wide) | ({20{hot[1]}} & (wide << 2)) | ({20{hot[2]}} & (wide << 3))
+         | ({20{hot[3] | hot[4]}} & (wide << 4)) | ({20{hot[5] | hot[6]}} & (wide << 5));
+    middle = ({20{hot[2]}} & wide) | ({20{hot[4]}} & (wide << 3)) | ({20{hot[5]}} & (wide << 2))
+           | ({20{hot[6]}} & (wide << 4));
+    low = {20{hot[4] | hot[6]}} & wide;
+    count_cost = high + middle + low;
+  endfunction
+
+  // 2 * m * |s|
+  function automatic logic [26:0] sum_cost(input logic [23:0] magnitude, input logic [2:0] m);
+    logic [26:0] wide;
+    wide = {3'd0, magnitude};
+    sum_cost = ({27{m[0]}} & (wide << 1)) + ({27{m[1]}} & (wide << 2)) + ({27{m[2]}} & (wide << 3));
+  endfunction
+
+  function automatic logic [6:0] one_hot(input logic [2:0] m);
+    one_hot = '0;
+    for (int i = 1; i < 8; i++) begin
+      one_hot[i - 1] = m == i[2:0];
+    end
+  endfunction
+
+  function automatic logic [63:0] rotate(input logic [63:0] value, input int amount);
+    rotate = (value << amount) | (value >> (64 - amount));
+  endfunction
+
+  logic unit_clk;
+  logic root_enable;
+  logic reset_tail;
+  state_t state;
+  logic fetch_advance;
+
+  // CTU descriptors
+  logic      desc_valid;
+  ctu_desc_t desc_head;
+  logic      desc_pop;
+  ctu_desc_t ctu;
+
+  sync_fifo #(.WIDTH($bits(ctu_desc_t)), .ADDR_BITS(2)) u_desc_fifo (
+    .clk(unit_clk),
+    .rst(rst),
+    .test_mode(test_mode),
+    .in_valid(ctu_desc_valid),
+    .in_ready(ctu_desc_ready),
+    .in_data(ctu_desc),
+    .out_valid(desc_valid),
+    .out_ready(desc_pop),
+    .out_data(desc_head)
+  );
+
+  // bank_id always names the bank that is offered next, so the search needs only its own order
+  logic take;
+
+  assign take = (state == IDLE) & desc_valid & bank_valid & ~bank_take;
+  assign desc_pop = take;
+
+  // lambda * (m + 1) for m = 1..7, fixed for the CTU
+  logic [6:0][19:0] rate_cost;
+
+  always_ff @(posedge unit_clk) begin
+    if (take) begin
+      ctu <= desc_head;
+      for (int m = 1; m < 8; m++) begin
+        rate_cost[m - 1] <= 20'(desc_head.cfg.lambda) * 20'(m + 1);
+      end
+    end
+  end
+
+  // class tokens, one per cost step, with the stage they have reached
+  logic [36:0]            read_first;
+  logic [36:0]            read_second;
+  logic [12:0]            sum_count;
+  logic [24:0]            sum_value;
+  logic [12:0]            class_count;
+  logic [23:0]            class_magnitude;
+  logic                   class_negative;
+  logic [24:0]            negated_value;
+  logic [STAGES-1:0]      token_valid;
+  logic [STAGES-1:0][8:0] token_class;
+  logic [STAGES-1:0][1:0] token_step;
+  logic [STAGES-1:0]      token_negative;
+  logic [STAGES-1:0]      token_first;
+  logic [STAGES-1:0]      token_last;
+
+  always_comb begin
+    for (int i = 0; i < STAGES; i++) begin
+      token_first[i] = token_valid[i] & (token_step[i] == 2'd0);
+      token_last[i] = token_valid[i] & (token_step[i] == 2'(STEPS - 1));
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      token_valid <= '0;
+      srch_rd_en <= 1'b0;
+    end else begin
+      if (state == START) begin
+        token_valid[0] <= 1'b1;
+        srch_rd_en <= 1'b1;
+      end else if (token_last[0] & (token_class[0] == LAST_CLASS)) begin
+        token_valid[0] <= 1'b0;
+        srch_rd_en <= 1'b0;
+      end else begin
+        srch_rd_en <= token_last[0];
+      end
+      for (int i = 1; i < STAGES; i++) begin
+        token_valid[i] <= token_valid[i - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (state == START) begin
+      token_class[0] <= '0;
+      token_step[0] <= '0;
+      srch_rd_class <= '0;
+    end else if (token_last[0]) begin
+      token_class[0] <= token_class[0] + 9'd1;
+      token_step[0] <= '0;
+      srch_rd_class <= token_class[0] + 9'd1;
+    end else begin
+      token_step[0] <= token_step[0] + 2'd1;
+    end
+    for (int i = 1; i < STAGES; i++) begin
+      token_class[i] <= token_class[i - 1];
+      token_step[i] <= token_step[i - 1];
+      token_negative[i] <= token_negative[i - 1];
+    end
+    token_negative[0] <= 1'b0;
+    token_negative[5] <= class_negative;
+  end
+
+  // class data: read words, then n and s, then |s|
+
+  assign negated_value = -sum_value;
+
+  always_ff @(posedge unit_clk) begin
+    if (token_first[1]) begin
+      read_first <= token_class[1][8] ? srch_rd_chroma : srch_rd_luma0;
+      read_second <= token_class[1][8] ? 37'd0 : srch_rd_luma1;
+    end
+    if (token_first[2]) begin
+      sum_count <= read_first[36:24] + read_second[36:24];
+      sum_value <= {read_first[23], read_first[23:0]} + {read_second[23], read_second[23:0]};
+    end
+    if (token_first[3]) begin
+      class_count <= sum_count;
+      class_negative <= sum_value[24];
+      class_magnitude <= sum_value[24] ? negated_value[23:0] : sum_value[23:0];
+    end
+  end
+
+  // offset files, one word of 16 offsets per clock gate
+  logic [1:0][23:0][63:0] offset_file;
+  logic                   left_file;
+  logic                   write_file;
+  logic                   word_write;
+  logic [4:0]             word_write_index;
+  logic [63:0]            word_write_data;
+  logic                   read_file;
+  logic [4:0]             read_index;
+  logic [63:0]            file_word;
+
+  for (genvar f = 0; f < 2; f++) begin : g_file
+    for (genvar w = 0; w < 24; w++) begin : g_word
+      logic word_clk;
+      logic [63:0] value;
+
+      clock_gate u_gate (
+        .clk_in(unit_clk),
+        .enable(rst | (word_write & (write_file == f[0]) & (word_write_index == w[4:0]))),
+        .test_enable(test_mode),
+        .clk_out(word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        value <= word_write_data;
+      end
+
+      assign offset_file[f][w] = value;
+    end
+  end
+
+  // the word being sent holds while the parameter link stalls
+  always_ff @(posedge unit_clk) begin
+    if ((state != WORDS) | fetch_advance) begin
+      file_word <= offset_file[read_file][read_index];
+    end
+  end
+
+  // left offset of the class
+  logic [3:0] left_offset;
+  logic [6:0] left_hot;
+  logic [2:0] left_magnitude;
+  logic       left_negative;
+
+  assign left_offset = file_word[token_class[3][3:0] * 4 +: 4];
+
+  always_ff @(posedge unit_clk) begin
+    if (token_first[3]) begin
+      left_negative <= left_offset[3];
+      left_magnitude <= left_offset[3] ? 3'(-left_offset) : left_offset[2:0];
+      left_hot <= one_hot(left_offset[3] ? 3'(-left_offset) : left_offset[2:0]);
+    end
+  end
+
+  // candidate magnitudes of each slot, and their rate cost, for the coming step
+  logic [CANDIDATES-1:0][2:0]  slot_m;
+  logic [CANDIDATES-1:0][6:0]  slot_hot;
+  logic [CANDIDATES-1:0][19:0] slot_rate;
+
+  always_ff @(posedge unit_clk) begin
+    for (int j = 0; j < CANDIDATES; j++) begin
+      logic [4:0] m;
+      m = 5'(1 + j) + 5'(token_step[3]) * 5'(CANDIDATES);
+      slot_m[j] <= (m > 5'd7) ? 3'd0 : m[2:0];
+      slot_hot[j] <= (m > 5'd7) ? 7'd0 : one_hot(m[2:0]);
+      slot_rate[j] <= (m > 5'd7) ? 20'd0 : rate_cost[m[2:0] - 3'd1];
+    end
+  end
+
+  // cost J = (n m^2 + lambda (m + 1)) - 2 m |s|, in two cycles
+  logic [CANDIDATES-1:0][19:0]      slot_count_cost;
+  logic [CANDIDATES-1:0][19:0]      slot_rate_cost;
+  logic [CANDIDATES-1:0][26:0]      slot_sum_cost;
+  logic [CANDIDATES-1:0][2:0]       slot_m_cost;
+  logic [LEVELS:0][SLOTS-1:0][27:0] tree_cost;
+  logic [LEVELS:0][SLOTS-1:0][2:0]  tree_m;
+  logic [LEVELS:0][SLOTS-1:0]       tree_ok;
+
+  always_ff @(posedge unit_clk) begin
+    for (int j = 0; j < CANDIDATES; j++) begin
+      slot_count_cost[j] <= count_cost(class_count, slot_hot[j]);
+      slot_rate_cost[j] <= slot_rate[j];
+      slot_sum_cost[j] <= sum_cost(class_magnitude, slot_m[j]);
+      slot_m_cost[j] <= slot_m[j];
+    end
+  end
+
+  // Level 0 holds the costs, then the compare tree takes one level a cycle. On equal cost the
+  // smaller magnitude, always on the left, stays.
+  always_ff @(posedge unit_clk) begin
+    for (int j = 0; j < SLOTS; j++) begin
+      if (j < CANDIDATES) begin
+        tree_cost[0][j] <= {8'd0, slot_count_cost[j]} + {8'd0, slot_rate_cost[j]} - {1'b0, slot_sum_cost[j]};
+        tree_m[0][j] <= slot_m_cost[j];
+        tree_ok[0][j] <= slot_m_cost[j] != 3'd0;
+      end else begin
+        tree_cost[0][j] <= '0;
+        tree_m[0][j] <= '0;
+        tree_ok[0][j] <= 1'b0;
+      end
+    end
+    for (int level = 1; level <= LEVELS; level++) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (i < (SLOTS >> level)) begin
+          logic right_wins;
+          right_wins = tree_ok[level - 1][2 * i + 1]
+                     & (~tree_ok[level - 1][2 * i]
+                        | ($signed(tree_cost[level - 1][2 * i + 1]) < $signed(tree_cost[level - 1][2 * i])));
+          tree_cost[level][i] <= right_wins ? tree_cost[level - 1][2 * i + 1] : tree_cost[level - 1][2 * i];
+          tree_m[level][i] <= right_wins ? tree_m[level - 1][2 * i + 1] : tree_m[level - 1][2 * i];
+          tree_ok[level][i] <= tree_ok[level - 1][2 * i] | tree_ok[level - 1][2 * i + 1];
+        end else begin
+          tree_cost[level][i] <= '0;
+          tree_m[level][i] <= '0;
+          tree_ok[level][i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // best magnitude of the class, over its steps
+  logic [27:0] best_cost;
+  logic [2:0]  best_m;
+  logic [27:0] base_cost;
+  logic [2:0]  base_m;
+  logic        root_wins;
+  logic [27:0] merged_cost;
+  logic [2:0]  merged_m;
+
+  assign base_cost = token_first[ACCUMULATE_STAGE] ? 28'd0 : best_cost;
+  assign base_m = token_first[ACCUMULATE_STAGE] ? 3'd0 : best_m;
+  assign root_wins = tree_ok[LEVELS][0] & ($signed(tree_cost[LEVELS][0]) < $signed(base_cost));
+  assign merged_cost = root_wins ? tree_cost[LEVELS][0] : base_cost;
+  assign merged_m = root_wins ? tree_m[LEVELS][0] : base_m;
+
+  logic        result_valid;
+  logic [8:0]  result_class;
+  logic        result_negative;
+  logic [27:0] result_cost;
+  logic [2:0]  result_m;
+
+  always_ff @(posedge unit_clk) begin
+    best_cost <= merged_cost;
+    best_m <= merged_m;
+    result_class <= token_class[ACCUMULATE_STAGE];
+    result_negative <= token_negative[ACCUMULATE_STAGE];
+    result_cost <= merged_cost;
+    result_m <= merged_m;
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= token_last[ACCUMULATE_STAGE];
+    end
+  end
+
+  // left offset priced on this CTU: D = n m^2 -+ 2 m |s|
+  logic [19:0] left_count_cost;
+  logic [26:0] left_sum_cost;
+  logic        left_opposite;
+  logic [27:0] left_cost;
+
+  always_ff @(posedge unit_clk) begin
+    left_count_cost <= count_cost(class_count, left_hot);
+    left_sum_cost <= sum_cost(class_magnitude, left_magnitude);
+    left_opposite <= left_negative ^ class_negative;
+    if (left_opposite) begin
+      left_cost <= {8'd0, left_count_cost} + {1'b0, left_sum_cost};
+    end else begin
+      left_cost <= {8'd0, left_count_cost} - {1'b0, left_sum_cost};
+    end
+  end
+
+  // per-component sums, offset words and signatures
+  logic [2:0][37:0] best_sum;
+  logic [2:0][37:0] left_sum;
+  logic [2:0][63:0] word_signature;
+  logic [59:0]      word_low;
+  logic [3:0]       result_offset;
+  logic [1:0]       result_component;
+  logic [1:0]       left_component;
+
+  function automatic logic [1:0] component_of(input logic [8:0] class_index);
+    component_of = class_index[8] ? (class_index[6] ? 2'd2 : 2'd1) : 2'd0;
+  endfunction
+
+  assign result_offset = result_negative ? 4'(-{1'b0, result_m}) : {1'b0, result_m};
+  assign result_component = component_of(result_class);
+  assign left_component = component_of(token_class[6]);
+  assign word_write = result_valid & (result_class[3:0] == 4'd15);
+  assign word_write_index = result_class[8:4];
+  assign word_write_data = {result_offset, word_low};
+
+  always_ff @(posedge unit_clk) begin
+    if (state == START) begin
+      best_sum <= '0;
+      left_sum <= '0;
+      word_signature <= '0;
+    end else begin
+      if (result_valid) begin
+        best_sum[result_component] <= best_sum[result_component] + 38'($signed(result_cost));
+        if (result_class[3:0] != 4'd15) begin
+          word_low[result_class[3:0] * 4 +: 4] <= result_offset;
+        end
+      end
+      if (word_write) begin
+        word_signature[result_component] <= rotate(word_signature[result_component], 1) ^ word_write_data;
+      end
+      if (token_first[6]) begin
+        left_sum[left_component] <= left_sum[left_component] + 38'($signed(left_cost));
+      end
+    end
+  end
+
+  // decision
+  logic [2:0]       new_on;
+  logic [2:0][37:0] new_part;
+  logic [2:0][37:0] left_part;
+  logic [37:0]      new_total;
+  logic [37:0]      left_total;
+  logic [63:0]      new_signature;
+  logic [63:0]      above_signature;
+  logic             above_wait;
+  logic             merge_left;
+  logic             merge_above;
+  logic [2:0]       final_on;
+  logic [63:0]      final_signature;
+  logic [2:0]       left_on;
+  logic [63:0]      left_signature;
+  logic             merge_possible;
+
+  assign merge_possible = ctu.cfg.merge_enable;
+
+  always_ff @(posedge unit_clk) begin
+    if (state == DECIDE_ON) begin
+      for (int k = 0; k < 3; k++) begin
+        new_on[k] <= ctu.cfg.sao_enable[k] & best_sum[k][37];
+        new_part[k] <= (ctu.cfg.sao_enable[k] & best_sum[k][37]) ? best_sum[k] : 38'd0;
+        left_part[k] <= left_on[k] ? left_sum[k] : 38'd0;
+      end
+    end
+    if (state == DECIDE_SUM) begin
+      new_total <= new_part[0] + new_part[1] + new_part[2];
+      left_total <= left_part[0] + left_part[1] + left_part[2];
+      new_signature <= rotate({61'd0, new_on}, 24)
+                     ^ ({64{new_on[0]}} & rotate(word_signature[0], 8))
+                     ^ ({64{new_on[1]}} & rotate(word_signature[1], 4))
+                     ^ ({64{new_on[2]}} & word_signature[2]);
+    end
+  end
+
+  // state machine
+  logic       fetch_active;
+  logic [4:0] fetch_index;
+  logic       fetch_valid;
+  logic       fetch_move;
+  logic [2:0] send_on;
+
+  assign fetch_move = fetch_valid & (~pw_valid | pw_ready);
+  assign fetch_advance = fetch_active & (~fetch_valid | fetch_move);
+  assign read_file = (state == WORDS) ? write_file : left_file;
+  assign read_index = (state == WORDS) ? fetch_index : token_class[2][8:4];
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      state <= IDLE;
+      bank_take <= 1'b0;
+      search_done <= 1'b0;
+      left_file <= 1'b0;
+      write_file <= 1'b1;
+      left_on <= '0;
+      left_signature <= '0;
+      merge_left <= 1'b0;
+      merge_above <= 1'b0;
+      final_on <= '0;
+      final_signature <= '0;
+      above_signature <= '0;
+      above_wait <= 1'b0;
+      sig_req_valid <= 1'b0;
+      sig_req_write <= 1'b0;
+      sig_req_cx <= '0;
+      sig_req_data <= '0;
+      pw_valid <= 1'b0;
+      pw_data <= '0;
+      fetch_active <= 1'b0;
+      fetch_index <= '0;
+      fetch_valid <= 1'b0;
+      send_on <= '0;
+    end else begin
+      bank_take <= take;
+      search_done <= token_first[1] & (token_class[1] == LAST_CLASS);
+
+      // signature port
+      if (sig_req_valid & sig_req_ready) begin
+        sig_req_valid <= 1'b0;
+      end
+      if (above_wait & sig_rsp_valid) begin
+        above_signature <= sig_rsp_data;
+        above_wait <= 1'b0;
+      end
+
+      // offset words behind the header
+      if (fetch_move) begin
+        pw_valid <= 1'b1;
+        pw_data <= file_word;
+      end else if (pw_ready) begin
+        pw_valid <= 1'b0;
+      end
+      if (fetch_advance) begin
+        fetch_valid <= send_on[component_of({fetch_index, 4'd0})];
+        fetch_index <= fetch_index + 5'd1;
+        if (fetch_index == 5'd23) begin
+          fetch_active <= 1'b0;
+        end
+      end else if (fetch_move) begin
+        fetch_valid <= 1'b0;
+      end
+
+      case (state)
+        IDLE: begin
+          if (take) begin
+            state <= START;
+            write_file <= ~left_file;
+            if (desc_head.cfg.merge_enable & (desc_head.cy != 8'd0)) begin
+              sig_req_valid <= 1'b1;
+              sig_req_write <= 1'b0;
+              sig_req_cx <= desc_head.cx[5:0];
+              above_wait <= 1'b1;
+            end
+          end
+        end
+        START: begin
+          state <= RUN;
+        end
+        RUN: begin
+          if (~token_valid[0]) begin
+            state <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (~(|token_valid) & ~result_valid) begin
+            state <= DECIDE_ON;
+          end
+        end
+        DECIDE_ON: begin
+          state <= DECIDE_SUM;
+        end
+        DECIDE_SUM: begin
+          state <= DECIDE_MERGE;
+        end
+        DECIDE_MERGE: begin
+          merge_left <= merge_possible & (ctu.cx != 8'd0) & ($signed(left_total) <= $signed(new_total));
+          state <= WAIT_ABOVE;
+        end
+        WAIT_ABOVE: begin
+          if (~above_wait) begin
+            merge_above <= merge_possible & (ctu.cy != 8'd0) & ~merge_left & (new_signature == above_signature);
+            if (merge_left) begin
+              final_on <= left_on;
+              final_signature <= left_signature;
+            end else begin
+              final_on <= new_on;
+              final_signature <= new_signature;
+              left_on <= new_on;
+              left_signature <= new_signature;
+              left_file <= write_file;
+            end
+            state <= HEADER;
+          end
+        end
+        HEADER: begin
+          if (~pw_valid | pw_ready) begin
+            pw_valid <= 1'b1;
+            pw_data <= {1'b1, 23'd0, ctu.cfg.pic_count, 3'd0, merge_above, merge_left, final_on, ctu.cy, ctu.cx};
+            send_on <= final_on;
+            fetch_active <= ~merge_left & ~merge_above & (|final_on);
+            fetch_index <= '0;
+            state <= WORDS;
+          end
+        end
+        WORDS: begin
+          if (~fetch_active & ~fetch_valid) begin
+            sig_req_valid <= 1'b1;
+            sig_req_write <= 1'b1;
+            sig_req_cx <= ctu.cx[5:0];
+            sig_req_data <= final_signature;
+            state <= STORE_SIGNATURE;
+          end
+        end
+        default: begin
+          if (sig_req_valid & sig_req_ready) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // root clock gate
+  assign root_enable = rst | reset_tail | (state != IDLE) | ctu_desc_valid | take | bank_take | search_done
+                     | pw_valid | sig_req_valid | (above_wait & sig_rsp_valid);
+
+  clock_gate u_root_gate (
+    .clk_in(clk),
+    .enable(root_enable),
+    .test_enable(test_mode),
+    .clk_out(unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
+    reset_tail <= rst;
+  end
+
+endmodule

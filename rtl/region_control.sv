@@ -1,0 +1,1085 @@
+// Front-end control: walks the regions in slot order and loads the filter window.
+// A region is loaded while the one before it finishes. After filter_done the
+// filtered region's strip and bottom rows go to the row SRAMs, the window is handed
+// to dbk_out, and the next region's rec words, top rows and strip follow behind
+// them. One sequencer makes every row SRAM access, the store of the filtered region
+// first and then the load of the next, and rec words that would overwrite window
+// samples not yet stored are held back on the link.
+module region_control
+  import hacksaw_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    test_mode,
+
+  // input streams
+  input  logic                    rec_s_valid,
+  input  logic [39:0]             rec_s_data,
+  output logic                    rec_s_ready,
+  input  logic                    side_s_valid,
+  input  logic [31:0]             side_s_data,
+  output logic                    side_s_ready,
+  output logic                    links_open,
+  input  logic                    sweep_busy,
+
+  // picture settings
+  output logic                    take_req,
+  input  logic                    take_ack,
+  input  cfg_t                    cfg,
+  input  logic                    cfg_valid,
+
+  // window loading
+  output logic                    rec_we,
+  output logic [6:0]              rec_index,
+  output logic [39:0]             rec_data,
+  output logic                    strip_we,
+  output logic [3:0]              strip_index,
+  output logic [119:0]            strip_data,
+  output logic                    top_we,
+  output logic [1:0]              top_plane,
+  output logic [1:0]              top_row,
+  output logic [199:0]            top_data,
+  output logic                    shift_up,
+  input  logic [19:0][19:0][9:0]  luma,
+  input  logic [10:0][10:0][9:0]  cb,
+  input  logic [10:0][10:0][9:0]  cr,
+
+  // filter
+  output logic                    filter_start,
+  output region_t                 filter_region,
+  output cfg_t                    filter_cfg,
+  output side_blocks_t            filter_side,
+  input  logic                    filter_done,
+
+  // output window
+  input  logic                    area_ready,
+  output logic                    area_copy,
+  output region_t                 area_region,
+  output cfg_t                    area_cfg,
+
+  // descriptors
+  output logic                    area_desc_valid,
+  output area_desc_t              area_desc,
+  input  logic                    area_desc_ready,
+  output logic                    ctu_desc_valid,
+  output ctu_desc_t               ctu_desc,
+  input  logic                    ctu_desc_ready,
+
+  // pre-filter row SRAMs
+  output logic [8:0]              pre_ce,
+  output logic [8:0]              pre_we,
+  output logic [8:0][7:0]         pre_addr,
+  output logic [8:0][127:0]       pre_wd,
+  input  logic [8:0][127:0]       pre_rd
+);
+
+  typedef enum logic [2:0] {
+    SEQ_IDLE,
+    SEQ_STRIP_OUT,
+    SEQ_ROWS_OUT,
+    SEQ_CORNER,
+    SEQ_ROW_COPY,
+    SEQ_STRIP_IN,
+    SEQ_TOP_IN
+  } seq_phase_t;
+
+  // state on the root clock
+  logic        links_open_q;
+  logic        next_first;
+  logic        take_wait;
+  logic        take_done;
+  logic [7:0]  walk_x;
+  logic [8:0]  walk_y;
+  logic [9:0]  walk_luma_word;
+  logic [3:0]  walk_luma_offset;
+  logic [8:0]  walk_chroma_word;
+  logic [3:0]  walk_chroma_offset;
+
+  logic        load_valid;
+  region_t     load_region;
+  logic [9:0]  load_luma_word;
+  logic [3:0]  load_luma_offset;
+  logic [8:0]  load_chroma_word;
+  logic [3:0]  load_chroma_offset;
+  logic [6:0]  rec_count;
+  logic [2:0]  side_count;
+  logic        load_req;
+  logic        load_busy;
+
+  logic        filtering;
+  logic        copy_pending;
+  logic        store_req;
+  logic        store_busy;
+  logic [9:0]  work_luma_word;
+  logic [3:0]  work_luma_offset;
+  logic [8:0]  work_chroma_word;
+  logic [3:0]  work_chroma_offset;
+
+  seq_phase_t  seq_phase;
+  logic [3:0]  seq_index;
+  logic [1:0]  seq_word;
+
+  // sequencer pipeline: B forms the access, C is the SRAM cycle, M has read data, R the read word
+  logic        b_valid;
+  seq_phase_t  b_phase;
+  logic [3:0]  b_index;
+  logic [10:0] b_hot;
+  logic [1:0]  b_word;
+  logic [2:0]  b_word_hot;
+  logic        b_access;
+  logic        b_row_last;
+  logic [10:0] b_word_index;
+  logic [1:0]  b_strip_q;
+  logic        c_read;
+  seq_phase_t  c_phase;
+  logic [3:0]  c_index;
+  logic [1:0]  c_word;
+  logic        c_row_last;
+  logic        m_read;
+  seq_phase_t  m_phase;
+  logic [3:0]  m_index;
+  logic [1:0]  m_word;
+  logic        m_row_last;
+  logic [8:0]  m_hot;
+  logic        r_valid;
+  seq_phase_t  r_phase;
+  logic [3:0]  r_index;
+  logic [1:0]  r_word;
+  logic [2:0]  r_word_hot;
+  logic        r_row_last;
+  logic [127:0] read_word;
+  logic [69:0] corner_word;
+
+  // root gate
+  logic root_enable;
+  logic root_clock;
+  logic pipe_busy;
+
+  assign pipe_busy = b_valid | c_read | m_read | r_valid | top_we | strip_we;
+
+  assign root_enable = rst | !links_open_q | rec_s_valid | side_s_valid | take_req | take_wait |
+                       take_done | load_valid | filtering | copy_pending | store_req | store_busy |
+                       load_req | load_busy | pipe_busy | area_desc_valid | ctu_desc_valid |
+                       filter_start | area_copy | rec_we | (|pre_ce);
+
+  clock_gate u_root_gate (
+    .clk_in      (clk),
+    .enable      (root_enable),
+    .test_enable (test_mode),
+    .clk_out     (root_clock)
+  );
+
+  // links stay closed until the sweep has ended and a configuration is in
+  always_ff @(posedge root_clock) begin
+    if (rst)
+      links_open_q <= 1'b0;
+    else if (cfg_valid && !sweep_busy)
+      links_open_q <= 1'b1;
+  end
+
+  assign links_open = links_open_q;
+
+  // next region of the slot order
+  logic [7:0] width;
+  logic [8:0] height;
+  logic       walk_last_col;
+  logic       walk_last_row;
+  logic [1:0] walk_q;
+  logic       walk_ctu_bottom;
+  region_t    walk_region;
+  area_desc_t walk_area;
+
+  // The shadow settings change only at take_ack, and the next picture is taken after
+  // the last region of this one has started filtering, so cfg is the picture's own.
+  assign width = cfg.width;
+  assign height = cfg.height;
+  assign walk_last_col = walk_x == width - 8'd1;
+  assign walk_last_row = walk_y == height - 9'd1;
+  assign walk_q = walk_y[1:0];
+  assign walk_ctu_bottom = walk_q == 2'd3 || walk_last_row;
+
+  always_comb begin
+    walk_region.x = walk_x;
+    walk_region.y = walk_y;
+    walk_region.q = walk_q;
+    walk_region.cx = {2'b00, walk_x[7:2]};
+    walk_region.cy = {1'b0, walk_y[8:2]};
+    walk_region.first_col = walk_x == 8'd0;
+    walk_region.first_row = walk_y == 9'd0;
+    walk_region.last_col = walk_last_col;
+    walk_region.last_row = walk_last_row;
+    walk_region.ctu_top = walk_q == 2'd0;
+    walk_region.ctu_bottom = walk_ctu_bottom;
+    walk_region.ctu_first = walk_q == 2'd0 && walk_x[1:0] == 2'd0;
+    walk_region.ctu_last = walk_ctu_bottom && (walk_x[1:0] == 2'd3 || walk_last_col);
+    walk_region.pic_first = walk_x == 8'd0 && walk_y == 9'd0;
+    walk_region.pic_last = walk_last_col && walk_last_row;
+  end
+
+  // area geometry of section 3.3
+  always_comb begin
+    walk_area.luma_rows = 5'd16;
+    walk_area.luma_width = 5'd16;
+    walk_area.chroma_rows = 4'd8;
+    walk_area.chroma_width = 4'd8;
+    if (walk_region.first_row) begin
+      walk_area.luma_rows = walk_area.luma_rows - 5'd4;
+      walk_area.chroma_rows = walk_area.chroma_rows - 4'd3;
+    end
+    if (walk_last_row) begin
+      walk_area.luma_rows = walk_area.luma_rows + 5'd4;
+      walk_area.chroma_rows = walk_area.chroma_rows + 4'd3;
+    end
+    if (walk_region.first_col) begin
+      walk_area.luma_width = walk_area.luma_width - 5'd4;
+      walk_area.chroma_width = walk_area.chroma_width - 4'd3;
+    end
+    if (walk_last_col) begin
+      walk_area.luma_width = walk_area.luma_width + 5'd4;
+      walk_area.chroma_width = walk_area.chroma_width + 4'd3;
+    end
+  end
+
+  // region start and picture settings
+  logic start_fire;
+  logic take_fire;
+  logic filter_fire;
+  logic copy_fire;
+  logic seq_load_begin;
+
+  assign take_fire = !load_valid && next_first && !take_wait && !take_done && rec_s_valid;
+  assign start_fire = !load_valid && !area_desc_valid && !ctu_desc_valid && (!next_first || take_done);
+
+  always_ff @(posedge root_clock) begin
+    if (rst) begin
+      take_req <= 1'b0;
+      take_wait <= 1'b0;
+      take_done <= 1'b0;
+    end else begin
+      take_req <= take_fire;
+      if (take_fire)
+        take_wait <= 1'b1;
+      else if (take_ack)
+        take_wait <= 1'b0;
+      if (take_ack && take_wait)
+        take_done <= 1'b1;
+      else if (start_fire)
+        take_done <= 1'b0;
+    end
+  end
+
+  // walker: column offsets are the first pre-filter word and sample of window column 0
+  always_ff @(posedge root_clock) begin
+    if (rst) begin
+      next_first <= 1'b1;
+      walk_x <= '0;
+      walk_y <= '0;
+      walk_luma_word <= '1;
+      walk_luma_offset <= 4'd8;
+      walk_chroma_word <= '1;
+      walk_chroma_offset <= 4'd9;
+    end else if (start_fire) begin
+      next_first <= 1'b0;
+      if (!walk_ctu_bottom) begin
+        walk_y <= walk_y + 9'd1;
+      end else if (!walk_last_col) begin
+        walk_x <= walk_x + 8'd1;
+        walk_y <= {walk_y[8:2], 2'b00};
+        walk_luma_word <= walk_luma_word + ((walk_luma_offset == 4'd8) ? 10'd2 : 10'd1);
+        walk_luma_offset <= (walk_luma_offset == 4'd8) ? 4'd0 : walk_luma_offset + 4'd4;
+        walk_chroma_word <= walk_chroma_word + ((walk_chroma_offset == 4'd1) ? 9'd0 : 9'd1);
+        case (walk_chroma_offset)
+          4'd9:    walk_chroma_offset <= 4'd5;
+          4'd5:    walk_chroma_offset <= 4'd1;
+          default: walk_chroma_offset <= 4'd9;
+        endcase
+      end else begin
+        walk_x <= '0;
+        walk_y <= walk_last_row ? 9'd0 : walk_y + 9'd1;
+        next_first <= walk_last_row;
+        walk_luma_word <= '1;
+        walk_luma_offset <= 4'd8;
+        walk_chroma_word <= '1;
+        walk_chroma_offset <= 4'd9;
+      end
+    end
+  end
+
+  // descriptors, pushed when the region starts loading
+  logic desc_clock;
+
+  clock_gate u_desc_gate (
+    .clk_in      (clk),
+    .enable      (start_fire | rst),
+    .test_enable (test_mode),
+    .clk_out     (desc_clock)
+  );
+
+  always_ff @(posedge desc_clock) begin
+    if (rst) begin
+      load_region <= '0;
+      area_desc <= '0;
+      ctu_desc <= '0;
+      load_luma_word <= '0;
+      load_luma_offset <= '0;
+      load_chroma_word <= '0;
+      load_chroma_offset <= '0;
+    end else begin
+      load_region <= walk_region;
+      area_desc <= walk_area;
+      ctu_desc.cx <= walk_region.cx;
+      ctu_desc.cy <= walk_region.cy;
+      ctu_desc.cfg <= cfg;
+      load_luma_word <= walk_luma_word;
+      load_luma_offset <= walk_luma_offset;
+      load_chroma_word <= walk_chroma_word;
+      load_chroma_offset <= walk_chroma_offset;
+    end
+  end
+
+  always_ff @(posedge root_clock) begin
+    if (rst) begin
+      area_desc_valid <= 1'b0;
+      ctu_desc_valid <= 1'b0;
+    end else if (start_fire) begin
+      area_desc_valid <= 1'b1;
+      ctu_desc_valid <= walk_region.ctu_first;
+    end else begin
+      if (area_desc_ready)
+        area_desc_valid <= 1'b0;
+      if (ctu_desc_ready)
+        ctu_desc_valid <= 1'b0;
+    end
+  end
+
+  // rec and side words of the loading region
+  logic       rec_take;
+  logic       side_take;
+  logic [6:0] rec_count_next;
+  logic [2:0] side_count_next;
+  logic       load_valid_next;
+  logic       window_free_next;
+
+  assign rec_take = rec_s_valid & rec_s_ready;
+  assign side_take = side_s_valid & side_s_ready;
+  assign rec_count_next = start_fire ? 7'd0 : rec_count + 7'(rec_take);
+  assign side_count_next = start_fire ? 3'd0 : side_count + 3'(side_take);
+  assign load_valid_next = start_fire | (load_valid & !filter_fire);
+  assign window_free_next = !(filter_fire | (filtering & !filter_done)) & !(filter_done | (copy_pending & !copy_fire));
+
+  // The store of the filtered region starts on filter_done and never waits, so it
+  // reads the strip and bottom rows out of the window well before the next region's
+  // rec words reach them: strip word k is read four cycles after filter_done plus k,
+  // rec word 12k + 3 lands six cycles after it plus 12k, and rows 16..19 are read
+  // (shift or pre-filter words) within about 30 cycles, against 50 for rec word 48.
+  always_ff @(posedge root_clock) begin
+    if (rst) begin
+      rec_s_ready <= 1'b0;
+      side_s_ready <= 1'b0;
+      rec_count <= '0;
+      side_count <= '0;
+      rec_we <= 1'b0;
+      rec_index <= '0;
+    end else begin
+      rec_s_ready <= load_valid_next && rec_count_next < 7'd96 && window_free_next;
+      side_s_ready <= load_valid_next && side_count_next < 3'd4;
+      rec_count <= rec_count_next;
+      side_count <= side_count_next;
+      rec_we <= rec_take;
+      rec_index <= rec_count;
+    end
+  end
+
+  logic rec_clock;
+
+  clock_gate u_rec_gate (
+    .clk_in      (clk),
+    .enable      (rec_take | rst),
+    .test_enable (test_mode),
+    .clk_out     (rec_clock)
+  );
+
+  always_ff @(posedge rec_clock) begin
+    rec_data <= rec_s_data;
+  end
+
+  // side information
+  logic [1:0]       above_capture;
+  logic             above_high;
+  logic [5:0][15:0] bottom_side;
+
+  side_store u_side_store (
+    .clk              (root_clock),
+    .rst              (rst),
+    .test_mode        (test_mode),
+    .side_take        (side_take),
+    .side_index       (side_count[1:0]),
+    .side_block       (side_s_data[15:0]),
+    .above_capture    (above_capture),
+    .above_high       (above_high),
+    .above_byte       (read_word[127:120]),
+    .commit           (filter_fire),
+    .commit_q         (load_region.q),
+    .commit_first_col (load_region.first_col),
+    .commit_first_row (load_region.first_row),
+    .commit_bottom    (load_region.ctu_bottom && !load_region.last_row),
+    .filter_side      (filter_side),
+    .bottom_side      (bottom_side)
+  );
+
+  // filter start, filter done and the copy to dbk_out
+  logic load_finished;
+
+  assign load_finished = !load_req && !load_busy && !pipe_busy;
+  assign filter_fire = load_valid && rec_count == 7'd96 && side_count == 3'd4 && load_finished &&
+                       !filtering && !copy_pending && !store_req && !store_busy;
+  assign copy_fire = copy_pending && area_ready;
+
+  always_ff @(posedge root_clock) begin
+    if (rst) begin
+      load_valid <= 1'b0;
+      load_req <= 1'b0;
+      filtering <= 1'b0;
+      copy_pending <= 1'b0;
+      filter_start <= 1'b0;
+      area_copy <= 1'b0;
+    end else begin
+      if (start_fire) begin
+        load_valid <= 1'b1;
+        load_req <= !walk_region.pic_first;
+      end else if (filter_fire) begin
+        load_valid <= 1'b0;
+      end
+      if (seq_load_begin)
+        load_req <= 1'b0;
+      filter_start <= filter_fire;
+      if (filter_fire)
+        filtering <= 1'b1;
+      else if (filter_done)
+        filtering <= 1'b0;
+      if (filter_done)
+        copy_pending <= 1'b1;
+      else if (copy_fire)
+        copy_pending <= 1'b0;
+      area_copy <= copy_fire;
+    end
+  end
+
+  logic work_clock;
+
+  clock_gate u_work_gate (
+    .clk_in      (clk),
+    .enable      (filter_fire | rst),
+    .test_enable (test_mode),
+    .clk_out     (work_clock)
+  );
+
+  always_ff @(posedge work_clock) begin
+    if (rst) begin
+      filter_region <= '0;
+      filter_cfg <= '0;
+      work_luma_word <= '0;
+      work_luma_offset <= '0;
+      work_chroma_word <= '0;
+      work_chroma_offset <= '0;
+    end else begin
+      filter_region <= load_region;
+      filter_cfg <= cfg;
+      work_luma_word <= load_luma_word;
+      work_luma_offset <= load_luma_offset;
+      work_chroma_word <= load_chroma_word;
+      work_chroma_offset <= load_chroma_offset;
+    end
+  end
+
+  // the copy happens before the next filter_start, so the filter's copies serve it
+  assign area_region = filter_region;
+  assign area_cfg = filter_cfg;
+
+  // sequencer jobs
+  logic store_strip;
+  logic store_rows;
+  logic load_corner;
+  logic load_copy;
+  logic load_strip;
+  logic load_top;
+  logic seq_store_begin;
+
+  assign store_strip = !filter_region.last_col;
+  assign store_rows = filter_region.ctu_bottom && !filter_region.last_row;
+  assign load_corner = !load_region.first_col;
+  assign load_copy = !load_region.ctu_top;
+  assign load_strip = !load_region.first_col;
+  assign load_top = load_region.ctu_top && !load_region.first_row;
+
+  assign seq_store_begin = seq_phase == SEQ_IDLE && store_req;
+  assign seq_load_begin = seq_phase == SEQ_IDLE && !store_req && !store_busy && load_req &&
+                          load_valid && !filtering && !copy_pending;
+
+  // row lengths in words
+  logic        a_top;
+  logic        a_luma;
+  logic [3:0]  a_luma_offset;
+  logic [3:0]  a_chroma_offset;
+  logic        a_last_col;
+  logic        a_first_col;
+  logic [1:0]  a_row_words;
+  logic [1:0]  a_row_writes;
+  logic        a_row_last;
+  logic        a_phase_done;
+  logic        a_access;
+  logic [10:0] a_word_index;
+  logic [9:0]  a_column_word;
+  logic [8:0]  a_chroma_word;
+  logic [2:0]  a_chroma_row;
+  logic [3:0]  a_row;
+
+  assign a_top = seq_phase == SEQ_TOP_IN;
+  assign a_luma = seq_index < 4'd4;
+  assign a_luma_offset = a_top ? load_luma_offset : work_luma_offset;
+  assign a_chroma_offset = a_top ? load_chroma_offset : work_chroma_offset;
+  assign a_last_col = a_top ? load_region.last_col : filter_region.last_col;
+  assign a_first_col = a_top ? load_region.first_col : filter_region.first_col;
+  assign a_chroma_row = 3'(seq_index - 4'd4);
+  assign a_chroma_word = a_top ? load_chroma_word : work_chroma_word;
+
+  always_comb begin
+    if (a_luma) begin
+      if (a_top || a_last_col)
+        a_row_words = (a_luma_offset == 4'd8) ? 2'd3 : 2'd2;
+      else
+        a_row_words = (a_luma_offset == 4'd8) ? 2'd2 : 2'd1;
+      a_row_writes = a_row_words;
+    end else begin
+      if (a_top || a_last_col)
+        a_row_words = (a_chroma_offset == 4'd1) ? 2'd1 : 2'd2;
+      else
+        a_row_words = 2'd1;
+      if (a_top || a_last_col)
+        a_row_writes = a_row_words;
+      else
+        a_row_writes = (a_chroma_offset == 4'd1) ? 2'd0 : 2'd1;
+    end
+  end
+
+  assign a_row_last = seq_word == a_row_words - 2'd1;
+
+  always_comb begin
+    case (seq_phase)
+      SEQ_STRIP_OUT, SEQ_STRIP_IN, SEQ_ROW_COPY: a_phase_done = seq_index == 4'd9;
+      SEQ_ROWS_OUT, SEQ_TOP_IN:                  a_phase_done = seq_index == 4'd9 && a_row_last;
+      default:                                   a_phase_done = 1'b1;
+    endcase
+  end
+
+  // Row copies take the rows without a corner sample first, so that the corner word
+  // read just before them has arrived when the others need it.
+  always_comb begin
+    case (seq_index)
+      4'd1:    a_row = 4'd4;
+      4'd2:    a_row = 4'd7;
+      4'd3:    a_row = 4'd1;
+      4'd4:    a_row = 4'd2;
+      4'd5:    a_row = 4'd3;
+      4'd6:    a_row = 4'd5;
+      4'd7:    a_row = 4'd6;
+      4'd8:    a_row = 4'd8;
+      4'd9:    a_row = 4'd9;
+      default: a_row = 4'd0;
+    endcase
+  end
+
+  // word k of a row is the column's first word plus k
+  always_comb begin
+    if (a_luma) begin
+      a_column_word = a_top ? load_luma_word : work_luma_word;
+      a_word_index = 11'(320 * int'(seq_index[1:0])) + {a_column_word[9], a_column_word} + 11'(seq_word);
+    end else begin
+      a_column_word = {a_chroma_word[8], a_chroma_word};
+      a_word_index = 11'(160 * int'(a_chroma_row)) + {a_column_word[9], a_column_word} + 11'(seq_word);
+    end
+  end
+
+  always_comb begin
+    case (seq_phase)
+      SEQ_STRIP_OUT, SEQ_STRIP_IN, SEQ_CORNER: a_access = 1'b1;
+      SEQ_ROWS_OUT: a_access = seq_word < a_row_writes && !(a_first_col && seq_word == 2'd0);
+      SEQ_TOP_IN:   a_access = !(a_first_col && seq_word == 2'd0);
+      default:      a_access = 1'b0;
+    endcase
+  end
+
+  // sequencer state
+  always_ff @(posedge root_clock) begin
+    if (rst) begin
+      seq_phase <= SEQ_IDLE;
+      seq_index <= '0;
+      seq_word <= '0;
+      store_req <= 1'b0;
+      store_busy <= 1'b0;
+      load_busy <= 1'b0;
+    end else begin
+      if (filter_done)
+        store_req <= 1'b1;
+      else if (seq_store_begin)
+        store_req <= 1'b0;
+
+      seq_word <= '0;
+      seq_index <= '0;
+      case (seq_phase)
+        SEQ_IDLE: begin
+          if (seq_store_begin) begin
+            store_busy <= store_strip | store_rows;
+            if (store_strip) begin
+              seq_phase <= SEQ_STRIP_OUT;
+              seq_index <= 4'd10;
+            end else if (store_rows) begin
+              seq_phase <= SEQ_ROWS_OUT;
+            end
+          end else if (seq_load_begin) begin
+            load_busy <= 1'b1;
+            if (load_corner)
+              seq_phase <= SEQ_CORNER;
+            else if (load_copy)
+              seq_phase <= SEQ_ROW_COPY;
+            else
+              seq_phase <= SEQ_TOP_IN;
+          end
+        end
+
+        SEQ_ROWS_OUT, SEQ_TOP_IN: begin
+          seq_index <= a_row_last ? seq_index + 4'd1 : seq_index;
+          seq_word <= a_row_last ? 2'd0 : seq_word + 2'd1;
+        end
+
+        default: begin
+          seq_index <= (seq_index == 4'd10) ? 4'd0 : seq_index + 4'd1;
+        end
+      endcase
+
+      // next phase of the job
+      if (seq_phase != SEQ_IDLE && a_phase_done) begin
+        seq_index <= '0;
+        seq_word <= '0;
+        case (seq_phase)
+          SEQ_STRIP_OUT: begin
+            seq_phase <= store_rows ? SEQ_ROWS_OUT : SEQ_IDLE;
+            store_busy <= store_rows;
+          end
+          SEQ_ROWS_OUT: begin
+            seq_phase <= SEQ_IDLE;
+            store_busy <= 1'b0;
+          end
+          SEQ_CORNER: begin
+            seq_phase <= load_copy ? SEQ_ROW_COPY : SEQ_STRIP_IN;
+          end
+          SEQ_ROW_COPY: begin
+            seq_phase <= load_strip ? SEQ_STRIP_IN : SEQ_IDLE;
+            load_busy <= load_strip;
+          end
+          SEQ_STRIP_IN: begin
+            seq_phase <= load_top ? SEQ_TOP_IN : SEQ_IDLE;
+            load_busy <= load_top;
+          end
+          default: begin
+            seq_phase <= SEQ_IDLE;
+            load_busy <= 1'b0;
+          end
+        endcase
+      end
+    end
+  end
+
+  // stage B: address, write data and window reads; the selects come decoded from flops
+  logic [3:0] a_index;
+
+  assign a_index = (seq_phase == SEQ_ROW_COPY) ? a_row : seq_index;
+
+  always_ff @(posedge root_clock) begin
+    if (rst) begin
+      b_valid <= 1'b0;
+      b_phase <= SEQ_IDLE;
+      b_index <= '0;
+      b_hot <= '0;
+      b_word <= '0;
+      b_word_hot <= '0;
+      b_access <= 1'b0;
+      b_row_last <= 1'b0;
+      b_word_index <= '0;
+      b_strip_q <= '0;
+    end else begin
+      b_valid <= seq_phase != SEQ_IDLE;
+      b_phase <= seq_phase;
+      b_index <= a_index;
+      for (int i = 0; i < 11; i++)
+        b_hot[i] <= a_index == 4'(i);
+      b_word <= seq_word;
+      for (int k = 0; k < 3; k++)
+        b_word_hot[k] <= seq_word == 2'(k);
+      b_access <= a_access;
+      b_row_last <= a_row_last;
+      b_word_index <= a_word_index;
+      b_strip_q <= (seq_phase == SEQ_STRIP_OUT) ? filter_region.q : load_region.q;
+    end
+  end
+
+  // SRAM and address of the access
+  logic       b_strip;
+  logic       b_luma;
+  logic [3:0] b_sram;
+  logic [7:0] b_addr;
+  logic       b_write;
+
+  assign b_strip = b_phase == SEQ_STRIP_OUT || b_phase == SEQ_STRIP_IN || b_phase == SEQ_CORNER;
+  assign b_luma = b_index < 4'd4;
+  assign b_write = b_phase == SEQ_STRIP_OUT || b_phase == SEQ_ROWS_OUT;
+
+  always_comb begin
+    if (b_strip) begin
+      b_sram = 4'd5 + {2'b00, b_strip_q};
+      b_addr = (b_phase == SEQ_CORNER) ? 8'd250 : 8'd240 + {4'd0, b_index};
+    end else if (b_luma) begin
+      b_sram = {1'b0, b_word_index[10:8]};
+      b_addr = b_word_index[7:0];
+    end else if (b_word_index[9:0] >= 10'd720) begin
+      b_sram = 4'd8;
+      b_addr = 8'(b_word_index[9:0] - 10'd720);
+    end else if (b_word_index[9:0] >= 10'd480) begin
+      b_sram = 4'd7;
+      b_addr = 8'(b_word_index[9:0] - 10'd480);
+    end else if (b_word_index[9:0] >= 10'd240) begin
+      b_sram = 4'd6;
+      b_addr = 8'(b_word_index[9:0] - 10'd240);
+    end else begin
+      b_sram = 4'd5;
+      b_addr = b_word_index[7:0];
+    end
+  end
+
+  // strip words of section 9.2, and word 10 with the column that the right neighbour reloads
+  logic [10:0]  strip_hot;
+  logic [127:0] strip_word;
+
+  assign strip_hot = b_hot;
+
+  always_comb begin
+    strip_word = '0;
+    for (int k = 0; k < 6; k++)
+      for (int m = 0; m < 3; m++)
+        for (int j = 0; j < 4; j++)
+          if (4 + 3 * k + m < 20)
+            strip_word[10 * (4 * m + j) +: 10] = strip_word[10 * (4 * m + j) +: 10]
+                                               | (luma[4 + 3 * k + m][16 + j] & {10{strip_hot[k]}});
+    for (int h = 0; h < 2; h++)
+      for (int m = 0; m < 4; m++)
+        for (int j = 0; j < 3; j++)
+          strip_word[10 * (3 * m + j) +: 10] = strip_word[10 * (3 * m + j) +: 10]
+                                             | (cb[3 + 4 * h + m][8 + j] & {10{strip_hot[6 + h]}})
+                                             | (cr[3 + 4 * h + m][8 + j] & {10{strip_hot[8 + h]}});
+    for (int r = 0; r < 3; r++)
+      strip_word[10 * r +: 10] = strip_word[10 * r +: 10] | (luma[1 + r][16] & {10{strip_hot[10]}});
+    for (int r = 0; r < 2; r++) begin
+      strip_word[10 * (3 + r) +: 10] = strip_word[10 * (3 + r) +: 10] | (cb[1 + r][8] & {10{strip_hot[10]}});
+      strip_word[10 * (5 + r) +: 10] = strip_word[10 * (5 + r) +: 10] | (cr[1 + r][8] & {10{strip_hot[10]}});
+    end
+  end
+
+  // bottom rows, and the selected row for the top-row copies
+  logic [127:0]     packed_word;
+  logic [19:0][9:0] row_samples;
+
+  prefilter_packer u_packer (
+    .clk           (root_clock),
+    .rst           (rst),
+    .test_mode     (test_mode),
+    .luma_rows     (luma[19:16]),
+    .cb_rows       (cb[10:8]),
+    .cr_rows       (cr[10:8]),
+    .row_hot       (b_hot[9:0]),
+    .word_hot      (b_word_hot),
+    .luma_offset   (work_luma_offset),
+    .chroma_offset (work_chroma_offset),
+    .update        (b_valid && b_phase == SEQ_ROWS_OUT && b_row_last),
+    .bottom_side   (bottom_side),
+    .packed_word   (packed_word),
+    .row_samples   (row_samples)
+  );
+
+  // SRAM ports; one access a cycle, so address and data are shared
+  logic         issue;
+  logic [127:0] write_word;
+  logic         wd_clock;
+  logic [7:0]   issue_addr;
+  logic [127:0] issue_wd;
+
+  assign issue = b_valid && b_access;
+  assign write_word = (b_phase == SEQ_STRIP_OUT) ? strip_word : packed_word;
+
+  clock_gate u_wd_gate (
+    .clk_in      (clk),
+    .enable      ((issue && b_write) | rst),
+    .test_enable (test_mode),
+    .clk_out     (wd_clock)
+  );
+
+  always_ff @(posedge wd_clock) begin
+    issue_wd <= write_word;
+  end
+
+  always_ff @(posedge root_clock) begin
+    if (rst) begin
+      pre_ce <= '0;
+      pre_we <= '0;
+      issue_addr <= '0;
+    end else begin
+      for (int s = 0; s < 9; s++)
+        pre_ce[s] <= issue && b_sram == 4'(s);
+      pre_we <= {9{b_write}};
+      if (issue)
+        issue_addr <= b_addr;
+    end
+  end
+
+  for (genvar s = 0; s < 9; s++) begin : g_sram_port
+    assign pre_addr[s] = issue_addr;
+    assign pre_wd[s] = issue_wd;
+  end
+
+  // stage C and M: SRAM cycle and read data
+
+  always_ff @(posedge root_clock) begin
+    if (rst) begin
+      c_read <= 1'b0;
+      c_phase <= SEQ_IDLE;
+      c_index <= '0;
+      c_word <= '0;
+      c_row_last <= 1'b0;
+      m_read <= 1'b0;
+      m_phase <= SEQ_IDLE;
+      m_index <= '0;
+      m_word <= '0;
+      m_row_last <= 1'b0;
+      m_hot <= '0;
+      r_valid <= 1'b0;
+      r_phase <= SEQ_IDLE;
+      r_index <= '0;
+      r_word <= '0;
+      r_word_hot <= '0;
+      r_row_last <= 1'b0;
+    end else begin
+      c_read <= b_valid && !b_write && b_access;
+      c_phase <= b_phase;
+      c_index <= b_index;
+      c_word <= b_word;
+      c_row_last <= b_row_last;
+      m_read <= c_read;
+      m_phase <= c_phase;
+      m_index <= c_index;
+      m_word <= c_word;
+      m_row_last <= c_row_last;
+      m_hot <= c_read ? pre_ce : '0;
+      r_valid <= m_read;
+      r_phase <= m_phase;
+      r_index <= m_index;
+      r_word <= m_word;
+      for (int k = 0; k < 3; k++)
+        r_word_hot[k] <= m_word == 2'(k);
+      r_row_last <= m_row_last;
+    end
+  end
+
+  logic read_clock;
+
+  clock_gate u_read_gate (
+    .clk_in      (clk),
+    .enable      (m_read | rst),
+    .test_enable (test_mode),
+    .clk_out     (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    logic [127:0] selected;
+    selected = '0;
+    for (int s = 0; s < 9; s++)
+      selected = selected | (pre_rd[s] & {128{m_hot[s]}});
+    read_word <= selected;
+  end
+
+  // stage R: strip words go straight to the window
+  always_ff @(posedge root_clock) begin
+    if (rst) begin
+      strip_we <= 1'b0;
+      strip_index <= '0;
+    end else begin
+      strip_we <= m_read && m_phase == SEQ_STRIP_IN;
+      strip_index <= m_index;
+    end
+  end
+
+  assign strip_data = read_word[119:0];
+  assign shift_up = 1'b0;
+
+  logic corner_clock;
+
+  clock_gate u_corner_gate (
+    .clk_in      (clk),
+    .enable      ((r_valid && r_phase == SEQ_CORNER) | rst),
+    .test_enable (test_mode),
+    .clk_out     (corner_clock)
+  );
+
+  always_ff @(posedge corner_clock) begin
+    corner_word <= read_word[69:0];
+  end
+
+  // top rows copied from window rows 16..19, with column 0 from the corner word
+  logic        copy_load;
+  logic [6:0]  corner_hot;
+  logic [9:0]  copy_corner;
+  logic [1:0]  copy_plane;
+  logic [1:0]  copy_row;
+
+  assign copy_load = b_valid && b_phase == SEQ_ROW_COPY;
+
+  always_comb begin
+    corner_hot[0] = b_hot[1];
+    corner_hot[1] = b_hot[2];
+    corner_hot[2] = b_hot[3];
+    corner_hot[3] = b_hot[5];
+    corner_hot[4] = b_hot[6];
+    corner_hot[5] = b_hot[8];
+    corner_hot[6] = b_hot[9];
+    copy_corner = '0;
+    for (int i = 0; i < 7; i++)
+      copy_corner = copy_corner | (corner_word[10 * i +: 10] & {10{corner_hot[i]}});
+    if (b_index < 4'd4) begin
+      copy_plane = 2'd0;
+      copy_row = b_index[1:0];
+    end else if (b_index < 4'd7) begin
+      copy_plane = 2'd1;
+      copy_row = 2'(b_index - 4'd4);
+    end else begin
+      copy_plane = 2'd2;
+      copy_row = 2'(b_index - 4'd7);
+    end
+  end
+
+  // top rows from pre-filter words: sample i of the row is word k sample i + offset - 12k
+  logic         r_top;
+  logic         r_luma;
+  logic [2:0]   r_chroma_index;
+  logic         r_cr;
+  logic [1:0]   r_chroma_row;
+  logic [1:0]   r_row;
+  logic         r_patch;
+  logic [9:0]   r_corner;
+  logic         place_load;
+  logic [2:0]   r_luma_align;
+  logic [2:0]   r_chroma_align;
+  logic [199:0] place_data;
+  logic [199:0] place_mask;
+
+  assign r_top = r_valid && r_phase == SEQ_TOP_IN;
+  assign r_luma = r_index < 4'd4;
+  assign r_chroma_index = 3'(r_index - 4'd4);
+  assign r_cr = r_chroma_index >= 3'd3;
+  assign r_chroma_row = r_cr ? 2'(r_chroma_index - 3'd3) : r_chroma_index[1:0];
+  assign r_row = r_luma ? r_index[1:0] : r_chroma_row;
+  assign r_patch = !load_region.first_col && r_word == 2'd0 && r_row != 2'd0;
+  assign place_load = r_top && !(load_region.first_col && r_word == 2'd0);
+
+  always_comb begin
+    if (r_luma)
+      r_corner = corner_word[10 * (int'(r_row) - 1) +: 10];
+    else if (!r_cr)
+      r_corner = corner_word[10 * (int'(r_row) + 2) +: 10];
+    else
+      r_corner = corner_word[10 * (int'(r_row) + 4) +: 10];
+  end
+
+  always_comb begin
+    r_luma_align[0] = load_luma_offset == 4'd0;
+    r_luma_align[1] = load_luma_offset == 4'd4;
+    r_luma_align[2] = load_luma_offset == 4'd8;
+    r_chroma_align[0] = load_chroma_offset == 4'd9;
+    r_chroma_align[1] = load_chroma_offset == 4'd5;
+    r_chroma_align[2] = load_chroma_offset == 4'd1;
+    place_data = '0;
+    place_mask = '0;
+    for (int k = 0; k < 3; k++) begin
+      for (int p = 0; p < 3; p++) begin
+        for (int i = 0; i < 20; i++) begin
+          if (i + 4 * p - 12 * k >= 0 && i + 4 * p - 12 * k < 12) begin
+            place_data[10 * i +: 10] = place_data[10 * i +: 10]
+                                     | (read_word[10 * (i + 4 * p - 12 * k) +: 10]
+                                        & {10{r_luma && r_word_hot[k] && r_luma_align[p]}});
+            place_mask[10 * i +: 10] = place_mask[10 * i +: 10]
+                                     | {10{r_luma && r_word_hot[k] && r_luma_align[p]}};
+          end
+          if (i < 11 && i + 9 - 4 * p - 12 * k >= 0 && i + 9 - 4 * p - 12 * k < 12) begin
+            place_data[10 * i +: 10] = place_data[10 * i +: 10]
+                                     | (read_word[10 * (i + 9 - 4 * p - 12 * k) +: 10]
+                                        & {10{!r_luma && r_word_hot[k] && r_chroma_align[p]}});
+            place_mask[10 * i +: 10] = place_mask[10 * i +: 10]
+                                     | {10{!r_luma && r_word_hot[k] && r_chroma_align[p]}};
+          end
+        end
+      end
+    end
+    if (r_patch)
+      place_data[9:0] = r_corner;
+  end
+
+  logic top_clock;
+
+  clock_gate u_top_gate (
+    .clk_in      (clk),
+    .enable      (copy_load | place_load | rst),
+    .test_enable (test_mode),
+    .clk_out     (top_clock)
+  );
+
+  always_ff @(posedge top_clock) begin
+    if (copy_load) begin
+      top_data <= row_samples;
+      if (load_region.first_col == 1'b0 && (|corner_hot))
+        top_data[9:0] <= copy_corner;
+    end else begin
+      top_data <= (top_data & ~place_mask) | place_data;
+    end
+  end
+
+  always_ff @(posedge root_clock) begin
+    if (rst) begin
+      top_we <= 1'b0;
+      top_plane <= '0;
+      top_row <= '0;
+    end else begin
+      top_we <= copy_load || (r_top && r_row_last);
+      if (copy_load) begin
+        top_plane <= copy_plane;
+        top_row <= copy_row;
+      end else if (r_top) begin
+        top_plane <= r_luma ? 2'd0 : (r_cr ? 2'd2 : 2'd1);
+        top_row <= r_row;
+      end
+    end
+  end
+
+  // spare bytes of the pair above: block 2x + b sits in word k, row r with 3k + r = 3 + b - p
+  logic [3:0] above_slot;
+
+  always_comb begin
+    above_slot = 4'(3 * int'(r_word)) + {2'b00, r_chroma_row};
+    above_capture[0] = place_load && !r_luma && (
+                       (r_chroma_align[0] && above_slot == 4'd3) ||
+                       (r_chroma_align[1] && above_slot == 4'd2) ||
+                       (r_chroma_align[2] && above_slot == 4'd1));
+    above_capture[1] = place_load && !r_luma && (
+                       (r_chroma_align[0] && above_slot == 4'd4) ||
+                       (r_chroma_align[1] && above_slot == 4'd3) ||
+                       (r_chroma_align[2] && above_slot == 4'd2));
+    above_high = r_cr;
+  end
+
+endmodule

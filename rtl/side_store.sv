@@ -1,0 +1,138 @@
+// Side information of the loading region and of its neighbours
+// The four blocks of the loading region are collected from the side link. When the
+// region starts filtering, its nine blocks are put together: the left pair from the
+// store of its region row, the pair above from the previous slot or, at the top of
+// a CTU row, from the spare fields read with the top rows, and the corner block from
+// the previous slot or from the previous column's top region.
+module side_store
+  import hacksaw_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               test_mode,
+
+  // side words of the loading region
+  input  logic               side_take,
+  input  logic [1:0]         side_index,
+  input  logic [15:0]        side_block,
+
+  // spare bytes read with the top rows
+  input  logic [1:0]         above_capture,
+  input  logic               above_high,
+  input  logic [7:0]         above_byte,
+
+  // region entering the filter
+  input  logic               commit,
+  input  logic [1:0]         commit_q,
+  input  logic               commit_first_col,
+  input  logic               commit_first_row,
+  input  logic               commit_bottom,
+
+  output side_blocks_t       filter_side,
+  output logic [5:0][15:0]   bottom_side
+);
+
+  // blocks of the loading region
+  side_block_t [3:0] current;
+  logic              current_clock;
+
+  clock_gate u_current_gate (
+    .clk_in      (clk),
+    .enable      (side_take | rst),
+    .test_enable (test_mode),
+    .clk_out     (current_clock)
+  );
+
+  always_ff @(posedge current_clock) begin
+    if (rst) begin
+      current <= '0;
+    end else begin
+      current[side_index] <= side_block;
+    end
+  end
+
+  // pair above from the spare fields
+  side_block_t [1:0] read_above;
+  logic              read_clock;
+
+  clock_gate u_read_gate (
+    .clk_in      (clk),
+    .enable      ((|above_capture) | rst),
+    .test_enable (test_mode),
+    .clk_out     (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    if (rst) begin
+      read_above <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (above_capture[b]) begin
+          if (above_high)
+            read_above[b][15:8] <= above_byte;
+          else
+            read_above[b][7:0] <= above_byte;
+        end
+      end
+    end
+  end
+
+  // nine blocks of the committed region
+  side_blocks_t composed;
+
+  side_block_t [3:0][1:0] left_store;
+  side_block_t [1:0]      above_previous;
+  side_block_t            corner_previous;
+  side_block_t            corner_top;
+  logic [5:0][15:0]       bottom_queue;
+
+  always_comb begin
+    composed.cur = current;
+    composed.left = commit_first_col ? '0 : left_store[commit_q];
+    if (commit_first_row)
+      composed.above = '0;
+    else if (commit_q != 2'd0)
+      composed.above = above_previous;
+    else
+      composed.above = read_above;
+    if (commit_first_row || commit_first_col)
+      composed.above_left = '0;
+    else if (commit_q != 2'd0)
+      composed.above_left = corner_previous;
+    else
+      composed.above_left = corner_top;
+  end
+
+  // neighbour stores
+  logic store_clock;
+
+  clock_gate u_store_gate (
+    .clk_in      (clk),
+    .enable      (commit | rst),
+    .test_enable (test_mode),
+    .clk_out     (store_clock)
+  );
+
+  always_ff @(posedge store_clock) begin
+    if (rst) begin
+      filter_side <= '0;
+      left_store <= '0;
+      above_previous <= '0;
+      corner_previous <= '0;
+      corner_top <= '0;
+      bottom_queue <= '0;
+    end else begin
+      filter_side <= composed;
+      left_store[commit_q] <= {current[3], current[1]};
+      above_previous <= {current[3], current[2]};
+      corner_previous <= composed.left[1];
+      if (commit_q == 2'd0)
+        corner_top <= composed.above[1];
+      if (commit_bottom)
+        bottom_queue <= {current[3], current[2], bottom_queue[5:2]};
+    end
+  end
+
+  assign bottom_side = bottom_queue;
+
+endmodule

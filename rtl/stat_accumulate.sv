@@ -1,0 +1,493 @@
+// Statistics banks and the read-modify-write loop of each lane.
+// Each lane reads its class word in cycle t, adds the residual in t+1 and writes the result from a
+// register in t+2, taking the result of either of its two previous updates instead of the SRAM word
+// when their {bank, class} tags match. A bank closes when all three lanes have passed their CTU's last
+// item, is offered to rd_search three cycles after its last update entered the loop, and is read and
+// cleared there. After reset all ten SRAMs are swept to zero before any lane may start.
+module stat_accumulate (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             test_mode,
+
+  input  logic [2:0]       lane_valid,
+  input  logic [2:0][7:0]  lane_class,
+  input  logic [2:0][10:0] lane_resid,
+  input  logic [2:0]       lane_ctu_last,
+  output logic [2:0]       lane_ready,
+
+  output logic             sweep_busy,
+
+  output logic             bank_valid,
+  output logic             bank_id,
+  input  logic             bank_take,
+
+  input  logic             srch_rd_en,
+  input  logic [8:0]       srch_rd_class,
+  output logic [36:0]      srch_rd_luma0,
+  output logic [36:0]      srch_rd_luma1,
+  output logic [36:0]      srch_rd_chroma,
+  input  logic             search_done
+);
+
+  typedef enum logic [1:0] {
+    BANK_ACCUMULATE = 2'd0,
+    BANK_CLOSE      = 2'd1,
+    BANK_OFFER      = 2'd2,
+    BANK_SEARCH     = 2'd3
+  } bank_state_t;
+
+  logic unit_clk;
+  logic root_enable;
+  logic reset_tail;
+
+  // lane input buffers
+  logic [2:0]       head_valid;
+  logic [2:0][19:0] head_entry;
+  logic [2:0]       head_pop;
+  logic [2:0][7:0]  head_class;
+  logic [2:0][10:0] head_resid;
+  logic [2:0]       head_last;
+
+  for (genvar l = 0; l < 3; l++) begin : g_buffer
+    sync_fifo #(.WIDTH(20), .ADDR_BITS(1)) u_buffer (
+      .clk(unit_clk),
+      .rst(rst),
+      .test_mode(test_mode),
+      .in_valid(lane_valid[l]),
+      .in_ready(lane_ready[l]),
+      .in_data({lane_ctu_last[l], lane_resid[l], lane_class[l]}),
+      .out_valid(head_valid[l]),
+      .out_ready(head_pop[l]),
+      .out_data(head_entry[l])
+    );
+
+    assign head_class[l] = head_entry[l][7:0];
+    assign head_resid[l] = head_entry[l][18:8];
+    assign head_last[l] = head_entry[l][19];
+  end
+
+  // sweep after reset
+  logic [6:0] sweep_addr;
+  logic       sweep_write;
+
+  assign sweep_write = sweep_busy & ~rst;
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      sweep_busy <= 1'b1;
+      sweep_addr <= '0;
+    end else if (sweep_busy) begin
+      sweep_addr <= sweep_addr + 7'd1;
+      if (sweep_addr == 7'd127) begin
+        sweep_busy <= 1'b0;
+      end
+    end
+  end
+
+  // bank ownership
+  bank_state_t [1:0] bank_state;
+  bank_state_t [1:0] bank_state_next;
+  logic [1:0][2:0]   lane_done;
+  logic [2:0]        lane_bank;
+  logic [2:0]        issue;
+  logic [1:0]        bank_closing;
+  logic              offer_bank;
+  logic              offer_bank_next;
+  logic              search_bank;
+
+  for (genvar l = 0; l < 3; l++) begin : g_issue
+    assign issue[l] = head_valid[l] & ~sweep_busy
+                    & (bank_state[lane_bank[l]] == BANK_ACCUMULATE) & ~lane_done[lane_bank[l]][l];
+  end
+
+  assign head_pop = issue;
+
+  always_comb begin
+    offer_bank_next = offer_bank;
+    for (int b = 0; b < 2; b++) begin
+      bank_closing[b] = (bank_state[b] == BANK_ACCUMULATE) & (&lane_done[b]);
+      bank_state_next[b] = bank_state[b];
+      case (bank_state[b])
+        BANK_ACCUMULATE: begin
+          if (bank_closing[b]) begin
+            bank_state_next[b] = BANK_CLOSE;
+          end
+        end
+        BANK_CLOSE: begin
+          bank_state_next[b] = BANK_OFFER;
+        end
+        BANK_OFFER: begin
+          if (bank_take & (offer_bank == b[0])) begin
+            bank_state_next[b] = BANK_SEARCH;
+            offer_bank_next = ~offer_bank;
+          end
+        end
+        default: begin
+          if (search_done & (search_bank == b[0])) begin
+            bank_state_next[b] = BANK_ACCUMULATE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      bank_state <= {BANK_ACCUMULATE, BANK_ACCUMULATE};
+      lane_done <= '0;
+      lane_bank <= '0;
+      offer_bank <= 1'b0;
+      search_bank <= 1'b0;
+      bank_valid <= 1'b0;
+      bank_id <= 1'b0;
+    end else begin
+      bank_state <= bank_state_next;
+      offer_bank <= offer_bank_next;
+      bank_valid <= bank_state_next[offer_bank_next] == BANK_OFFER;
+      bank_id <= offer_bank_next;
+      if (bank_take) begin
+        search_bank <= offer_bank;
+      end
+      for (int b = 0; b < 2; b++) begin
+        if ((bank_state[b] == BANK_SEARCH) & (bank_state_next[b] == BANK_ACCUMULATE)) begin
+          lane_done[b] <= '0;
+        end
+      end
+      for (int l = 0; l < 3; l++) begin
+        if (issue[l] & head_last[l]) begin
+          lane_done[lane_bank[l]][l] <= 1'b1;
+          lane_bank[l] <= ~lane_bank[l];
+        end
+      end
+    end
+  end
+
+  // Update loop. The tags of the two previous updates are compared in the issue cycle, so the
+  // add cycle sees only registered one-hot selects over the forwarded results and the SRAM words.
+  logic [2:0]       add_valid;
+  logic [2:0]       add_bank;
+  logic [2:0][7:0]  add_class;
+  logic [2:0][10:0] add_resid;
+  logic [2:0]       add_from_write;
+  logic [2:0]       add_from_held;
+  logic [2:0][3:0]  add_from_sram;
+
+  logic [2:0]       write_valid;
+  logic [2:0]       write_bank;
+  logic [2:0][7:0]  write_class;
+  logic [2:0][36:0] write_word;
+
+  logic [2:0][36:0] held_word;
+
+  logic [2:0][36:0] add_base;
+  logic [2:0][36:0] add_result;
+  logic [2:0][3:0][36:0] sram_word;
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      add_valid <= '0;
+      write_valid <= '0;
+    end else begin
+      add_valid <= issue;
+      write_valid <= add_valid;
+    end
+  end
+
+  for (genvar l = 0; l < 3; l++) begin : g_loop
+    logic match_add;
+    logic match_write;
+
+    assign match_add = add_valid[l] & (add_bank[l] == lane_bank[l]) & (add_class[l] == head_class[l]);
+    assign match_write = write_valid[l] & (write_bank[l] == lane_bank[l]) & (write_class[l] == head_class[l]);
+
+    always_ff @(posedge unit_clk) begin
+      if (issue[l]) begin
+        add_bank[l] <= lane_bank[l];
+        add_class[l] <= head_class[l];
+        add_resid[l] <= head_resid[l];
+        add_from_write[l] <= match_add;
+        add_from_held[l] <= ~match_add & match_write;
+        for (int s = 0; s < 4; s++) begin
+          add_from_sram[l][s] <= ~match_add & ~match_write & ({lane_bank[l], head_class[l][7]} == s[1:0]);
+        end
+      end
+    end
+
+    // select and add
+    always_comb begin
+      add_base[l] = {37{add_from_write[l]}} & write_word[l];
+      add_base[l] = add_base[l] | ({37{add_from_held[l]}} & held_word[l]);
+      for (int s = 0; s < 4; s++) begin
+        add_base[l] = add_base[l] | ({37{add_from_sram[l][s]}} & sram_word[l][s]);
+      end
+      add_result[l][36:24] = add_base[l][36:24] + 13'd1;
+      add_result[l][23:0] = add_base[l][23:0] + {{13{add_resid[l][10]}}, add_resid[l]};
+    end
+
+    always_ff @(posedge unit_clk) begin
+      if (add_valid[l]) begin
+        write_bank[l] <= add_bank[l];
+        write_class[l] <= add_class[l];
+        write_word[l] <= add_result[l];
+      end
+      if (write_valid[l]) begin
+        held_word[l] <= write_word[l];
+      end
+    end
+  end
+
+  // search read and clear
+  logic       clear_valid;
+  logic [8:0] clear_class;
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      clear_valid <= 1'b0;
+      clear_class <= '0;
+    end else begin
+      clear_valid <= srch_rd_en;
+      if (srch_rd_en) begin
+        clear_class <= srch_rd_class;
+      end
+    end
+  end
+
+  // SRAM ports, index {bank, half} for the luma lanes and {bank} for chroma
+  logic [1:0][3:0]       luma_ren;
+  logic [1:0][3:0][6:0]  luma_raddr;
+  logic [1:0][3:0][63:0] luma_rdata;
+  logic [1:0][3:0]       luma_wen;
+  logic [1:0][3:0][6:0]  luma_waddr;
+  logic [1:0][3:0][63:0] luma_wdata;
+  logic [1:0]            chroma_ren;
+  logic [1:0][6:0]       chroma_raddr;
+  logic [1:0][63:0]      chroma_rdata;
+  logic [1:0]            chroma_wen;
+  logic [1:0][6:0]       chroma_waddr;
+  logic [1:0][63:0]      chroma_wdata;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      for (int s = 0; s < 4; s++) begin
+        logic lane_read;
+        logic search_read;
+        logic lane_write;
+        logic search_clear;
+        lane_read = issue[l] & ({lane_bank[l], head_class[l][7]} == s[1:0]);
+        search_read = srch_rd_en & ~srch_rd_class[8] & ({search_bank, srch_rd_class[7]} == s[1:0]);
+        lane_write = write_valid[l] & ({write_bank[l], write_class[l][7]} == s[1:0]);
+        search_clear = clear_valid & ~clear_class[8] & ({search_bank, clear_class[7]} == s[1:0]);
+        luma_ren[l][s] = lane_read | search_read;
+        luma_raddr[l][s] = search_read ? srch_rd_class[6:0] : head_class[l][6:0];
+        luma_wen[l][s] = lane_write | search_clear | sweep_write;
+        luma_waddr[l][s] = lane_write ? write_class[l][6:0] : (sweep_write ? sweep_addr : clear_class[6:0]);
+        luma_wdata[l][s] = lane_write ? {27'd0, write_word[l]} : 64'd0;
+        sram_word[l][s] = luma_rdata[l][s][36:0];
+      end
+    end
+    for (int b = 0; b < 2; b++) begin
+      logic lane_read;
+      logic search_read;
+      logic lane_write;
+      logic search_clear;
+      lane_read = issue[2] & (lane_bank[2] == b[0]);
+      search_read = srch_rd_en & srch_rd_class[8] & (search_bank == b[0]);
+      lane_write = write_valid[2] & (write_bank[2] == b[0]);
+      search_clear = clear_valid & clear_class[8] & (search_bank == b[0]);
+      chroma_ren[b] = lane_read | search_read;
+      chroma_raddr[b] = search_read ? srch_rd_class[6:0] : head_class[2][6:0];
+      chroma_wen[b] = lane_write | search_clear | sweep_write;
+      chroma_waddr[b] = lane_write ? write_class[2][6:0] : (sweep_write ? sweep_addr : clear_class[6:0]);
+      chroma_wdata[b] = lane_write ? {27'd0, write_word[2]} : 64'd0;
+      sram_word[2][2 * b] = chroma_rdata[b][36:0];
+      sram_word[2][2 * b + 1] = chroma_rdata[b][36:0];
+    end
+  end
+
+  // The read data of a search read is the SRAM output through the bank and half select, because
+  // the search takes it in the cycle right after its request.
+  assign srch_rd_luma0 = sram_word[0][{search_bank, clear_class[7]}];
+  assign srch_rd_luma1 = sram_word[1][{search_bank, clear_class[7]}];
+  assign srch_rd_chroma = sram_word[2][{search_bank, 1'b0}];
+
+  // bank clock gates, on the free-running clock so that each bank follows its own user
+  logic [1:0] bank_read_enable;
+  logic [1:0] bank_write_enable;
+  logic [1:0] bank_rclk;
+  logic [1:0] bank_wclk;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_read_enable[b] = rst | luma_ren[0][2 * b] | luma_ren[0][2 * b + 1]
+                          | luma_ren[1][2 * b] | luma_ren[1][2 * b + 1] | chroma_ren[b];
+      bank_write_enable[b] = rst | luma_wen[0][2 * b] | luma_wen[0][2 * b + 1]
+                           | luma_wen[1][2 * b] | luma_wen[1][2 * b + 1] | chroma_wen[b];
+    end
+  end
+
+  clock_gate u_gate_b0_read (
+    .clk_in(clk),
+    .enable(bank_read_enable[0]),
+    .test_enable(test_mode),
+    .clk_out(bank_rclk[0])
+  );
+
+  clock_gate u_gate_b0_write (
+    .clk_in(clk),
+    .enable(bank_write_enable[0]),
+    .test_enable(test_mode),
+    .clk_out(bank_wclk[0])
+  );
+
+  clock_gate u_gate_b1_read (
+    .clk_in(clk),
+    .enable(bank_read_enable[1]),
+    .test_enable(test_mode),
+    .clk_out(bank_rclk[1])
+  );
+
+  clock_gate u_gate_b1_write (
+    .clk_in(clk),
+    .enable(bank_write_enable[1]),
+    .test_enable(test_mode),
+    .clk_out(bank_wclk[1])
+  );
+
+  // statistics SRAMs
+  sram_stat u_stat_l0_b0_lo (
+    .rclk(bank_rclk[0]),
+    .wclk(bank_wclk[0]),
+    .test_mode(test_mode),
+    .ren(luma_ren[0][0]),
+    .raddr(luma_raddr[0][0]),
+    .rdata(luma_rdata[0][0]),
+    .wen(luma_wen[0][0]),
+    .waddr(luma_waddr[0][0]),
+    .wdata(luma_wdata[0][0])
+  );
+
+  sram_stat u_stat_l0_b0_hi (
+    .rclk(bank_rclk[0]),
+    .wclk(bank_wclk[0]),
+    .test_mode(test_mode),
+    .ren(luma_ren[0][1]),
+    .raddr(luma_raddr[0][1]),
+    .rdata(luma_rdata[0][1]),
+    .wen(luma_wen[0][1]),
+    .waddr(luma_waddr[0][1]),
+    .wdata(luma_wdata[0][1])
+  );
+
+  sram_stat u_stat_l0_b1_lo (
+    .rclk(bank_rclk[1]),
+    .wclk(bank_wclk[1]),
+    .test_mode(test_mode),
+    .ren(luma_ren[0][2]),
+    .raddr(luma_raddr[0][2]),
+    .rdata(luma_rdata[0][2]),
+    .wen(luma_wen[0][2]),
+    .waddr(luma_waddr[0][2]),
+    .wdata(luma_wdata[0][2])
+  );
+
+  sram_stat u_stat_l0_b1_hi (
+    .rclk(bank_rclk[1]),
+    .wclk(bank_wclk[1]),
+    .test_mode(test_mode),
+    .ren(luma_ren[0][3]),
+    .raddr(luma_raddr[0][3]),
+    .rdata(luma_rdata[0][3]),
+    .wen(luma_wen[0][3]),
+    .waddr(luma_waddr[0][3]),
+    .wdata(luma_wdata[0][3])
+  );
+
+  sram_stat u_stat_l1_b0_lo (
+    .rclk(bank_rclk[0]),
+    .wclk(bank_wclk[0]),
+    .test_mode(test_mode),
+    .ren(luma_ren[1][0]),
+    .raddr(luma_raddr[1][0]),
+    .rdata(luma_rdata[1][0]),
+    .wen(luma_wen[1][0]),
+    .waddr(luma_waddr[1][0]),
+    .wdata(luma_wdata[1][0])
+  );
+
+  sram_stat u_stat_l1_b0_hi (
+    .rclk(bank_rclk[0]),
+    .wclk(bank_wclk[0]),
+    .test_mode(test_mode),
+    .ren(luma_ren[1][1]),
+    .raddr(luma_raddr[1][1]),
+    .rdata(luma_rdata[1][1]),
+    .wen(luma_wen[1][1]),
+    .waddr(luma_waddr[1][1]),
+    .wdata(luma_wdata[1][1])
+  );
+
+  sram_stat u_stat_l1_b1_lo (
+    .rclk(bank_rclk[1]),
+    .wclk(bank_wclk[1]),
+    .test_mode(test_mode),
+    .ren(luma_ren[1][2]),
+    .raddr(luma_raddr[1][2]),
+    .rdata(luma_rdata[1][2]),
+    .wen(luma_wen[1][2]),
+    .waddr(luma_waddr[1][2]),
+    .wdata(luma_wdata[1][2])
+  );
+
+  sram_stat u_stat_l1_b1_hi (
+    .rclk(bank_rclk[1]),
+    .wclk(bank_wclk[1]),
+    .test_mode(test_mode),
+    .ren(luma_ren[1][3]),
+    .raddr(luma_raddr[1][3]),
+    .rdata(luma_rdata[1][3]),
+    .wen(luma_wen[1][3]),
+    .waddr(luma_waddr[1][3]),
+    .wdata(luma_wdata[1][3])
+  );
+
+  sram_stat u_stat_c_b0 (
+    .rclk(bank_rclk[0]),
+    .wclk(bank_wclk[0]),
+    .test_mode(test_mode),
+    .ren(chroma_ren[0]),
+    .raddr(chroma_raddr[0]),
+    .rdata(chroma_rdata[0]),
+    .wen(chroma_wen[0]),
+    .waddr(chroma_waddr[0]),
+    .wdata(chroma_wdata[0])
+  );
+
+  sram_stat u_stat_c_b1 (
+    .rclk(bank_rclk[1]),
+    .wclk(bank_wclk[1]),
+    .test_mode(test_mode),
+    .ren(chroma_ren[1]),
+    .raddr(chroma_raddr[1]),
+    .rdata(chroma_rdata[1]),
+    .wen(chroma_wen[1]),
+    .waddr(chroma_waddr[1]),
+    .wdata(chroma_wdata[1])
+  );
+
+  // root clock gate
+  assign root_enable = rst | reset_tail | (|lane_valid) | (|head_valid) | (|add_valid) | (|write_valid)
+                     | sweep_busy | (|bank_closing) | (bank_state[0] != BANK_ACCUMULATE)
+                     | (bank_state[1] != BANK_ACCUMULATE) | bank_take | srch_rd_en | clear_valid | search_done;
+
+  clock_gate u_root_gate (
+    .clk_in(clk),
+    .enable(root_enable),
+    .test_enable(test_mode),
+    .clk_out(unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
+    reset_tail <= rst;
+  end
+
+endmodule

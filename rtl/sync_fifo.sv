@@ -1,0 +1,84 @@
+// Synchronous FIFO with registered ready and valid, one clock gate per entry
+module sync_fifo #(
+  parameter int WIDTH = 8,
+  parameter int ADDR_BITS = 1
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             test_mode,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  localparam int DEPTH = 2 ** ADDR_BITS;
+
+  logic [ADDR_BITS-1:0] write_ptr;
+  logic [ADDR_BITS-1:0] read_ptr;
+  logic [ADDR_BITS:0]   count;
+  logic [ADDR_BITS:0]   count_next;
+  logic                 push;
+  logic                 pop;
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
+
+  assign push = in_valid & in_ready;
+  assign pop = out_valid & out_ready;
+
+  always_comb begin
+    count_next = count;
+    if (push & ~pop) begin
+      count_next = count + 1'b1;
+    end else if (pop & ~push) begin
+      count_next = count - 1'b1;
+    end
+  end
+
+  // pointers and flags
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+      in_ready <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      if (push) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      count <= count_next;
+      in_ready <= count_next != DEPTH[ADDR_BITS:0];
+      out_valid <= count_next != '0;
+    end
+  end
+
+  // storage
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_clk;
+    logic             entry_write;
+    logic [WIDTH-1:0] value;
+
+    assign entry_write = push & (write_ptr == i[ADDR_BITS-1:0]);
+
+    clock_gate u_gate (
+      .clk_in(clk),
+      .enable(entry_write | rst),
+      .test_enable(test_mode),
+      .clk_out(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= in_data;
+    end
+
+    assign entries[i] = value;
+  end
+
+  assign out_data = entries[read_ptr];
+
+endmodule
