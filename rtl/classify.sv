@@ -42,9 +42,6 @@ module classify
   // above-right, below-left
   typedef logic [8:0][9:0] hood_t;
 
-  localparam logic [8:0][1:0] HOOD_ROW = {2'd2, 2'd0, 2'd2, 2'd0, 2'd2, 2'd0, 2'd1, 2'd1, 2'd1};
-  localparam logic [8:0][1:0] HOOD_COLUMN = {2'd0, 2'd2, 2'd2, 2'd0, 2'd1, 2'd1, 2'd2, 2'd0, 2'd1};
-
   function automatic logic [3:0] edge_type(input hood_t hood);
     logic [10:0] twice;
     twice = {hood[0], 1'b0};
@@ -257,15 +254,12 @@ module classify
   assign luma_org_pop = luma_stage_move & pair_half;
 
   // Sample j of the pair sits in patch column j + 1. An outside neighbour takes the sample's own value.
-  always_comb begin
-    for (int j = 0; j < 2; j++) begin
-      for (int n = 0; n < 9; n++) begin
-        if (pair_outside[HOOD_ROW[n]][2'(HOOD_COLUMN[n] + j)]) begin
-          luma_hood_next[j][n] = pair_patch[1][j + 1];
-        end else begin
-          luma_hood_next[j][n] = pair_patch[HOOD_ROW[n]][2'(HOOD_COLUMN[n] + j)];
-        end
-      end
+  for (genvar j = 0; j < 2; j++) begin : g_pair_sample
+    for (genvar n = 0; n < 9; n++) begin : g_neighbour
+      localparam int ROW = (n < 3) ? 1 : (((n == 3) || (n == 5) || (n == 7)) ? 0 : 2);
+      localparam int COLUMN = j + (((n == 1) || (n == 5) || (n == 8)) ? 0 : (((n == 0) || (n == 3) || (n == 4)) ? 1 : 2));
+
+      assign luma_hood_next[j][n] = pair_outside[ROW][COLUMN] ? pair_patch[1][j + 1] : pair_patch[ROW][COLUMN];
     end
   end
 
@@ -323,14 +317,11 @@ module classify
   assign chroma_pop = chroma_stage_move;
   assign chroma_org_pop = chroma_stage_move & (chroma_index == chroma_org_last);
 
-  always_comb begin
-    for (int n = 0; n < 9; n++) begin
-      if (item_outside[HOOD_ROW[n]][HOOD_COLUMN[n]]) begin
-        chroma_hood_next[n] = item_patch[1][1];
-      end else begin
-        chroma_hood_next[n] = item_patch[HOOD_ROW[n]][HOOD_COLUMN[n]];
-      end
-    end
+  for (genvar n = 0; n < 9; n++) begin : g_chroma_neighbour
+    localparam int ROW = (n < 3) ? 1 : (((n == 3) || (n == 5) || (n == 7)) ? 0 : 2);
+    localparam int COLUMN = ((n == 1) || (n == 5) || (n == 8)) ? 0 : (((n == 0) || (n == 3) || (n == 4)) ? 1 : 2);
+
+    assign chroma_hood_next[n] = item_outside[ROW][COLUMN] ? item_patch[1][1] : item_patch[ROW][COLUMN];
   end
 
   always_ff @(posedge unit_clk) begin
@@ -361,30 +352,33 @@ module classify
   end
 
   // lane outputs
-  always_ff @(posedge unit_clk) begin
-    if (rst) begin
-      lane_valid <= '0;
-      lane_class <= '0;
-      lane_resid <= '0;
-      lane_ctu_last <= '0;
-    end else begin
-      for (int j = 0; j < 2; j++) begin
-        if (luma_out_move) begin
-          lane_valid[j] <= 1'b1;
-          lane_class[j] <= {luma_hood[j][0][9:6], edge_type(luma_hood[j])};
-          lane_resid[j] <= residual(luma_original[j], luma_hood[j][0]);
-          lane_ctu_last[j] <= luma_stage_last;
-        end else if (lane_ready[j]) begin
-          lane_valid[j] <= 1'b0;
-        end
-      end
-      if (chroma_out_move) begin
-        lane_valid[2] <= 1'b1;
-        lane_class[2] <= {1'b0, chroma_stage_comp, chroma_hood[0][9:8], edge_type(chroma_hood)};
-        lane_resid[2] <= residual(chroma_original, chroma_hood[0]);
-        lane_ctu_last[2] <= chroma_stage_last;
-      end else if (lane_ready[2]) begin
-        lane_valid[2] <= 1'b0;
+  logic [2:0][7:0]  class_next;
+  logic [2:0][10:0] resid_next;
+  logic [2:0]       lane_move;
+
+  for (genvar j = 0; j < 2; j++) begin : g_luma_lane
+    assign class_next[j] = {luma_hood[j][0][9:6], edge_type(luma_hood[j])};
+    assign resid_next[j] = residual(luma_original[j], luma_hood[j][0]);
+  end
+
+  assign class_next[2] = {1'b0, chroma_stage_comp, chroma_hood[0][9:8], edge_type(chroma_hood)};
+  assign resid_next[2] = residual(chroma_original, chroma_hood[0]);
+  assign lane_move = {chroma_out_move, luma_out_move, luma_out_move};
+
+  for (genvar l = 0; l < 3; l++) begin : g_lane
+    always_ff @(posedge unit_clk) begin
+      if (rst) begin
+        lane_valid[l] <= 1'b0;
+        lane_class[l] <= '0;
+        lane_resid[l] <= '0;
+        lane_ctu_last[l] <= 1'b0;
+      end else if (lane_move[l]) begin
+        lane_valid[l] <= 1'b1;
+        lane_class[l] <= class_next[l];
+        lane_resid[l] <= resid_next[l];
+        lane_ctu_last[l] <= (l == 2) ? chroma_stage_last : luma_stage_last;
+      end else if (lane_ready[l]) begin
+        lane_valid[l] <= 1'b0;
       end
     end
   end

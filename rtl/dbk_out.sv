@@ -81,18 +81,25 @@ module dbk_out
   logic [3:0] digit_sum;
   logic [15:0] third_product;
 
-  // The store position of a region column needs x / 3 and x mod 3. The remainder comes
-  // from the sum of the base-4 digits of x; x / 3 is floor(171x / 512), exact for x < 256.
+  // The store words of region column x > 0 start at 4t + p + 1 (luma) and 2t + (p != 0)
+  // (chroma), with t = (x - 1) / 3 and p = (x - 1) mod 3, so they need no adder. t is
+  // floor(171(x - 1) / 512), exact below 256, and p follows from x mod 3, which is the
+  // sum of the base-4 digits of x taken mod 3.
+  logic [1:0] x_mod3;
+
   assign digit_sum = {2'b00, area_region.x[1:0]} + {2'b00, area_region.x[3:2]}
                    + {2'b00, area_region.x[5:4]} + {2'b00, area_region.x[7:6]};
-  assign third_product = {8'd0, area_region.x} * 16'd171;
+  assign x_mod3 = 2'(digit_sum % 4'd3);
+  assign third_product = ({8'd0, area_region.x} << 7) + ({8'd0, area_region.x} << 5)
+                       + ({8'd0, area_region.x} << 3) + ({8'd0, area_region.x} << 1)
+                       + {8'd0, area_region.x} - 16'd171;
   assign ring_read = area_region.ctu_top & ~area_region.first_row;
 
   always_ff @(posedge unit_clk) begin
     if (area_copy) begin
       region <= area_region;
       col_third <= third_product[15:9];
-      col_phase <= 2'(digit_sum % 4'd3);
+      col_phase <= (x_mod3 == 2'd0) ? 2'd2 : x_mod3 - 2'd1;
     end
   end
 

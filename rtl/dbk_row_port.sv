@@ -63,26 +63,10 @@ module dbk_row_port (
     luma_base = '0;
     chroma_base = '0;
     if (!first_col) begin
-      case (col_phase)
-        2'd0: begin
-          luma_code = 2'd3;
-          chroma_code = 2'd3;
-          luma_base = {col_third, 2'b00} - 9'd1;
-          chroma_base = {col_third, 1'b0} - 8'd1;
-        end
-        2'd1: begin
-          luma_code = 2'd1;
-          chroma_code = 2'd2;
-          luma_base = {col_third, 2'b00} + 9'd1;
-          chroma_base = {col_third, 1'b0};
-        end
-        default: begin
-          luma_code = 2'd2;
-          chroma_code = 2'd1;
-          luma_base = {col_third, 2'b00} + 9'd2;
-          chroma_base = {col_third, 1'b0} + 8'd1;
-        end
-      endcase
+      luma_code = col_phase + 2'd1;
+      chroma_code = (col_phase == 2'd0) ? 2'd2 : (col_phase == 2'd1) ? 2'd1 : 2'd3;
+      luma_base = {col_third, col_phase + 2'd1};
+      chroma_base = {col_third, col_phase != 2'd0};
     end
   end
 
@@ -195,9 +179,22 @@ module dbk_row_port (
   logic [11:0][9:0] cb_data;
   logic [11:0][9:0] cr_data;
 
-  assign luma_word = luma_base + {6'd0, step_now};
+  // the following words' addresses are added up during the first step
+  logic [8:0] luma_word_1;
+  logic [8:0] luma_word_2;
+  logic [7:0] chroma_word_1;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      luma_word_1 <= luma_base + 9'd1;
+      luma_word_2 <= luma_base + 9'd2;
+      chroma_word_1 <= chroma_base + 8'd1;
+    end
+  end
+
+  assign luma_word = (step_now == 3'd0) ? luma_base : (step_now == 3'd1) ? luma_word_1 : luma_word_2;
   assign chroma_index = (step_now == 3'd1) | (step_now == 3'd4);
-  assign chroma_word = chroma_base + {7'd0, chroma_index};
+  assign chroma_word = chroma_index ? chroma_word_1 : chroma_base;
   assign luma_use = running & (step_now <= 3'd2) & (read_now | (step_now[1:0] < luma_words));
   assign cr_use = running & (step_now <= 3'd1) & (read_now | (step_now[1:0] < chroma_words));
   assign cb_use = running & (step_now >= 3'd3) & (read_now | ({1'b0, chroma_index} < chroma_words));

@@ -28,34 +28,35 @@ module prefilter_packer (
   output logic [19:0][9:0]       row_samples
 );
 
-  // word and alignment selects
-  logic [2:0][2:0] luma_hot;
-  logic [1:0][2:0] chroma_hot;
-  logic [2:0]      luma_align;
-  logic [2:0]      chroma_align;
+  // word and alignment selects, index 3k + p
+  logic [8:0] luma_hot;
+  logic [5:0] chroma_hot;
+  logic [2:0] luma_align;
+  logic [2:0] chroma_align;
 
-  always_comb begin
-    luma_align[0] = luma_offset == 4'd0;
-    luma_align[1] = luma_offset == 4'd4;
-    luma_align[2] = luma_offset == 4'd8;
-    chroma_align[0] = chroma_offset == 4'd9;
-    chroma_align[1] = chroma_offset == 4'd5;
-    chroma_align[2] = chroma_offset == 4'd1;
-    for (int k = 0; k < 3; k++)
-      for (int p = 0; p < 3; p++)
-        luma_hot[k][p] = word_hot[k] && luma_align[p];
-    for (int k = 0; k < 2; k++)
-      for (int p = 0; p < 3; p++)
-        chroma_hot[k][p] = word_hot[k] && chroma_align[p];
+  assign luma_align[0] = luma_offset == 4'd0;
+  assign luma_align[1] = luma_offset == 4'd4;
+  assign luma_align[2] = luma_offset == 4'd8;
+  assign chroma_align[0] = chroma_offset == 4'd9;
+  assign chroma_align[1] = chroma_offset == 4'd5;
+  assign chroma_align[2] = chroma_offset == 4'd1;
+
+  for (genvar k = 0; k < 3; k++) begin : g_word_select
+    for (genvar p = 0; p < 3; p++) begin : g_align_select
+      assign luma_hot[3 * k + p] = word_hot[k] && luma_align[p];
+      if (k < 2) begin : g_chroma_select
+        assign chroma_hot[3 * k + p] = word_hot[k] && chroma_align[p];
+      end
+    end
   end
 
   // kept samples, right-aligned
-  logic [3:0][7:0][9:0] luma_pending;
-  logic [5:0][8:0][9:0] chroma_pending;
+  logic [3:0][79:0] luma_pending;
+  logic [5:0][89:0] chroma_pending;
 
   for (genvar r = 0; r < 4; r++) begin : g_luma_keep
-    logic            keep_clock;
-    logic [7:0][9:0] kept;
+    logic        keep_clock;
+    logic [79:0] kept;
 
     clock_gate u_keep_gate (
       .clk_in      (clk),
@@ -65,8 +66,7 @@ module prefilter_packer (
     );
 
     always_ff @(posedge keep_clock) begin
-      for (int s = 0; s < 8; s++)
-        kept[s] <= luma_rows[r][8 + s];
+      kept <= luma_rows[r][15:8];
     end
 
     assign luma_pending[r] = kept;
@@ -75,7 +75,7 @@ module prefilter_packer (
   for (genvar m = 0; m < 6; m++) begin : g_chroma_keep
     logic             keep_clock;
     logic [10:0][9:0] window_row;
-    logic [8:0][9:0]  kept;
+    logic [89:0]      kept;
 
     assign window_row = (m < 3) ? cb_rows[m % 3] : cr_rows[m % 3];
 
@@ -87,19 +87,17 @@ module prefilter_packer (
     );
 
     always_ff @(posedge keep_clock) begin
-      kept[0] <= kept[8];
-      for (int s = 0; s < 8; s++)
-        kept[1 + s] <= window_row[s];
+      kept <= {window_row[7:0], kept[89:80]};
     end
 
     assign chroma_pending[m] = kept;
   end
 
   // row select
-  logic [19:0][9:0] luma_row;
-  logic [10:0][9:0] chroma_row;
-  logic [7:0][9:0]  luma_kept;
-  logic [8:0][9:0]  chroma_kept;
+  logic [199:0] luma_row;
+  logic [109:0] chroma_row;
+  logic [79:0]  luma_kept;
+  logic [89:0]  chroma_kept;
 
   always_comb begin
     luma_row = '0;
@@ -120,7 +118,7 @@ module prefilter_packer (
   assign row_samples = (|row_hot[3:0]) ? luma_row : {90'd0, chroma_row};
 
   // luma word k with p kept groups: sample s is kept sample 8 - 4p + s, or window column 12k + s - 4p
-  logic [11:0][9:0] luma_samples;
+  logic [119:0] luma_samples;
 
   always_comb begin
     luma_samples = '0;
@@ -128,16 +126,18 @@ module prefilter_packer (
       for (int k = 0; k < 3; k++) begin
         for (int p = 0; p < 3; p++) begin
           if (k == 0 && s < 4 * p)
-            luma_samples[s] = luma_samples[s] | (luma_kept[8 - 4 * p + s] & {10{luma_hot[k][p]}});
+            luma_samples[10 * s +: 10] = luma_samples[10 * s +: 10]
+                                       | (luma_kept[10 * (8 - 4 * p + s) +: 10] & {10{luma_hot[3 * k + p]}});
           else if (12 * k + s - 4 * p < 20)
-            luma_samples[s] = luma_samples[s] | (luma_row[12 * k + s - 4 * p] & {10{luma_hot[k][p]}});
+            luma_samples[10 * s +: 10] = luma_samples[10 * s +: 10]
+                                       | (luma_row[10 * (12 * k + s - 4 * p) +: 10] & {10{luma_hot[3 * k + p]}});
         end
       end
     end
   end
 
   // chroma word k, kept count 9, 5 or 1 for p = 0, 1, 2
-  logic [11:0][9:0] chroma_samples;
+  logic [119:0] chroma_samples;
 
   always_comb begin
     chroma_samples = '0;
@@ -145,18 +145,22 @@ module prefilter_packer (
       for (int k = 0; k < 2; k++) begin
         for (int p = 0; p < 3; p++) begin
           if (k == 0 && s < 9 - 4 * p)
-            chroma_samples[s] = chroma_samples[s] | (chroma_kept[4 * p + s] & {10{chroma_hot[k][p]}});
+            chroma_samples[10 * s +: 10] = chroma_samples[10 * s +: 10]
+                                         | (chroma_kept[10 * (4 * p + s) +: 10] & {10{chroma_hot[3 * k + p]}});
           else if (12 * k + s - 9 + 4 * p < 11)
-            chroma_samples[s] = chroma_samples[s] | (chroma_row[12 * k + s - 9 + 4 * p] & {10{chroma_hot[k][p]}});
+            chroma_samples[10 * s +: 10] = chroma_samples[10 * s +: 10]
+                                         | (chroma_row[10 * (12 * k + s - 9 + 4 * p) +: 10] & {10{chroma_hot[3 * k + p]}});
         end
       end
     end
   end
 
   // spare byte: block 3j + r of this word column sits at 1 + p + 3k + r in bottom_side
+  logic [95:0] side_flat;
   logic [15:0] block;
   logic        chroma_cr;
 
+  assign side_flat = bottom_side;
   assign chroma_cr = |row_hot[9:7];
 
   always_comb begin
@@ -165,7 +169,8 @@ module prefilter_packer (
       for (int p = 0; p < 3; p++)
         for (int r = 0; r < 3; r++)
           if (1 + p + 3 * k + r < 6)
-            block = block | (bottom_side[1 + p + 3 * k + r] & {16{chroma_hot[k][p] && (row_hot[4 + r] || row_hot[7 + r])}});
+            block = block | (side_flat[16 * (1 + p + 3 * k + r) +: 16]
+                             & {16{chroma_hot[3 * k + p] && (row_hot[4 + r] || row_hot[7 + r])}});
   end
 
   assign packed_word = (|row_hot[3:0]) ? {8'd0, luma_samples}

@@ -1,9 +1,9 @@
-// Rate-distortion search of one output CTU a time.
-// We read and clear each class of the offered bank in order (luma 0..255, Cb, Cr) and cost
-// CANDIDATES magnitudes a cycle, so a class takes ceil(7 / CANDIDATES) cycles; a compare tree keeps
-// the cheapest magnitude, and the same class data also prices the left CTU's offset for merge-left.
-// After the last class we decide the components, merge left and merge above, send the header and
-// offset words, and store the signature of the final set for the CTU below.
+// Rate-distortion search, one output CTU at a time.
+// We read each class of the offered bank once, in the order luma 0..255, Cb, Cr, and cost CANDIDATES
+// magnitudes a cycle, so a class takes ceil(7 / CANDIDATES) cycles. A compare tree keeps the cheapest
+// magnitude, and the same class data also prices the left CTU's offset for merge-left. After the last
+// class we decide the components and the merges, send the header and offset words, and store the
+// signature of the final set for the CTU below.
 module rd_search
   import hacksaw_pkg::*;
 #(
@@ -43,8 +43,8 @@ module rd_search
   localparam int STEPS = (7 + CANDIDATES - 1) / CANDIDATES;
   localparam int LEVELS = (CANDIDATES > 4) ? 3 : ((CANDIDATES > 2) ? 2 : 1);
   localparam int SLOTS = 2 ** LEVELS;
-  localparam int STAGES = 7 + LEVELS;
-  localparam int ACCUMULATE_STAGE = 6 + LEVELS;
+  localparam int STAGES = 8 + LEVELS;
+  localparam int ACCUMULATE_STAGE = 7 + LEVELS;
   localparam logic [8:0] LAST_CLASS = 9'd383;
 
   typedef enum logic [3:0] {
@@ -54,6 +54,7 @@ module rd_search
     DRAIN,
     DECIDE_ON,
     DECIDE_SUM,
+    DECIDE_TOTAL,
     DECIDE_MERGE,
     WAIT_ABOVE,
     HEADER,
@@ -61,26 +62,34 @@ module rd_search
     STORE_SIGNATURE
   } state_t;
 
-  // n * m * m for m = 1..7 given one-hot, as three shifted terms
-  function automatic logic [19:0] count_cost(input logic [12:0] n, input logic [6:0] hot);
+  // n * m * m for m = 1..7 given one-hot is high + middle + low, each a shifted n
+  function automatic logic [19:0] count_high(input logic [12:0] n, input logic [6:0] hot);
     logic [19:0] wide;
-    logic [19:0] high;
-    logic [19:0] middle;
-    logic [19:0] low;
     wide = {7'd0, n};
-    high = ({20{hot[0]}} & wide) | ({20{hot[1]}} & (wide << 2)) | ({20{hot[2]}} & (wide << 3))
-         | ({20{hot[3] | hot[4]}} & (wide << 4)) | ({20{hot[5] | hot[6]}} & (wide << 5));
-    middle = ({20{hot[2]}} & wide) | ({20{hot[4]}} & (wide << 3)) | ({20{hot[5]}} & (wide << 2))
-           | ({20{hot[6]}} & (wide << 4));
-    low = {20{hot[4] | hot[6]}} & wide;
-    count_cost = high + middle + low;
+    count_high = ({20{hot[0]}} & wide) | ({20{hot[1]}} & (wide << 2)) | ({20{hot[2]}} & (wide << 3))
+               | ({20{hot[3] | hot[4]}} & (wide << 4)) | ({20{hot[5] | hot[6]}} & (wide << 5));
   endfunction
 
-  // 2 * m * |s|
-  function automatic logic [26:0] sum_cost(input logic [23:0] magnitude, input logic [2:0] m);
+  function automatic logic [19:0] count_middle(input logic [12:0] n, input logic [6:0] hot);
+    logic [19:0] wide;
+    wide = {7'd0, n};
+    count_middle = ({20{hot[2]}} & wide) | ({20{hot[4]}} & (wide << 3)) | ({20{hot[5]}} & (wide << 2))
+                 | ({20{hot[6]}} & (wide << 4));
+  endfunction
+
+  function automatic logic [19:0] count_low(input logic [12:0] n, input logic [6:0] hot);
+    count_low = {20{hot[4] | hot[6]}} & {7'd0, n};
+  endfunction
+
+  // 2 * m * |s| is the sum of these two
+  function automatic logic [26:0] sum_low(input logic [23:0] magnitude, input logic [2:0] m);
     logic [26:0] wide;
     wide = {3'd0, magnitude};
-    sum_cost = ({27{m[0]}} & (wide << 1)) + ({27{m[1]}} & (wide << 2)) + ({27{m[2]}} & (wide << 3));
+    sum_low = ({27{m[0]}} & (wide << 1)) + ({27{m[1]}} & (wide << 2));
+  endfunction
+
+  function automatic logic [26:0] sum_high(input logic [23:0] magnitude, input logic [2:0] m);
+    sum_high = {27{m[2]}} & ({3'd0, magnitude} << 3);
   endfunction
 
   function automatic logic [6:0] one_hot(input logic [2:0] m);
@@ -118,7 +127,7 @@ module rd_search
     .out_data(desc_head)
   );
 
-  // bank_id always names the bank that is offered next, so the search needs only its own order
+  // Banks are offered in CTU order, so bank_id is not needed here.
   logic take;
 
   assign take = (state == IDLE) & desc_valid & bank_valid & ~bank_take;
@@ -136,7 +145,7 @@ module rd_search
     end
   end
 
-  // class tokens, one per cost step, with the stage they have reached
+  // class data
   logic [36:0]            read_first;
   logic [36:0]            read_second;
   logic [12:0]            sum_count;
@@ -145,6 +154,9 @@ module rd_search
   logic [23:0]            class_magnitude;
   logic                   class_negative;
   logic [24:0]            negated_value;
+
+  // One token per cost step moves down the pipeline with its class and step. Token 0 is the step
+  // being issued, and the first step of a class also issues the class's read.
   logic [STAGES-1:0]      token_valid;
   logic [STAGES-1:0][8:0] token_class;
   logic [STAGES-1:0][1:0] token_step;
@@ -163,15 +175,20 @@ module rd_search
     if (rst) begin
       token_valid <= '0;
       srch_rd_en <= 1'b0;
+      srch_rd_class <= '0;
     end else begin
       if (state == START) begin
         token_valid[0] <= 1'b1;
         srch_rd_en <= 1'b1;
+        srch_rd_class <= '0;
       end else if (token_last[0] & (token_class[0] == LAST_CLASS)) begin
         token_valid[0] <= 1'b0;
         srch_rd_en <= 1'b0;
       end else begin
         srch_rd_en <= token_last[0];
+        if (token_last[0]) begin
+          srch_rd_class <= token_class[0] + 9'd1;
+        end
       end
       for (int i = 1; i < STAGES; i++) begin
         token_valid[i] <= token_valid[i - 1];
@@ -183,11 +200,9 @@ module rd_search
     if (state == START) begin
       token_class[0] <= '0;
       token_step[0] <= '0;
-      srch_rd_class <= '0;
     end else if (token_last[0]) begin
       token_class[0] <= token_class[0] + 9'd1;
       token_step[0] <= '0;
-      srch_rd_class <= token_class[0] + 9'd1;
     end else begin
       token_step[0] <= token_step[0] + 2'd1;
     end
@@ -200,8 +215,7 @@ module rd_search
     token_negative[5] <= class_negative;
   end
 
-  // class data: read words, then n and s, then |s|
-
+  // read words, then n and s, then |s|
   assign negated_value = -sum_value;
 
   always_ff @(posedge unit_clk) begin
@@ -220,43 +234,48 @@ module rd_search
     end
   end
 
-  // offset files, one word of 16 offsets per clock gate
-  logic [1:0][23:0][63:0] offset_file;
+  // Offset files. Each is a ring of 24 words of 16 offsets, read and written only in word order, so
+  // the word at its head is the one in use: the new file takes finished words at its tail, the left
+  // file turns once per 16 classes during the search, and the new file turns once per word sent.
+  // Each pass is 24 steps, which leaves a file in order for its next use.
+  logic [1:0][63:0]       file_head;
   logic                   left_file;
   logic                   write_file;
   logic                   word_write;
-  logic [4:0]             word_write_index;
   logic [63:0]            word_write_data;
-  logic                   read_file;
-  logic [4:0]             read_index;
+  logic                   left_turn;
+  logic                   send_turn;
+  logic [1:0]             file_step;
+  logic [63:0]            left_head;
+  logic [63:0]            write_head;
   logic [63:0]            file_word;
 
   for (genvar f = 0; f < 2; f++) begin : g_file
-    for (genvar w = 0; w < 24; w++) begin : g_word
-      logic word_clk;
-      logic [63:0] value;
+    logic             file_clk;
+    logic             take_word;
+    logic [23:0][63:0] ring;
 
-      clock_gate u_gate (
-        .clk_in(unit_clk),
-        .enable(rst | (word_write & (write_file == f[0]) & (word_write_index == w[4:0]))),
-        .test_enable(test_mode),
-        .clk_out(word_clk)
-      );
+    assign take_word = word_write & (write_file == f[0]);
+    assign file_step[f] = take_word | ((left_file == f[0]) & left_turn) | ((write_file == f[0]) & send_turn);
 
-      always_ff @(posedge word_clk) begin
-        value <= word_write_data;
-      end
+    clock_gate u_gate (
+      .clk_in(unit_clk),
+      .enable(rst | file_step[f]),
+      .test_enable(test_mode),
+      .clk_out(file_clk)
+    );
 
-      assign offset_file[f][w] = value;
+    always_ff @(posedge file_clk) begin
+      ring <= {(take_word ? word_write_data : ring[0]), ring[23:1]};
     end
+
+    assign file_head[f] = ring[0];
   end
 
-  // the word being sent holds while the parameter link stalls
-  always_ff @(posedge unit_clk) begin
-    if ((state != WORDS) | fetch_advance) begin
-      file_word <= offset_file[read_file][read_index];
-    end
-  end
+  assign left_head = file_head[left_file];
+  assign write_head = file_head[write_file];
+  assign left_turn = token_first[3] & (token_class[3][3:0] == 4'd15);
+  assign send_turn = fetch_advance;
 
   // left offset of the class
   logic [3:0] left_offset;
@@ -264,7 +283,14 @@ module rd_search
   logic [2:0] left_magnitude;
   logic       left_negative;
 
-  assign left_offset = file_word[token_class[3][3:0] * 4 +: 4];
+  always_comb begin
+    left_offset = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (token_class[3][3:0] == 4'(i)) begin
+        left_offset = left_head[i * 4 +: 4];
+      end
+    end
+  end
 
   always_ff @(posedge unit_clk) begin
     if (token_first[3]) begin
@@ -289,21 +315,29 @@ module rd_search
     end
   end
 
-  // cost J = (n m^2 + lambda (m + 1)) - 2 m |s|, in two cycles
+  // cost J = (n m^2 + lambda (m + 1)) - 2 m |s|, one two-input add a cycle
+  logic [CANDIDATES-1:0][19:0]      slot_count_upper;
+  logic [CANDIDATES-1:0][19:0]      slot_count_lower;
+  logic [CANDIDATES-1:0][26:0]      slot_sum_lower;
+  logic [CANDIDATES-1:0][26:0]      slot_sum_upper;
+  logic [CANDIDATES-1:0][2:0]       slot_m_first;
   logic [CANDIDATES-1:0][19:0]      slot_count_cost;
-  logic [CANDIDATES-1:0][19:0]      slot_rate_cost;
   logic [CANDIDATES-1:0][26:0]      slot_sum_cost;
   logic [CANDIDATES-1:0][2:0]       slot_m_cost;
-  logic [LEVELS:0][SLOTS-1:0][27:0] tree_cost;
-  logic [LEVELS:0][SLOTS-1:0][2:0]  tree_m;
-  logic [LEVELS:0][SLOTS-1:0]       tree_ok;
+  logic [27:0]                      tree_cost [LEVELS + 1][SLOTS];
+  logic [2:0]                       tree_m [LEVELS + 1][SLOTS];
+  logic                             tree_ok [LEVELS + 1][SLOTS];
 
   always_ff @(posedge unit_clk) begin
     for (int j = 0; j < CANDIDATES; j++) begin
-      slot_count_cost[j] <= count_cost(class_count, slot_hot[j]);
-      slot_rate_cost[j] <= slot_rate[j];
-      slot_sum_cost[j] <= sum_cost(class_magnitude, slot_m[j]);
-      slot_m_cost[j] <= slot_m[j];
+      slot_count_upper[j] <= count_high(class_count, slot_hot[j]) + count_middle(class_count, slot_hot[j]);
+      slot_count_lower[j] <= count_low(class_count, slot_hot[j]) + slot_rate[j];
+      slot_sum_lower[j] <= sum_low(class_magnitude, slot_m[j]);
+      slot_sum_upper[j] <= sum_high(class_magnitude, slot_m[j]);
+      slot_m_first[j] <= slot_m[j];
+      slot_count_cost[j] <= slot_count_upper[j] + slot_count_lower[j];
+      slot_sum_cost[j] <= slot_sum_lower[j] + slot_sum_upper[j];
+      slot_m_cost[j] <= slot_m_first[j];
     end
   end
 
@@ -312,7 +346,7 @@ module rd_search
   always_ff @(posedge unit_clk) begin
     for (int j = 0; j < SLOTS; j++) begin
       if (j < CANDIDATES) begin
-        tree_cost[0][j] <= {8'd0, slot_count_cost[j]} + {8'd0, slot_rate_cost[j]} - {1'b0, slot_sum_cost[j]};
+        tree_cost[0][j] <= {8'd0, slot_count_cost[j]} - {1'b0, slot_sum_cost[j]};
         tree_m[0][j] <= slot_m_cost[j];
         tree_ok[0][j] <= slot_m_cost[j] != 3'd0;
       end else begin
@@ -379,26 +413,38 @@ module rd_search
   end
 
   // left offset priced on this CTU: D = n m^2 -+ 2 m |s|
+  logic [19:0] left_count_upper;
+  logic [19:0] left_count_lower;
+  logic [26:0] left_sum_lower;
+  logic [26:0] left_sum_upper;
+  logic        left_opposite;
   logic [19:0] left_count_cost;
   logic [26:0] left_sum_cost;
-  logic        left_opposite;
+  logic        left_add;
   logic [27:0] left_cost;
 
   always_ff @(posedge unit_clk) begin
-    left_count_cost <= count_cost(class_count, left_hot);
-    left_sum_cost <= sum_cost(class_magnitude, left_magnitude);
+    left_count_upper <= count_high(class_count, left_hot) + count_middle(class_count, left_hot);
+    left_count_lower <= count_low(class_count, left_hot);
+    left_sum_lower <= sum_low(class_magnitude, left_magnitude);
+    left_sum_upper <= sum_high(class_magnitude, left_magnitude);
     left_opposite <= left_negative ^ class_negative;
-    if (left_opposite) begin
+    left_count_cost <= left_count_upper + left_count_lower;
+    left_sum_cost <= left_sum_lower + left_sum_upper;
+    left_add <= left_opposite;
+    if (left_add) begin
       left_cost <= {8'd0, left_count_cost} + {1'b0, left_sum_cost};
     end else begin
       left_cost <= {8'd0, left_count_cost} - {1'b0, left_sum_cost};
     end
   end
 
-  // per-component sums, offset words and signatures
-  logic [2:0][37:0] best_sum;
-  logic [2:0][37:0] left_sum;
-  logic [2:0][63:0] word_signature;
+  // Per-component sums, offset words and signatures. The sums need no more than 28 bits: a class
+  // costs at least -14 |s| and prices the left offset at most 49 n + 14 |s|, and a CTU's samples
+  // bound the sum of n and of |s| over its classes, which keeps every total within 100 million.
+  logic [27:0]      best_sum [3];
+  logic [27:0]      left_sum [3];
+  logic [63:0]      word_signature [3];
   logic [59:0]      word_low;
   logic [3:0]       result_offset;
   logic [1:0]       result_component;
@@ -410,38 +456,43 @@ module rd_search
 
   assign result_offset = result_negative ? 4'(-{1'b0, result_m}) : {1'b0, result_m};
   assign result_component = component_of(result_class);
-  assign left_component = component_of(token_class[6]);
+  assign left_component = component_of(token_class[7]);
   assign word_write = result_valid & (result_class[3:0] == 4'd15);
-  assign word_write_index = result_class[8:4];
   assign word_write_data = {result_offset, word_low};
 
   always_ff @(posedge unit_clk) begin
     if (state == START) begin
-      best_sum <= '0;
-      left_sum <= '0;
-      word_signature <= '0;
+      for (int k = 0; k < 3; k++) begin
+        best_sum[k] <= '0;
+        left_sum[k] <= '0;
+        word_signature[k] <= '0;
+      end
     end else begin
       if (result_valid) begin
-        best_sum[result_component] <= best_sum[result_component] + 38'($signed(result_cost));
-        if (result_class[3:0] != 4'd15) begin
-          word_low[result_class[3:0] * 4 +: 4] <= result_offset;
+        best_sum[result_component] <= best_sum[result_component] + result_cost;
+        for (int i = 0; i < 15; i++) begin
+          if (result_class[3:0] == 4'(i)) begin
+            word_low[i * 4 +: 4] <= result_offset;
+          end
         end
       end
       if (word_write) begin
         word_signature[result_component] <= rotate(word_signature[result_component], 1) ^ word_write_data;
       end
-      if (token_first[6]) begin
-        left_sum[left_component] <= left_sum[left_component] + 38'($signed(left_cost));
+      if (token_first[7]) begin
+        left_sum[left_component] <= left_sum[left_component] + left_cost;
       end
     end
   end
 
   // decision
   logic [2:0]       new_on;
-  logic [2:0][37:0] new_part;
-  logic [2:0][37:0] left_part;
-  logic [37:0]      new_total;
-  logic [37:0]      left_total;
+  logic [27:0]      new_part [3];
+  logic [27:0]      left_part [3];
+  logic [27:0]      new_pair;
+  logic [27:0]      left_pair;
+  logic [27:0]      new_total;
+  logic [27:0]      left_total;
   logic [63:0]      new_signature;
   logic [63:0]      above_signature;
   logic             above_wait;
@@ -452,20 +503,26 @@ module rd_search
   logic [2:0]       left_on;
   logic [63:0]      left_signature;
   logic             merge_possible;
+  logic [2:0]       sao_enable;
 
   assign merge_possible = ctu.cfg.merge_enable;
+  assign sao_enable = ctu.cfg.sao_enable;
 
   always_ff @(posedge unit_clk) begin
     if (state == DECIDE_ON) begin
       for (int k = 0; k < 3; k++) begin
-        new_on[k] <= ctu.cfg.sao_enable[k] & best_sum[k][37];
-        new_part[k] <= (ctu.cfg.sao_enable[k] & best_sum[k][37]) ? best_sum[k] : 38'd0;
-        left_part[k] <= left_on[k] ? left_sum[k] : 38'd0;
+        new_on[k] <= sao_enable[k] & best_sum[k][27];
+        new_part[k] <= (sao_enable[k] & best_sum[k][27]) ? best_sum[k] : 28'd0;
+        left_part[k] <= left_on[k] ? left_sum[k] : 28'd0;
       end
     end
     if (state == DECIDE_SUM) begin
-      new_total <= new_part[0] + new_part[1] + new_part[2];
-      left_total <= left_part[0] + left_part[1] + left_part[2];
+      new_pair <= new_part[0] + new_part[1];
+      left_pair <= left_part[0] + left_part[1];
+    end
+    if (state == DECIDE_TOTAL) begin
+      new_total <= new_pair + new_part[2];
+      left_total <= left_pair + left_part[2];
       new_signature <= rotate({61'd0, new_on}, 24)
                      ^ ({64{new_on[0]}} & rotate(word_signature[0], 8))
                      ^ ({64{new_on[1]}} & rotate(word_signature[1], 4))
@@ -482,8 +539,6 @@ module rd_search
 
   assign fetch_move = fetch_valid & (~pw_valid | pw_ready);
   assign fetch_advance = fetch_active & (~fetch_valid | fetch_move);
-  assign read_file = (state == WORDS) ? write_file : left_file;
-  assign read_index = (state == WORDS) ? fetch_index : token_class[2][8:4];
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
@@ -509,6 +564,7 @@ module rd_search
       fetch_active <= 1'b0;
       fetch_index <= '0;
       fetch_valid <= 1'b0;
+      file_word <= '0;
       send_on <= '0;
     end else begin
       bank_take <= take;
@@ -532,6 +588,7 @@ module rd_search
       end
       if (fetch_advance) begin
         fetch_valid <= send_on[component_of({fetch_index, 4'd0})];
+        file_word <= write_head;
         fetch_index <= fetch_index + 5'd1;
         if (fetch_index == 5'd23) begin
           fetch_active <= 1'b0;
@@ -570,6 +627,9 @@ module rd_search
           state <= DECIDE_SUM;
         end
         DECIDE_SUM: begin
+          state <= DECIDE_TOTAL;
+        end
+        DECIDE_TOTAL: begin
           state <= DECIDE_MERGE;
         end
         DECIDE_MERGE: begin

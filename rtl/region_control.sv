@@ -1,10 +1,8 @@
 // Front-end control: walks the regions in slot order and loads the filter window.
-// A region is loaded while the one before it finishes. After filter_done the
-// filtered region's strip and bottom rows go to the row SRAMs, the window is handed
-// to dbk_out, and the next region's rec words, top rows and strip follow behind
-// them. One sequencer makes every row SRAM access, the store of the filtered region
-// first and then the load of the next, and rec words that would overwrite window
-// samples not yet stored are held back on the link.
+// While one region is filtered and handed to dbk_out, the next one collects its rec
+// and side words. One sequencer makes every row SRAM access: after filter_done it
+// stores the filtered region's strip and, at the bottom of a CTU row, its pre-filter
+// rows, and then loads the next region's top rows and strip into the window.
 module region_control
   import hacksaw_pkg::*;
 (
@@ -157,10 +155,9 @@ module region_control
 
   assign pipe_busy = b_valid | c_read | m_read | r_valid | top_we | strip_we;
 
-  assign root_enable = rst | !links_open_q | rec_s_valid | side_s_valid | take_req | take_wait |
-                       take_done | load_valid | filtering | copy_pending | store_req | store_busy |
-                       load_req | load_busy | pipe_busy | area_desc_valid | ctu_desc_valid |
-                       filter_start | area_copy | rec_we | (|pre_ce);
+  assign root_enable = rst | !links_open_q | rec_s_valid | side_s_valid | take_wait | take_done |
+                       load_valid | filtering | copy_pending | area_copy | store_req | store_busy |
+                       load_busy | pipe_busy | (|pre_ce) | area_desc_valid | ctu_desc_valid;
 
   clock_gate u_root_gate (
     .clk_in      (clk),
@@ -309,7 +306,7 @@ module region_control
   logic desc_clock;
 
   clock_gate u_desc_gate (
-    .clk_in      (clk),
+    .clk_in      (root_clock),
     .enable      (start_fire | rst),
     .test_enable (test_mode),
     .clk_out     (desc_clock)
@@ -368,10 +365,10 @@ module region_control
   assign window_free_next = !(filter_fire | (filtering & !filter_done)) & !(filter_done | (copy_pending & !copy_fire));
 
   // The store of the filtered region starts on filter_done and never waits, so it
-  // reads the strip and bottom rows out of the window well before the next region's
-  // rec words reach them: strip word k is read four cycles after filter_done plus k,
-  // rec word 12k + 3 lands six cycles after it plus 12k, and rows 16..19 are read
-  // (shift or pre-filter words) within about 30 cycles, against 50 for rec word 48.
+  // reads the strip and rows 16..19 out of the window before the next region's rec
+  // words reach them. Strip word k is read 4 + k cycles after filter_done and rec word
+  // 12k + 3 lands 6 + 12k cycles after it at the earliest. Rows 16..19 are read (row
+  // copies or pre-filter words) within 30 cycles, and rec word 48 lands after 51.
   always_ff @(posedge root_clock) begin
     if (rst) begin
       rec_s_ready <= 1'b0;
@@ -393,7 +390,7 @@ module region_control
   logic rec_clock;
 
   clock_gate u_rec_gate (
-    .clk_in      (clk),
+    .clk_in      (root_clock),
     .enable      (rec_take | rst),
     .test_enable (test_mode),
     .clk_out     (rec_clock)
@@ -468,7 +465,7 @@ module region_control
   logic work_clock;
 
   clock_gate u_work_gate (
-    .clk_in      (clk),
+    .clk_in      (root_clock),
     .enable      (filter_fire | rst),
     .test_enable (test_mode),
     .clk_out     (work_clock)
@@ -663,7 +660,10 @@ module region_control
         seq_word <= '0;
         case (seq_phase)
           SEQ_STRIP_OUT: begin
-            seq_phase <= store_rows ? SEQ_ROWS_OUT : SEQ_IDLE;
+            if (store_rows)
+              seq_phase <= SEQ_ROWS_OUT;
+            else
+              seq_phase <= SEQ_IDLE;
             store_busy <= store_rows;
           end
           SEQ_ROWS_OUT: begin
@@ -671,14 +671,23 @@ module region_control
             store_busy <= 1'b0;
           end
           SEQ_CORNER: begin
-            seq_phase <= load_copy ? SEQ_ROW_COPY : SEQ_STRIP_IN;
+            if (load_copy)
+              seq_phase <= SEQ_ROW_COPY;
+            else
+              seq_phase <= SEQ_STRIP_IN;
           end
           SEQ_ROW_COPY: begin
-            seq_phase <= load_strip ? SEQ_STRIP_IN : SEQ_IDLE;
+            if (load_strip)
+              seq_phase <= SEQ_STRIP_IN;
+            else
+              seq_phase <= SEQ_IDLE;
             load_busy <= load_strip;
           end
           SEQ_STRIP_IN: begin
-            seq_phase <= load_top ? SEQ_TOP_IN : SEQ_IDLE;
+            if (load_top)
+              seq_phase <= SEQ_TOP_IN;
+            else
+              seq_phase <= SEQ_IDLE;
             load_busy <= load_top;
           end
           default: begin
@@ -757,10 +766,16 @@ module region_control
   end
 
   // strip words of section 9.2, and word 10 with the column that the right neighbour reloads
-  logic [10:0]  strip_hot;
-  logic [127:0] strip_word;
+  logic [10:0]   strip_hot;
+  logic [127:0]  strip_word;
+  logic [3999:0] luma_flat;
+  logic [1209:0] cb_flat;
+  logic [1209:0] cr_flat;
 
   assign strip_hot = b_hot;
+  assign luma_flat = luma;
+  assign cb_flat = cb;
+  assign cr_flat = cr;
 
   always_comb begin
     strip_word = '0;
@@ -769,18 +784,24 @@ module region_control
         for (int j = 0; j < 4; j++)
           if (4 + 3 * k + m < 20)
             strip_word[10 * (4 * m + j) +: 10] = strip_word[10 * (4 * m + j) +: 10]
-                                               | (luma[4 + 3 * k + m][16 + j] & {10{strip_hot[k]}});
+                                               | (luma_flat[10 * (20 * (4 + 3 * k + m) + 16 + j) +: 10]
+                                                  & {10{strip_hot[k]}});
     for (int h = 0; h < 2; h++)
       for (int m = 0; m < 4; m++)
         for (int j = 0; j < 3; j++)
           strip_word[10 * (3 * m + j) +: 10] = strip_word[10 * (3 * m + j) +: 10]
-                                             | (cb[3 + 4 * h + m][8 + j] & {10{strip_hot[6 + h]}})
-                                             | (cr[3 + 4 * h + m][8 + j] & {10{strip_hot[8 + h]}});
+                                             | (cb_flat[10 * (11 * (3 + 4 * h + m) + 8 + j) +: 10]
+                                                & {10{strip_hot[6 + h]}})
+                                             | (cr_flat[10 * (11 * (3 + 4 * h + m) + 8 + j) +: 10]
+                                                & {10{strip_hot[8 + h]}});
     for (int r = 0; r < 3; r++)
-      strip_word[10 * r +: 10] = strip_word[10 * r +: 10] | (luma[1 + r][16] & {10{strip_hot[10]}});
+      strip_word[10 * r +: 10] = strip_word[10 * r +: 10]
+                               | (luma_flat[10 * (20 * (1 + r) + 16) +: 10] & {10{strip_hot[10]}});
     for (int r = 0; r < 2; r++) begin
-      strip_word[10 * (3 + r) +: 10] = strip_word[10 * (3 + r) +: 10] | (cb[1 + r][8] & {10{strip_hot[10]}});
-      strip_word[10 * (5 + r) +: 10] = strip_word[10 * (5 + r) +: 10] | (cr[1 + r][8] & {10{strip_hot[10]}});
+      strip_word[10 * (3 + r) +: 10] = strip_word[10 * (3 + r) +: 10]
+                                     | (cb_flat[10 * (11 * (1 + r) + 8) +: 10] & {10{strip_hot[10]}});
+      strip_word[10 * (5 + r) +: 10] = strip_word[10 * (5 + r) +: 10]
+                                     | (cr_flat[10 * (11 * (1 + r) + 8) +: 10] & {10{strip_hot[10]}});
     end
   end
 
@@ -816,7 +837,7 @@ module region_control
   assign write_word = (b_phase == SEQ_STRIP_OUT) ? strip_word : packed_word;
 
   clock_gate u_wd_gate (
-    .clk_in      (clk),
+    .clk_in      (root_clock),
     .enable      ((issue && b_write) | rst),
     .test_enable (test_mode),
     .clk_out     (wd_clock)
@@ -891,7 +912,7 @@ module region_control
   logic read_clock;
 
   clock_gate u_read_gate (
-    .clk_in      (clk),
+    .clk_in      (root_clock),
     .enable      (m_read | rst),
     .test_enable (test_mode),
     .clk_out     (read_clock)
@@ -922,7 +943,7 @@ module region_control
   logic corner_clock;
 
   clock_gate u_corner_gate (
-    .clk_in      (clk),
+    .clk_in      (root_clock),
     .enable      ((r_valid && r_phase == SEQ_CORNER) | rst),
     .test_enable (test_mode),
     .clk_out     (corner_clock)
@@ -1033,7 +1054,7 @@ module region_control
   logic top_clock;
 
   clock_gate u_top_gate (
-    .clk_in      (clk),
+    .clk_in      (root_clock),
     .enable      (copy_load | place_load | rst),
     .test_enable (test_mode),
     .clk_out     (top_clock)

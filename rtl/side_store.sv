@@ -62,19 +62,25 @@ module side_store
     .clk_out     (read_clock)
   );
 
+  side_block_t [1:0] read_next;
+
+  always_comb begin
+    read_next = read_above;
+    if (above_capture[0] && above_high)
+      read_next[0][15:8] = above_byte;
+    if (above_capture[0] && !above_high)
+      read_next[0][7:0] = above_byte;
+    if (above_capture[1] && above_high)
+      read_next[1][15:8] = above_byte;
+    if (above_capture[1] && !above_high)
+      read_next[1][7:0] = above_byte;
+  end
+
   always_ff @(posedge read_clock) begin
-    if (rst) begin
+    if (rst)
       read_above <= '0;
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (above_capture[b]) begin
-          if (above_high)
-            read_above[b][15:8] <= above_byte;
-          else
-            read_above[b][7:0] <= above_byte;
-        end
-      end
-    end
+    else
+      read_above <= read_next;
   end
 
   // nine blocks of the committed region

@@ -42,10 +42,10 @@ module stat_accumulate (
 
   // lane input buffers
   logic [2:0]       head_valid;
-  logic [2:0][19:0] head_entry;
+  logic [19:0]      head_entry [3];
   logic [2:0]       head_pop;
-  logic [2:0][7:0]  head_class;
-  logic [2:0][10:0] head_resid;
+  logic [7:0]       head_class [3];
+  logic [10:0]      head_resid [3];
   logic [2:0]       head_last;
 
   for (genvar l = 0; l < 3; l++) begin : g_buffer
@@ -85,9 +85,9 @@ module stat_accumulate (
   end
 
   // bank ownership
-  bank_state_t [1:0] bank_state;
-  bank_state_t [1:0] bank_state_next;
-  logic [1:0][2:0]   lane_done;
+  bank_state_t       bank_state [2];
+  bank_state_t       bank_state_next [2];
+  logic [2:0]        lane_done [2];
   logic [2:0]        lane_bank;
   logic [2:0]        issue;
   logic [1:0]        bank_closing;
@@ -133,15 +133,19 @@ module stat_accumulate (
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
-      bank_state <= {BANK_ACCUMULATE, BANK_ACCUMULATE};
-      lane_done <= '0;
+      for (int b = 0; b < 2; b++) begin
+        bank_state[b] <= BANK_ACCUMULATE;
+        lane_done[b] <= '0;
+      end
       lane_bank <= '0;
       offer_bank <= 1'b0;
       search_bank <= 1'b0;
       bank_valid <= 1'b0;
       bank_id <= 1'b0;
     end else begin
-      bank_state <= bank_state_next;
+      for (int b = 0; b < 2; b++) begin
+        bank_state[b] <= bank_state_next[b];
+      end
       offer_bank <= offer_bank_next;
       bank_valid <= bank_state_next[offer_bank_next] == BANK_OFFER;
       bank_id <= offer_bank_next;
@@ -166,22 +170,22 @@ module stat_accumulate (
   // add cycle sees only registered one-hot selects over the forwarded results and the SRAM words.
   logic [2:0]       add_valid;
   logic [2:0]       add_bank;
-  logic [2:0][7:0]  add_class;
-  logic [2:0][10:0] add_resid;
+  logic [7:0]       add_class [3];
+  logic [10:0]      add_resid [3];
   logic [2:0]       add_from_write;
   logic [2:0]       add_from_held;
-  logic [2:0][3:0]  add_from_sram;
+  logic [3:0]       add_from_sram [3];
 
   logic [2:0]       write_valid;
   logic [2:0]       write_bank;
-  logic [2:0][7:0]  write_class;
-  logic [2:0][36:0] write_word;
+  logic [7:0]       write_class [3];
+  logic [36:0]      write_word [3];
 
-  logic [2:0][36:0] held_word;
+  logic [36:0]      held_word [3];
 
-  logic [2:0][36:0] add_base;
-  logic [2:0][36:0] add_result;
-  logic [2:0][3:0][36:0] sram_word;
+  logic [36:0]      add_base [3];
+  logic [36:0]      add_result [3];
+  logic [36:0]      sram_word [3][4];
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
@@ -253,18 +257,18 @@ module stat_accumulate (
   end
 
   // SRAM ports, index {bank, half} for the luma lanes and {bank} for chroma
-  logic [1:0][3:0]       luma_ren;
-  logic [1:0][3:0][6:0]  luma_raddr;
-  logic [1:0][3:0][63:0] luma_rdata;
-  logic [1:0][3:0]       luma_wen;
-  logic [1:0][3:0][6:0]  luma_waddr;
-  logic [1:0][3:0][63:0] luma_wdata;
+  logic [3:0]            luma_ren [2];
+  logic [6:0]            luma_raddr [2][4];
+  logic [63:0]           luma_rdata [2][4];
+  logic [3:0]            luma_wen [2];
+  logic [6:0]            luma_waddr [2][4];
+  logic [63:0]           luma_wdata [2][4];
   logic [1:0]            chroma_ren;
-  logic [1:0][6:0]       chroma_raddr;
-  logic [1:0][63:0]      chroma_rdata;
+  logic [6:0]            chroma_raddr [2];
+  logic [63:0]           chroma_rdata [2];
   logic [1:0]            chroma_wen;
-  logic [1:0][6:0]       chroma_waddr;
-  logic [1:0][63:0]      chroma_wdata;
+  logic [6:0]            chroma_waddr [2];
+  logic [63:0]           chroma_wdata [2];
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin

@@ -166,7 +166,7 @@ module hacksaw_dbf_tb;
   localparam int S_DBK = 3;
   localparam int S_PAR = 4;
 
-  // play list: the pictures sent since the start, with their count since the core reset
+  // pictures sent so far, with their count since the core reset
   int play_pic [0:MAX_PLAY-1];
   int play_count [0:MAX_PLAY-1];
   bit play_go [0:MAX_PLAY-1];
@@ -222,7 +222,7 @@ module hacksaw_dbf_tb;
   longint search_worst = 0;
   int searches = 0;
 
-  // core reset sequencing, run on clk; the power-on reset is under way at time zero
+  // core reset sequencing, on clk, with the power-on reset under way at time zero
   bit core_reset_request = 1'b0;
   bit core_reset_busy = 1'b1;
   int core_reset_length = 16;
@@ -236,6 +236,7 @@ module hacksaw_dbf_tb;
 
   // register port state
   int reg_low_run = 0;
+  bit reg_reset_acted = 1'b0;
   bit reg_ack_before = 1'b0;
   bit reg_req_before = 1'b0;
   logic [7:0] seq_floor = '0;
@@ -493,7 +494,7 @@ module hacksaw_dbf_tb;
     play_go[entry] = 1'b1;
   endtask
 
-  // core clock domain: checks, core reset, sources and sinks
+  // core clock domain
 
   task automatic watch_core_reset();
     if (!rst_n) begin
@@ -699,7 +700,7 @@ module hacksaw_dbf_tb;
     src_gap[link] = 0;
   endtask
 
-  // One region's words per slot when paced; a region must be in before the slot that its allowance names.
+  // When paced, a region's words are offered from the start of its slot and must be in before the slot that the link's allowance names.
   task automatic accept_word(input int link);
     int pic;
     longint late;
@@ -886,17 +887,18 @@ module hacksaw_dbf_tb;
     watchdog();
   end
 
-  // register clock domain: port checks
+  // register port checks
   always @(posedge reg_clk) begin
     if (!reg_rst_n) reg_low_run = reg_low_run + 1;
     else reg_low_run = 0;
+    if (reg_low_run >= 3) reg_reset_acted = 1'b1;
     if (reg_low_run >= 3 && reg_ack) error("reg_ack high during the register reset");
-    if (reg_ack && !reg_ack_before && !reg_req_before) error("reg_ack rose without a request");
+    if (reg_reset_acted && reg_ack && !reg_ack_before && !reg_req_before) error("reg_ack rose without a request");
     reg_ack_before = reg_ack;
     reg_req_before = reg_req;
   end
 
-  // register port; every task starts and ends just after a rising edge of reg_clk
+  // Register port tasks start and end just after a rising edge of reg_clk.
 
   task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] data, output logic [31:0] rdata);
     int waited;
@@ -940,7 +942,7 @@ module hacksaw_dbf_tb;
     repeat (count) @(posedge reg_clk);
   endtask
 
-  // Holds reg_rst_n low for length edges; a request may go out in the very cycle the reset ends.
+  // A request may go out in the very cycle that the register reset ends.
   task automatic reg_reset(input int length, input bit first_write, input logic [7:0] addr, input logic [31:0] data);
     reg_rst_n <= 1'b0;
     reg_cycles(length);
@@ -1028,7 +1030,7 @@ module hacksaw_dbf_tb;
     reg_cycles(4);
   endtask
 
-  // the writes of a picture; from_first repeats those of the pictures before it
+  // the writes of a picture, or with from_first those of every picture up to it
   task automatic write_settings(input int pic, input bit from_first);
     int first;
     logic [31:0] data;
@@ -1284,6 +1286,31 @@ module hacksaw_dbf_tb;
     reg_cycles(16);
     read_status(status);
     if (status[24] !== 1'b1) error($sformatf("STATUS %h after the register reset: expected its transfer open until a picture takes it", status));
+
+    // STATUS must show the core's count again, although the bank was reset.
+    for (int polls = 0; int'(status[15:0]) != n_pics; polls++) begin
+      if (polls == 100) begin
+        error($sformatf("STATUS %h after the register reset: the picture count does not return to %0d", status, n_pics));
+        break;
+      end
+      reg_cycles(8);
+      read_status(status);
+    end
+
+    // A register reset of one edge in test mode acts without the synchronizer. Test mode opens
+    // every clock gate, so the core is held in reset and the port is parked on an unlisted address.
+    reg_write_word(ADDR_LAMBDA, 32'h0000_1357);
+    reg_read(8'hFF, data);
+    core_reset_start(64, play_len);
+    reg_cycles(2);
+    test_mode <= 1'b1;
+    reg_cycles(1);
+    reg_reset(1, 1'b0, 8'h0, 32'h0);
+    reg_cycles(4);
+    test_mode <= 1'b0;
+    core_reset_wait();
+    expect_register(ADDR_LAMBDA, RESET_LAMBDA, "LAMBDA after a register reset of one edge in test mode");
+    drain(SWEEP_CYCLES + 200);
   endtask
 
   task automatic wait_middle(output int entry);
@@ -1333,7 +1360,7 @@ module hacksaw_dbf_tb;
     wait_entry_done(entry);
     $display("resets: register reset alone in picture %0d", play_pic[entry]);
 
-    // The register reset's own transfer holds the reset values, so a core reset clears it; this one is long enough to read STATUS.
+    // The register reset's own transfer holds the reset values, so a core reset clears it. This one is long enough to read STATUS.
     restart = play_len;
     core_reset_start(160, restart);
     reg_cycles(12);
@@ -1413,7 +1440,9 @@ module hacksaw_dbf_tb;
     end
     $display("resets: core reset at core cycles 0 to 32 from the start of a picture");
 
-    // A core reset begun in test mode acts without the synchronizer; it ends in functional mode.
+    // A core reset begun in test mode acts without the synchronizer. It ends in functional mode,
+    // and the register port is parked on an unlisted address while every clock gate is open.
+    reg_read(8'hFF, status);
     @(posedge clk);
     test_mode <= 1'b1;
     restart = play_len;

@@ -297,10 +297,9 @@ module front_filter_tb;
     $display("regions %0d, windows compared %0d before and %0d after filtering", region_total, started, copied);
     if (gaps == 0)
       $display("FIGURE region_cycles %0d", (last_rec - first_rec + region_total - 2) / (region_total - 1));
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL (%0d errors)", errors);
+    if (errors != 0)
+      $fatal(1, "BENCH FAIL (%0d errors)", errors);
+    $display("BENCH PASS");
     $finish;
   end
 

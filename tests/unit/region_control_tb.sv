@@ -418,7 +418,6 @@ module region_control_tb;
   int filtered = 0;
   int copies = 0;
   int window_checks = 0;
-  int filter_start_time [MAX_REGIONS];
   int first_rec_time = -1;
   int last_rec_time = 0;
   logic [19:0][19:0][9:0] after_luma;
@@ -525,7 +524,6 @@ module region_control_tb;
         region_t e;
         cfg_t c;
         n = filtered;
-        filter_start_time[n] = cycle;
         if (n >= region_total) begin
           fail("filter_start beyond the last region");
         end else begin
@@ -811,10 +809,9 @@ module region_control_tb;
              region_total, window_checks, strip_writes, row_writes, ctu_descs);
     if (gaps == 0)
       $display("FIGURE region_cycles %0d", (last_rec_time - first_rec_time + region_total - 2) / (region_total - 1));
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL (%0d errors)", errors);
+    if (errors != 0)
+      $fatal(1, "BENCH FAIL (%0d errors)", errors);
+    $display("BENCH PASS");
     $finish;
   end
 
