@@ -2,7 +2,7 @@
 module hacksaw_dbf
   import hacksaw_pkg::*;
 #(
-  parameter int CANDIDATES = 4
+  parameter int CANDIDATES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
