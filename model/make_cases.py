@@ -336,7 +336,7 @@ def case_flat():
 def case_edges():
     case = Case("edges", "CTU-row edges graded from the block row above, height 2 mod 4")
     noise = Noise(301)
-    width, height = 5, 6
+    height = 6
     patterns = [
         (model.Block(40, 1, 0, 1), model.Block(40, 0, 0, 1)),   # intra above
         (model.Block(40, 0, 1, 1), model.Block(40, 0, 0, 1)),   # coded above
@@ -349,6 +349,9 @@ def case_edges():
     ]
     corners = 0
     for picture in range(2):
+        # width 5 is no multiple of 3 or 4; width 6 makes the pre-filter packer
+        # fill a word from three region columns at a CTU row
+        width = 5 + picture
         rec, org = natural_picture(noise, width, height)
         side = natural_side(noise, width, height)
         for column in range(2 * width):

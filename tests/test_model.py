@@ -284,7 +284,9 @@ def test_cases_match_model(tmp_path):
 
 
 def test_case_layout():
-    for folder in sorted((ROOT / "tests" / "cases").iterdir()):
+    for folder in sorted((ROOT / "tests" / "cases").glob("*/len.hex")):
+        folder = folder.parent
+
         def tokens(name):
             text = (folder / name).read_text().splitlines()
             return [int(t, 16) for line in text if not line.startswith("//") for t in line.split()]

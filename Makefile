@@ -1,0 +1,47 @@
+# Hacksaw-DBF: build, test and sign-off targets
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/hacksaw_dbf.toml
+export TMPDIR ?= /tmp
+
+.PHONY: all ci ci-signoff ci-flow model cases bench mutants signoff clean
+
+all: ci
+
+# reference model and its tests
+model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+# regenerate the committed test cases from the model
+cases:
+	$(PYTHON) model/make_cases.py
+
+# the bench on the RTL, through the sign-off command
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+# continuous integration: model tests, bench and mutants on the RTL, flow
+# through placement with its constraint, early sign-off and floorplan checks
+ci:
+	@passed=0; failed=0; \
+	for step in model ci-signoff ci-flow; do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "CI step $$step: pass"; \
+	  else failed=$$((failed+1)); echo "CI step $$step: FAIL"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+
+ci-flow:
+	bash scripts/ci_flow.sh
+
+-include flow/flow.mk
+-include tests/unit/*.mk
+
+clean:
+	rm -rf build/flow build/signoff
