@@ -369,11 +369,19 @@ All settings it uses are those of the picture that the CTU belongs to.
 
 8.1 Settings
   The core filters, classifies and searches each picture with one set of settings:
-  ``CONTROL``, ``PICTURE_SIZE``, ``LAMBDA`` and ``DEBLOCK_OFFSETS`` as they stood
-  at the last commit before the picture's first region entered (interface
-  document, Registers). Every stage switches to a picture's settings when that
-  picture's first data reaches it, so the last CTU of picture ``N`` is searched
-  with picture ``N``'s lambda even when picture ``N+1`` has begun.
+  ``CONTROL``, ``PICTURE_SIZE``, ``LAMBDA`` and ``DEBLOCK_OFFSETS`` as carried by
+  the last transfer that the core took, at or before the picture's start (8.2).
+  Every stage switches to a picture's settings when that picture's first data
+  reaches it, so the last CTU of picture ``N`` is searched with picture ``N``'s
+  lambda even when picture ``N+1`` has begun.
+
+  The core decides at the picture's start, which is the cycle in which the first
+  rec word of the picture is available to it. A transfer that is open at least
+  four ``reg_clk`` cycles before that word is offered on the link is taken for
+  the picture. Software that wants settings applied to a picture therefore writes
+  them, writes ``COMMIT``, waits until ``COMMIT_SEQ`` shows the new transfer open
+  and ``STATUS`` shows no commit waiting, and waits four more ``reg_clk`` cycles
+  before it offers the picture.
 
 8.2 Commit
   Ordinary register writes change only the register file. A write to ``COMMIT``
@@ -466,6 +474,11 @@ and ``shift`` (both 1).
   its own clock for ``rst_n`` and 8 cycles of ``reg_clk`` for ``reg_rst_n``: two
   for the synchronizer, one for the clock gate's latch, and the rest to clear the
   handshakes that cross to the other domain (10.3).
+
+  The logic behind a reset is in reset from the third rising edge of its clock
+  with the reset input low (the second in test mode) until two edges after the
+  input rises. Input ready is low from that edge on, and words offered before it
+  may be dropped.
 
   A core reset alone discards every picture in flight, empties all pipelines and
   output links (``dbk_valid`` and ``par_valid`` fall), clears the ten statistics
