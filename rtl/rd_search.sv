@@ -133,14 +133,19 @@ module rd_search
   assign take = (state == IDLE) & desc_valid & bank_valid & ~bank_take;
   assign desc_pop = take;
 
+  always_ff @(posedge unit_clk) begin
+    if (take) begin
+      ctu <= desc_head;
+    end
+  end
+
   // lambda * (m + 1) for m = 1..7, fixed for the CTU
   logic [6:0][19:0] rate_cost;
 
   always_ff @(posedge unit_clk) begin
-    if (take) begin
-      ctu <= desc_head;
+    if (state == START) begin
       for (int m = 1; m < 8; m++) begin
-        rate_cost[m - 1] <= 20'(desc_head.cfg.lambda) * 20'(m + 1);
+        rate_cost[m - 1] <= 20'(ctu.cfg.lambda) * 20'(m + 1);
       end
     end
   end
@@ -223,10 +228,8 @@ module rd_search
       read_first <= token_class[1][8] ? srch_rd_chroma : srch_rd_luma0;
       read_second <= token_class[1][8] ? 37'd0 : srch_rd_luma1;
     end
-    if (token_first[2]) begin
-      sum_count <= read_first[36:24] + read_second[36:24];
-      sum_value <= {read_first[23], read_first[23:0]} + {read_second[23], read_second[23:0]};
-    end
+    sum_count <= read_first[36:24] + read_second[36:24];
+    sum_value <= {read_first[23], read_first[23:0]} + {read_second[23], read_second[23:0]};
     if (token_first[3]) begin
       class_count <= sum_count;
       class_negative <= sum_value[24];
@@ -324,9 +327,9 @@ module rd_search
   logic [CANDIDATES-1:0][19:0]      slot_count_cost;
   logic [CANDIDATES-1:0][26:0]      slot_sum_cost;
   logic [CANDIDATES-1:0][2:0]       slot_m_cost;
-  logic [27:0]                      tree_cost [LEVELS + 1][SLOTS];
-  logic [2:0]                       tree_m [LEVELS + 1][SLOTS];
-  logic                             tree_ok [LEVELS + 1][SLOTS];
+  logic [LEVELS:0][SLOTS-1:0][27:0] tree_cost;
+  logic [LEVELS:0][SLOTS-1:0][2:0]  tree_m;
+  logic [LEVELS:0][SLOTS-1:0]       tree_ok;
 
   always_ff @(posedge unit_clk) begin
     for (int j = 0; j < CANDIDATES; j++) begin
@@ -389,8 +392,14 @@ module rd_search
   assign merged_cost = root_wins ? tree_cost[LEVELS][0] : base_cost;
   assign merged_m = root_wins ? tree_m[LEVELS][0] : base_m;
 
+  function automatic logic [1:0] component_of(input logic [8:0] class_index);
+    component_of = class_index[8] ? (class_index[6] ? 2'd2 : 2'd1) : 2'd0;
+  endfunction
+
   logic        result_valid;
-  logic [8:0]  result_class;
+  logic [3:0]  result_class;
+  logic [2:0]  result_hot;
+  logic        result_word_end;
   logic        result_negative;
   logic [27:0] result_cost;
   logic [2:0]  result_m;
@@ -398,7 +407,11 @@ module rd_search
   always_ff @(posedge unit_clk) begin
     best_cost <= merged_cost;
     best_m <= merged_m;
-    result_class <= token_class[ACCUMULATE_STAGE];
+    result_class <= token_class[ACCUMULATE_STAGE][3:0];
+    for (int k = 0; k < 3; k++) begin
+      result_hot[k] <= component_of(token_class[ACCUMULATE_STAGE]) == 2'(k);
+    end
+    result_word_end <= token_class[ACCUMULATE_STAGE][3:0] == 4'd15;
     result_negative <= token_negative[ACCUMULATE_STAGE];
     result_cost <= merged_cost;
     result_m <= merged_m;
@@ -412,6 +425,20 @@ module rd_search
     end
   end
 
+  // Adders for the 14-bit halves of the wide sums below. The carry enters through an extra low bit,
+  // so that a + b + carry stays one adder.
+  function automatic logic [14:0] add_carry_out(input logic [13:0] a, input logic [13:0] b, input logic carry);
+    logic [15:0] total;
+    total = {1'b0, a, 1'b1} + {1'b0, b, carry};
+    add_carry_out = total[15:1];
+  endfunction
+
+  function automatic logic [13:0] add_carry(input logic [13:0] a, input logic [13:0] b, input logic carry);
+    logic [14:0] total;
+    total = add_carry_out(a, b, carry);
+    add_carry = total[13:0];
+  endfunction
+
   // left offset priced on this CTU: D = n m^2 -+ 2 m |s|
   logic [19:0] left_count_upper;
   logic [19:0] left_count_lower;
@@ -420,8 +447,15 @@ module rd_search
   logic        left_opposite;
   logic [19:0] left_count_cost;
   logic [26:0] left_sum_cost;
+  logic [27:0] left_operand;
   logic        left_add;
-  logic [27:0] left_cost;
+  logic [13:0] left_cost_low;
+  logic        left_cost_carry;
+  logic [13:0] left_count_high;
+  logic [13:0] left_operand_high;
+  logic [13:0] left_cost_high;
+
+  assign left_operand = left_add ? {1'b0, left_sum_cost} : ~{1'b0, left_sum_cost};
 
   always_ff @(posedge unit_clk) begin
     left_count_upper <= count_high(class_count, left_hot) + count_middle(class_count, left_hot);
@@ -432,65 +466,94 @@ module rd_search
     left_count_cost <= left_count_upper + left_count_lower;
     left_sum_cost <= left_sum_lower + left_sum_upper;
     left_add <= left_opposite;
-    if (left_add) begin
-      left_cost <= {8'd0, left_count_cost} + {1'b0, left_sum_cost};
+    {left_cost_carry, left_cost_low} <= add_carry_out(left_count_cost[13:0], left_operand[13:0], ~left_add);
+    left_count_high <= {8'd0, left_count_cost[19:14]};
+    left_operand_high <= left_operand[27:14];
+    left_cost_high <= add_carry(left_count_high, left_operand_high, left_cost_carry);
+  end
+
+  // Per-component sums, the left total, offset words and signatures. The sums need no more than 28
+  // bits: a class costs at least -14 |s| and prices the left offset at most 49 n + 14 |s|, and a CTU's
+  // samples bound the sum of n and of |s| over its classes, which keeps every total within 100 million.
+  // Each sum is kept as two 14-bit halves, and the high half adds the low half's carry one cycle
+  // later, so that no add in these loops is wider than 15 bits. The halves are whole one cycle after
+  // the last result, before DRAIN ends.
+  logic [2:0]       best_take;
+  logic [2:0]       best_high_take;
+  logic [2:0][13:0] best_low;
+  logic [2:0][13:0] best_high;
+  logic [2:0]       best_carry;
+  logic [13:0]      cost_high;
+  logic [2:0]       left_on;
+  logic             left_take;
+  logic             left_high_take;
+  logic [13:0]      left_low;
+  logic [13:0]      left_high;
+  logic             left_carry;
+  logic [2:0][63:0] word_signature;
+  logic [59:0]      word_low;
+  logic [3:0]       result_offset;
+
+  assign result_offset = result_negative ? 4'(-{1'b0, result_m}) : {1'b0, result_m};
+  assign best_take = {3{result_valid}} & result_hot;
+  assign word_write = result_valid & result_word_end;
+  assign word_write_data = {result_offset, word_low};
+
+  // only the components that are on in the left set count for merge-left
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      left_take <= 1'b0;
     end else begin
-      left_cost <= {8'd0, left_count_cost} - {1'b0, left_sum_cost};
+      left_take <= token_first[6] & left_on[component_of(token_class[6])];
     end
   end
 
-  // Per-component sums, offset words and signatures. The sums need no more than 28 bits: a class
-  // costs at least -14 |s| and prices the left offset at most 49 n + 14 |s|, and a CTU's samples
-  // bound the sum of n and of |s| over its classes, which keeps every total within 100 million.
-  logic [27:0]      best_sum [3];
-  logic [27:0]      left_sum [3];
-  logic [63:0]      word_signature [3];
-  logic [59:0]      word_low;
-  logic [3:0]       result_offset;
-  logic [1:0]       result_component;
-  logic [1:0]       left_component;
-
-  function automatic logic [1:0] component_of(input logic [8:0] class_index);
-    component_of = class_index[8] ? (class_index[6] ? 2'd2 : 2'd1) : 2'd0;
-  endfunction
-
-  assign result_offset = result_negative ? 4'(-{1'b0, result_m}) : {1'b0, result_m};
-  assign result_component = component_of(result_class);
-  assign left_component = component_of(token_class[7]);
-  assign word_write = result_valid & (result_class[3:0] == 4'd15);
-  assign word_write_data = {result_offset, word_low};
-
   always_ff @(posedge unit_clk) begin
+    cost_high <= result_cost[27:14];
     if (state == START) begin
-      for (int k = 0; k < 3; k++) begin
-        best_sum[k] <= '0;
-        left_sum[k] <= '0;
-        word_signature[k] <= '0;
-      end
+      best_high_take <= '0;
+      best_low <= '0;
+      best_high <= '0;
+      best_carry <= '0;
+      left_high_take <= 1'b0;
+      left_low <= '0;
+      left_high <= '0;
+      left_carry <= 1'b0;
+      word_signature <= '0;
     end else begin
+      best_high_take <= best_take;
+      left_high_take <= left_take;
+      for (int k = 0; k < 3; k++) begin
+        if (best_take[k]) begin
+          {best_carry[k], best_low[k]} <= {1'b0, best_low[k]} + {1'b0, result_cost[13:0]};
+        end
+        if (best_high_take[k]) begin
+          best_high[k] <= add_carry(best_high[k], cost_high, best_carry[k]);
+        end
+        if (word_write & result_hot[k]) begin
+          word_signature[k] <= rotate(word_signature[k], 1) ^ word_write_data;
+        end
+      end
+      if (left_take) begin
+        {left_carry, left_low} <= {1'b0, left_low} + {1'b0, left_cost_low};
+      end
+      if (left_high_take) begin
+        left_high <= add_carry(left_high, left_cost_high, left_carry);
+      end
       if (result_valid) begin
-        best_sum[result_component] <= best_sum[result_component] + result_cost;
         for (int i = 0; i < 15; i++) begin
           if (result_class[3:0] == 4'(i)) begin
             word_low[i * 4 +: 4] <= result_offset;
           end
         end
       end
-      if (word_write) begin
-        word_signature[result_component] <= rotate(word_signature[result_component], 1) ^ word_write_data;
-      end
-      if (token_first[7]) begin
-        left_sum[left_component] <= left_sum[left_component] + left_cost;
-      end
     end
   end
 
   // decision
   logic [2:0]       new_on;
-  logic [27:0]      new_part [3];
-  logic [27:0]      left_part [3];
-  logic [27:0]      new_pair;
-  logic [27:0]      left_pair;
+  logic [2:0][27:0] new_part;
+  logic [15:0]      new_low;
   logic [27:0]      new_total;
   logic [27:0]      left_total;
   logic [63:0]      new_signature;
@@ -500,29 +563,28 @@ module rd_search
   logic             merge_above;
   logic [2:0]       final_on;
   logic [63:0]      final_signature;
-  logic [2:0]       left_on;
   logic [63:0]      left_signature;
   logic             merge_possible;
   logic [2:0]       sao_enable;
 
   assign merge_possible = ctu.cfg.merge_enable;
   assign sao_enable = ctu.cfg.sao_enable;
+  assign left_total = {left_high, left_low};
 
+  // J_new in two halves, as the sums
   always_ff @(posedge unit_clk) begin
     if (state == DECIDE_ON) begin
       for (int k = 0; k < 3; k++) begin
-        new_on[k] <= sao_enable[k] & best_sum[k][27];
-        new_part[k] <= (sao_enable[k] & best_sum[k][27]) ? best_sum[k] : 28'd0;
-        left_part[k] <= left_on[k] ? left_sum[k] : 28'd0;
+        new_on[k] <= sao_enable[k] & best_high[k][13];
+        new_part[k] <= (sao_enable[k] & best_high[k][13]) ? {best_high[k], best_low[k]} : 28'd0;
       end
     end
     if (state == DECIDE_SUM) begin
-      new_pair <= new_part[0] + new_part[1];
-      left_pair <= left_part[0] + left_part[1];
+      new_low <= 16'(new_part[0][13:0]) + 16'(new_part[1][13:0]) + 16'(new_part[2][13:0]);
     end
     if (state == DECIDE_TOTAL) begin
-      new_total <= new_pair + new_part[2];
-      left_total <= left_pair + left_part[2];
+      new_total[13:0] <= new_low[13:0];
+      new_total[27:14] <= new_part[0][27:14] + new_part[1][27:14] + new_part[2][27:14] + 14'(new_low[15:14]);
       new_signature <= rotate({61'd0, new_on}, 24)
                      ^ ({64{new_on[0]}} & rotate(word_signature[0], 8))
                      ^ ({64{new_on[1]}} & rotate(word_signature[1], 4))

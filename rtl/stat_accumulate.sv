@@ -42,10 +42,10 @@ module stat_accumulate (
 
   // lane input buffers
   logic [2:0]       head_valid;
-  logic [19:0]      head_entry [3];
+  logic [2:0][19:0] head_entry;
   logic [2:0]       head_pop;
-  logic [7:0]       head_class [3];
-  logic [10:0]      head_resid [3];
+  logic [2:0][7:0]  head_class;
+  logic [2:0][10:0] head_resid;
   logic [2:0]       head_last;
 
   for (genvar l = 0; l < 3; l++) begin : g_buffer
@@ -85,9 +85,9 @@ module stat_accumulate (
   end
 
   // bank ownership
-  bank_state_t       bank_state [2];
-  bank_state_t       bank_state_next [2];
-  logic [2:0]        lane_done [2];
+  bank_state_t [1:0] bank_state;
+  bank_state_t [1:0] bank_state_next;
+  logic [1:0][2:0]   lane_done;
   logic [2:0]        lane_bank;
   logic [2:0]        issue;
   logic [1:0]        bank_closing;
@@ -168,24 +168,26 @@ module stat_accumulate (
 
   // Update loop. The tags of the two previous updates are compared in the issue cycle, so the
   // add cycle sees only registered one-hot selects over the forwarded results and the SRAM words.
-  logic [2:0]       add_valid;
-  logic [2:0]       add_bank;
-  logic [7:0]       add_class [3];
-  logic [10:0]      add_resid [3];
-  logic [2:0]       add_from_write;
-  logic [2:0]       add_from_held;
-  logic [3:0]       add_from_sram [3];
+  logic [2:0]            add_valid;
+  logic [2:0]            add_bank;
+  logic [2:0][7:0]       add_class;
+  logic [2:0][10:0]      add_resid;
+  logic [2:0]            add_from_write;
+  logic [2:0]            add_from_held;
+  logic [2:0][3:0]       add_from_sram;
+  logic [2:0]            match_add;
+  logic [2:0]            match_write;
 
-  logic [2:0]       write_valid;
-  logic [2:0]       write_bank;
-  logic [7:0]       write_class [3];
-  logic [36:0]      write_word [3];
+  logic [2:0]            write_valid;
+  logic [2:0]            write_bank;
+  logic [2:0][7:0]       write_class;
+  logic [2:0][36:0]      write_word;
 
-  logic [36:0]      held_word [3];
+  logic [2:0][36:0]      held_word;
 
-  logic [36:0]      add_base [3];
-  logic [36:0]      add_result [3];
-  logic [36:0]      sram_word [3][4];
+  logic [2:0][36:0]      add_base;
+  logic [2:0][36:0]      add_result;
+  logic [2:0][3:0][36:0] sram_word;
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
@@ -197,28 +199,32 @@ module stat_accumulate (
     end
   end
 
-  for (genvar l = 0; l < 3; l++) begin : g_loop
-    logic match_add;
-    logic match_write;
+  // tag compares
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      match_add[l] = add_valid[l] & (add_bank[l] == lane_bank[l]) & (add_class[l] == head_class[l]);
+      match_write[l] = write_valid[l] & (write_bank[l] == lane_bank[l]) & (write_class[l] == head_class[l]);
+    end
+  end
 
-    assign match_add = add_valid[l] & (add_bank[l] == lane_bank[l]) & (add_class[l] == head_class[l]);
-    assign match_write = write_valid[l] & (write_bank[l] == lane_bank[l]) & (write_class[l] == head_class[l]);
-
-    always_ff @(posedge unit_clk) begin
+  always_ff @(posedge unit_clk) begin
+    for (int l = 0; l < 3; l++) begin
       if (issue[l]) begin
         add_bank[l] <= lane_bank[l];
         add_class[l] <= head_class[l];
         add_resid[l] <= head_resid[l];
-        add_from_write[l] <= match_add;
-        add_from_held[l] <= ~match_add & match_write;
+        add_from_write[l] <= match_add[l];
+        add_from_held[l] <= ~match_add[l] & match_write[l];
         for (int s = 0; s < 4; s++) begin
-          add_from_sram[l][s] <= ~match_add & ~match_write & ({lane_bank[l], head_class[l][7]} == s[1:0]);
+          add_from_sram[l][s] <= ~match_add[l] & ~match_write[l] & ({lane_bank[l], head_class[l][7]} == s[1:0]);
         end
       end
     end
+  end
 
-    // select and add
-    always_comb begin
+  // select and add
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
       add_base[l] = {37{add_from_write[l]}} & write_word[l];
       add_base[l] = add_base[l] | ({37{add_from_held[l]}} & held_word[l]);
       for (int s = 0; s < 4; s++) begin
@@ -227,17 +233,46 @@ module stat_accumulate (
       add_result[l][36:24] = add_base[l][36:24] + 13'd1;
       add_result[l][23:0] = add_base[l][23:0] + {{13{add_resid[l][10]}}, add_resid[l]};
     end
+  end
 
-    always_ff @(posedge unit_clk) begin
-      if (add_valid[l]) begin
-        write_bank[l] <= add_bank[l];
-        write_class[l] <= add_class[l];
-        write_word[l] <= add_result[l];
-      end
-      if (write_valid[l]) begin
-        held_word[l] <= write_word[l];
-      end
+  // The write register of each lane is clocked through its own gate rather than loaded through an
+  // enable, to keep the enable multiplexer out of the SRAM-to-register loop.
+  for (genvar l = 0; l < 3; l++) begin : g_write
+    logic        write_clk;
+    logic        held_clk;
+    logic        bank_q;
+    logic [7:0]  class_q;
+    logic [36:0] word_q;
+    logic [36:0] held_q;
+
+    clock_gate u_write_gate (
+      .clk_in(unit_clk),
+      .enable(rst | add_valid[l]),
+      .test_enable(test_mode),
+      .clk_out(write_clk)
+    );
+
+    clock_gate u_held_gate (
+      .clk_in(unit_clk),
+      .enable(rst | write_valid[l]),
+      .test_enable(test_mode),
+      .clk_out(held_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      bank_q <= add_bank[l];
+      class_q <= add_class[l];
+      word_q <= add_result[l];
     end
+
+    always_ff @(posedge held_clk) begin
+      held_q <= word_q;
+    end
+
+    assign write_bank[l] = bank_q;
+    assign write_class[l] = class_q;
+    assign write_word[l] = word_q;
+    assign held_word[l] = held_q;
   end
 
   // search read and clear
@@ -257,18 +292,18 @@ module stat_accumulate (
   end
 
   // SRAM ports, index {bank, half} for the luma lanes and {bank} for chroma
-  logic [3:0]            luma_ren [2];
-  logic [6:0]            luma_raddr [2][4];
-  logic [63:0]           luma_rdata [2][4];
-  logic [3:0]            luma_wen [2];
-  logic [6:0]            luma_waddr [2][4];
-  logic [63:0]           luma_wdata [2][4];
+  logic [1:0][3:0]       luma_ren;
+  logic [1:0][3:0][6:0]  luma_raddr;
+  logic [1:0][3:0][63:0] luma_rdata;
+  logic [1:0][3:0]       luma_wen;
+  logic [1:0][3:0][6:0]  luma_waddr;
+  logic [1:0][3:0][63:0] luma_wdata;
   logic [1:0]            chroma_ren;
-  logic [6:0]            chroma_raddr [2];
-  logic [63:0]           chroma_rdata [2];
+  logic [1:0][6:0]       chroma_raddr;
+  logic [1:0][63:0]      chroma_rdata;
   logic [1:0]            chroma_wen;
-  logic [6:0]            chroma_waddr [2];
-  logic [63:0]           chroma_wdata [2];
+  logic [1:0][6:0]       chroma_waddr;
+  logic [1:0][63:0]      chroma_wdata;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin

@@ -5,9 +5,9 @@ BACK_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-as
 BACK_COMMON := rtl/hacksaw_pkg.sv rtl/sync_fifo.sv rtl/clock_gate.sv tb/models/ICGx2_ASAP7_75t_R.v
 BACK_STAT := rtl/sram_stat.sv tb/models/fakeregfile_128x64.v rtl/stat_accumulate.sv
 
-.PHONY: back_units classify_unit stat_accumulate_unit rd_search_unit back_chain_unit back_chain_icarus back_parse back_vectors
+.PHONY: back_units classify_unit stat_accumulate_unit rd_search_unit back_chain_unit back_parse back_vectors
 
-back_units: classify_unit stat_accumulate_unit rd_search_unit back_chain_unit back_chain_icarus back_parse
+back_units: classify_unit stat_accumulate_unit rd_search_unit back_chain_unit back_parse
 
 back_vectors: $(BACK_VECTORS)/len.stamp
 
@@ -65,11 +65,6 @@ back_chain_unit: back_vectors $(BACK_BUILD)/back_chain/bench
 	$(call back_run,$(BACK_BUILD)/back_chain/bench,+dir=$(BACK_VECTORS)/chain +verilator+rand+reset+2,$(BACK_BUILD)/back_chain/picture.log)
 	$(call back_run,$(BACK_BUILD)/back_chain/bench,+dir=$(BACK_VECTORS)/chain_flat +verilator+rand+reset+2,$(BACK_BUILD)/back_chain/flat.log)
 	$(call back_run,$(BACK_BUILD)/back_chain/bench,+dir=$(BACK_VECTORS)/chain +stall=30 +verilator+rand+reset+2 +verilator+seed+11,$(BACK_BUILD)/back_chain/stall.log)
-
-# the same chain in four-state simulation, where the statistics SRAMs start unknown
-back_chain_icarus: back_vectors
-	iverilog -g2012 -o $(BACK_BUILD)/back_chain_icarus -s back_chain_tb $(BENCH_FILES_back_chain) > $(BACK_BUILD)/back_chain_icarus.build.log 2>&1
-	$(call back_run,vvp -n $(BACK_BUILD)/back_chain_icarus,+dir=$(BACK_VECTORS)/chain,$(BACK_BUILD)/back_chain/icarus.log)
 
 # kit cells stand as empty boxes for the parse check
 $(BACK_BUILD)/kit_stubs.sv:

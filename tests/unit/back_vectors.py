@@ -15,6 +15,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import hacksaw_model as hm  # noqa: E402
 
 LUMA, CB, CR = hm.LUMA, hm.CB, hm.CR
+MASK_28 = (1 << 28) - 1
 
 
 def write_hex(path, values, bits):
@@ -236,6 +237,8 @@ def random_stats(rng, kind, above=None, left=None):
         return [(c.copy(), s.copy()) for c, s in left]
     if kind == "mirror" and left is not None:
         return [(c.copy(), -s) for c, s in left]
+    if kind == "half" and left is not None:
+        return [(c.copy(), -s if component == CB else s.copy()) for component, (c, s) in enumerate(left)]
     if kind == "near" and left is not None:
         return [(c.copy(), s + rng.integers(-3, 4, size=s.shape) * (c > 0)) for c, s in left]
     if kind == "above" and above is not None:
@@ -278,9 +281,14 @@ def search_vectors(out, rng):
         base.with_(width=8, height=8, lambda_=300, merge_enable=0),
         base.with_(width=4, height=8, lambda_=12, sao_enable=(0, 0, 0)),
         base.with_(width=7, height=9, lambda_=2000),
+        base.with_(width=16, height=4, lambda_=0, sao_enable=(1, 0, 1)),
     ]
-    kinds = ["sparse", "noise", "left", "above", "zero", "extreme", "mirror", "near", "left", "above", "near"]
-    descriptors, banks, words, ctu_words, signatures = [], [], [], [], []
+    # In the last picture each CTU repeats its left neighbour's statistics with Cb negated. The left
+    # set's Cb offsets then cost more than nothing, and merge-left must leave them out because Cb is off.
+    fixed_kinds = {len(pictures): ["noise", "half", "half", "half"]}
+    kinds = ["sparse", "noise", "left", "above", "zero", "extreme", "mirror", "near", "left", "above", "near",
+             "half", "half"]
+    descriptors, banks, words, ctu_words, signatures, totals = [], [], [], [], [], []
     merges = {"left": 0, "above": 0}
     for number, cfg in enumerate(pictures, start=1):
         columns, rows = (cfg.width + 3) // 4, (cfg.height + 3) // 4
@@ -291,6 +299,8 @@ def search_vectors(out, rng):
             left_stats = None
             for cx in range(columns):
                 kind = kinds[int(rng.integers(0, len(kinds)))]
+                if number in fixed_kinds:
+                    kind = fixed_kinds[number][cx]
                 stats = random_stats(rng, kind, above_stats.get(cx), left_stats)
                 result = hm.search_ctu_detail(stats, cfg, left_set, above_row.get(cx), cx, cy, number)
                 merges["left"] += result["merge_left"]
@@ -310,6 +320,9 @@ def search_vectors(out, rng):
                 words += result["words"]
                 ctu_words.append(len(result["words"]))
                 signatures.append((cx << 64) | result["signature"])
+                j_left = result["j_left"]
+                totals.append(((j_left is not None) << 56) | (((j_left or 0) & MASK_28) << 28)
+                              | (result["j_new"] & MASK_28))
                 left_set = result["final_set"]
                 left_stats = stats
                 above_row[cx] = result["signature"]
@@ -319,6 +332,7 @@ def search_vectors(out, rng):
     write_hex(f"{out}/words.hex", words, 64)
     write_hex(f"{out}/ctu_words.hex", ctu_words, 8)
     write_hex(f"{out}/signatures.hex", signatures, 70)
+    write_hex(f"{out}/totals.hex", totals, 57)
     write_counts(f"{out}/len.hex", [len(descriptors), len(words)])
     print(f"search vectors: {len(descriptors)} CTUs, {len(words)} words, "
           f"{merges['left']} merged left, {merges['above']} merged above")

@@ -45,6 +45,7 @@ module rd_search_tb #(
   logic [63:0]  word_mem [MAX_WORDS];
   logic [7:0]   ctu_words [MAX_CTUS];
   logic [69:0]  signature_mem [MAX_CTUS];
+  logic [56:0]  totals_mem [MAX_CTUS];
   string        dir;
   int           stall;
   int           errors = 0;
@@ -59,6 +60,7 @@ module rd_search_tb #(
     $readmemh({dir, "/words.hex"}, word_mem);
     $readmemh({dir, "/ctu_words.hex"}, ctu_words);
     $readmemh({dir, "/signatures.hex"}, signature_mem);
+    $readmemh({dir, "/totals.hex"}, totals_mem);
   end
 
   function automatic bit hold(input int percent);
@@ -231,6 +233,24 @@ module rd_search_tb #(
           words_of_ctu <= words_of_ctu + 1;
         end
       end
+    end
+  end
+
+  // The cost totals are also checked inside the search, because a small error in them seldom changes
+  // a decision. State 7 is DECIDE_MERGE, the one cycle in which both totals are final.
+  int decide_index = 0;
+
+  always @(posedge clk) begin
+    if (!rst && (dut.state == 4'd7)) begin
+      if (dut.new_total !== totals_mem[decide_index][27:0]) begin
+        errors++;
+        $display("CTU %0d: J_new %07x, expected %07x", decide_index, dut.new_total, totals_mem[decide_index][27:0]);
+      end
+      if (totals_mem[decide_index][56] && (dut.left_total !== totals_mem[decide_index][55:28])) begin
+        errors++;
+        $display("CTU %0d: J_left %07x, expected %07x", decide_index, dut.left_total, totals_mem[decide_index][55:28]);
+      end
+      decide_index <= decide_index + 1;
     end
   end
 
