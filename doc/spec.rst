@@ -428,12 +428,17 @@ field in bits 127:120.
   The strip of region row ``q`` sits in ``u_pre_chroma_q`` at addresses 240 to 250.
   Luma: words 0 to 5 at addresses 240 to 245, word ``k`` holding window rows
   ``4 + 3k`` to ``6 + 3k`` (stopping at 19), each row's columns 16 to 19 as four
-  consecutive samples. Word 5 holds row 19 as samples 0 to 3, and window column 16
-  rows 1 to 3 as samples 4 to 6. Chroma: Cb at 246 and 247, Cr at 248 and 249,
-  each word four window rows (3 to 6, then 7 to 10) of columns 8 to 10. Word 10,
-  at address 250, holds chroma window column 8 rows 1 and 2, Cb as samples 0 and
-  1 and Cr as samples 2 and 3. Addresses 251 to 255 are unused. Unused sample
-  positions are zero.
+  consecutive samples (word 5 holds row 19 alone). Chroma: Cb at 246 and 247, Cr
+  at 248 and 249, each word four window rows (3 to 6, then 7 to 10) of columns 8
+  to 10. Word 10, at address 250, holds the samples that the next region reloads
+  into its column 0 (section 4.5): luma window column 16 rows 1 to 3 as samples 0
+  to 2, Cb window column 8 rows 1 and 2 as samples 3 and 4, and Cr as samples 5
+  and 6. Addresses 251 to 255 are unused. Unused sample positions are zero.
+
+  Window column 0 rows 17 to 19 (chroma 9 and 10) go stale the same way in a
+  region that is not a bottom region. Nothing reads them there: the next region
+  down reloads them through word 10, and a bottom region writes them to the
+  pre-filter row store only after its own filtering, when they are exact.
 
 9.3 Deblocked row store (three SRAMs)
   For the classifier, the last area row of the CTU row above (luma picture row
