@@ -95,11 +95,26 @@ module dbk_out
                        + {8'd0, area_region.x} - 16'd171;
   assign ring_read = area_region.ctu_top & ~area_region.first_row;
 
+  // The offset of the area in its first store word is kept one-hot: luma -4, 0, 4, 8 and
+  // chroma -3, 1, 5, 9, the negative ones for column 0. It selects the store data.
+  logic [1:0] next_phase;
+  logic [3:0] luma_shift;
+  logic [3:0] chroma_shift;
+
+  assign next_phase = (x_mod3 == 2'd0) ? 2'd2 : x_mod3 - 2'd1;
+
   always_ff @(posedge unit_clk) begin
     if (area_copy) begin
       region <= area_region;
       col_third <= third_product[15:9];
-      col_phase <= (x_mod3 == 2'd0) ? 2'd2 : x_mod3 - 2'd1;
+      col_phase <= next_phase;
+      if (area_region.first_col) begin
+        luma_shift <= 4'b0001;
+        chroma_shift <= 4'b0001;
+      end else begin
+        luma_shift <= {next_phase == 2'd2, next_phase == 2'd1, next_phase == 2'd0, 1'b0};
+        chroma_shift <= {next_phase == 2'd2, next_phase == 2'd0, next_phase == 2'd1, 1'b0};
+      end
     end
   end
 
@@ -433,6 +448,8 @@ module dbk_out
     .last_col(region.last_col),
     .col_third(col_third),
     .col_phase(col_phase),
+    .luma_shift(luma_shift),
+    .chroma_shift(chroma_shift),
     .luma_row(window_luma[15]),
     .cb_row(window_cb[7]),
     .cr_row(window_cr[7]),

@@ -16,6 +16,8 @@ module dbk_row_port (
   input  logic                  last_col,
   input  logic [6:0]            col_third,
   input  logic [1:0]            col_phase,
+  input  logic [3:0]            luma_shift,
+  input  logic [3:0]            chroma_shift,
   input  logic [19:0][9:0]      luma_row,
   input  logic [10:0][9:0]      cb_row,
   input  logic [10:0][9:0]      cr_row,
@@ -46,58 +48,43 @@ module dbk_row_port (
   output logic [63:0]           sig_rsp_data
 );
 
-  // Offset of the area's first column from the start of its first store word, as a
-  // code: luma -4, 0, 4, 8 and chroma -3, 1, 5, 9. The negative offsets belong to
-  // region column 0, whose window starts left of the picture.
+  // Offset of the area's first column from the start of its first store word, one-hot in
+  // luma_shift and chroma_shift. The negative offsets belong to region column 0, whose
+  // window starts left of the picture.
   localparam int LUMA_OFFSET [4] = '{-4, 0, 4, 8};
   localparam int CHROMA_OFFSET [4] = '{-3, 1, 5, 9};
 
-  logic [1:0] luma_code;
-  logic [1:0] chroma_code;
   logic [8:0] luma_base;
   logic [7:0] chroma_base;
 
-  always_comb begin
-    luma_code = 2'd0;
-    chroma_code = 2'd0;
-    luma_base = '0;
-    chroma_base = '0;
-    if (!first_col) begin
-      luma_code = col_phase + 2'd1;
-      chroma_code = (col_phase == 2'd0) ? 2'd2 : (col_phase == 2'd1) ? 2'd1 : 2'd3;
-      luma_base = {col_third, col_phase + 2'd1};
-      chroma_base = {col_third, col_phase != 2'd0};
-    end
-  end
+  assign luma_base = first_col ? 9'd0 : {col_third, col_phase + 2'd1};
+  assign chroma_base = first_col ? 8'd0 : {col_third, col_phase != 2'd0};
 
-  // step sequencer
-  logic       active;
+  // step sequencer, one-hot because the steps select the SRAM data directly
+  logic [4:0] step;
   logic       reading;
-  logic [2:0] step;
-
+  logic [4:0] step_now;
   logic       running;
   logic       read_now;
-  logic [2:0] step_now;
 
   // A top area is a bottom area only in the last CTU row, which is never written, so an
   // area either reads or writes.
-  assign running = start ? (do_read | do_write) : active;
+  assign step_now = {step[4:1], step[0] | (start & (do_read | do_write))};
+  assign running = |step_now;
   assign read_now = start ? do_read : reading;
-  assign step_now = start ? 3'd0 : step;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      active <= 1'b0;
+      step <= 5'd0;
       reading <= 1'b0;
-      step <= 3'd0;
-    end else if (running) begin
-      active <= step_now != 3'd4;
-      reading <= read_now;
-      step <= (step_now == 3'd4) ? 3'd0 : step_now + 3'd1;
+    end else begin
+      step <= {step_now[3:0], 1'b0};
+      if (running)
+        reading <= read_now;
     end
   end
 
-  assign busy = active;
+  assign busy = |step;
 
   // Words of a bottom area: the unfinished word, then the window row. Samples right of
   // the area land only in positions that are never written, and past window column 19
@@ -115,7 +102,7 @@ module dbk_row_port (
     for (int i = 0; i < 36; i++) begin
       luma_line[i] = '0;
       for (int code = 0; code < 4; code++) begin
-        if (luma_code == 2'(code)) begin
+        if (luma_shift[code]) begin
           if (i < LUMA_OFFSET[code])
             luma_line[i] = luma_part[i];
           else if (i - LUMA_OFFSET[code] <= 19)
@@ -127,7 +114,7 @@ module dbk_row_port (
       cb_line[i] = '0;
       cr_line[i] = '0;
       for (int code = 0; code < 4; code++) begin
-        if (chroma_code == 2'(code)) begin
+        if (chroma_shift[code]) begin
           if (i < CHROMA_OFFSET[code]) begin
             cb_line[i] = cb_part[i];
             cr_line[i] = cr_part[i];
@@ -141,14 +128,14 @@ module dbk_row_port (
   end
 
   // complete words, and at the right edge also the last one
-  assign luma_words = ((luma_code == 2'd3) ? 2'd2 : 2'd1) + {1'b0, last_col};
-  assign chroma_words = {1'b0, chroma_code[1]} + {1'b0, last_col};
+  assign luma_words = (luma_shift[3] ? 2'd2 : 2'd1) + {1'b0, last_col};
+  assign chroma_words = {1'b0, chroma_shift[2] | chroma_shift[3]} + {1'b0, last_col};
 
   // unfinished words, kept for the next region column
   logic part_clk;
   logic part_enable;
 
-  assign part_enable = (running & ~read_now & (step_now == 3'd4)) | rst;
+  assign part_enable = (step_now[4] & ~read_now) | rst;
 
   clock_gate u_part_gate (
     .clk_in(clk),
@@ -159,7 +146,7 @@ module dbk_row_port (
 
   always_ff @(posedge part_clk) begin
     luma_part <= luma_line[19:12];
-    if (chroma_code[1]) begin
+    if (chroma_shift[2] | chroma_shift[3]) begin
       cb_part <= cb_line[20:12];
       cr_part <= cr_line[20:12];
     end else begin
@@ -192,19 +179,21 @@ module dbk_row_port (
     end
   end
 
-  assign luma_word = (step_now == 3'd0) ? luma_base : (step_now == 3'd1) ? luma_word_1 : luma_word_2;
-  assign chroma_index = (step_now == 3'd1) | (step_now == 3'd4);
+  assign luma_word = step_now[0] ? luma_base : step_now[1] ? luma_word_1 : luma_word_2;
+  assign chroma_index = step_now[1] | step_now[4];
   assign chroma_word = chroma_index ? chroma_word_1 : chroma_base;
-  assign luma_use = running & (step_now <= 3'd2) & (read_now | (step_now[1:0] < luma_words));
-  assign cr_use = running & (step_now <= 3'd1) & (read_now | (step_now[1:0] < chroma_words));
-  assign cb_use = running & (step_now >= 3'd3) & (read_now | ({1'b0, chroma_index} < chroma_words));
+  assign luma_use = step_now[0]
+                  | (step_now[1] & (read_now | (luma_words >= 2'd2)))
+                  | (step_now[2] & (read_now | (luma_words == 2'd3)));
+  assign cr_use = (step_now[0] & (read_now | (chroma_words >= 2'd1)))
+                | (step_now[1] & (read_now | (chroma_words == 2'd2)));
+  assign cb_use = (step_now[3] & (read_now | (chroma_words >= 2'd1)))
+                | (step_now[4] & (read_now | (chroma_words == 2'd2)));
 
   always_comb begin
-    case (step_now[1:0])
-      2'd0: luma_data = luma_line[11:0];
-      2'd1: luma_data = luma_line[23:12];
-      default: luma_data = luma_line[35:24];
-    endcase
+    luma_data = ({120{step_now[0]}} & luma_line[11:0])
+              | ({120{step_now[1]}} & luma_line[23:12])
+              | ({120{step_now[2]}} & luma_line[35:24]);
     if (chroma_index) begin
       cb_data = cb_line[23:12];
       cr_data = cr_line[23:12];
@@ -215,10 +204,12 @@ module dbk_row_port (
   end
 
   // signature requests take u_dbk_row_2 when the steps leave it free
+  logic own_row_2;
   logic sig_take;
   logic sig_read_issued;
 
-  assign sig_req_ready = ~rst & ~(running & (step_now <= 3'd1));
+  assign own_row_2 = step_now[0] | step_now[1];
+  assign sig_req_ready = ~rst & ~own_row_2;
   assign sig_take = sig_req_valid & sig_req_ready;
 
   // SRAM ports: luma words 0 to 255 in u_dbk_row_0, the rest and Cb in u_dbk_row_1
@@ -230,13 +221,13 @@ module dbk_row_port (
 
     dbk_row_ce[1] = (luma_use & luma_word[8]) | cb_use;
     dbk_row_we[1] = ~read_now;
-    dbk_row_addr[1] = cb_use ? (8'd64 + chroma_word) : luma_word[7:0];
-    dbk_row_wd[1] = cb_use ? {8'd0, cb_data} : {8'd0, luma_data};
+    dbk_row_addr[1] = (step_now[3] | step_now[4]) ? (8'd64 + chroma_word) : luma_word[7:0];
+    dbk_row_wd[1] = (step_now[3] | step_now[4]) ? {8'd0, cb_data} : {8'd0, luma_data};
 
     dbk_row_ce[2] = cr_use | sig_take;
-    dbk_row_we[2] = cr_use ? ~read_now : sig_req_write;
-    dbk_row_addr[2] = cr_use ? chroma_word : (8'd160 + {2'b00, sig_req_cx});
-    dbk_row_wd[2] = cr_use ? {8'd0, cr_data} : {64'd0, sig_req_data};
+    dbk_row_we[2] = own_row_2 ? ~read_now : sig_req_write;
+    dbk_row_addr[2] = own_row_2 ? chroma_word : (8'd160 + {2'b00, sig_req_cx});
+    dbk_row_wd[2] = own_row_2 ? {8'd0, cr_data} : {64'd0, sig_req_data};
   end
 
   // read data of the top ring, used in the cycle after each read
@@ -263,10 +254,10 @@ module dbk_row_port (
   end
 
   always_ff @(posedge clk) begin
-    luma_captured_word <= step_now[1:0];
+    luma_captured_word <= {step_now[2], step_now[1]};
     luma_captured_high <= luma_word[8];
     cb_captured_word <= chroma_index;
-    cr_captured_word <= step_now[0];
+    cr_captured_word <= step_now[1];
   end
 
   logic [11:0][9:0] luma_read;
@@ -284,7 +275,7 @@ module dbk_row_port (
       top_luma_en[c] = 1'b0;
       top_luma_value[c] = '0;
       for (int code = 0; code < 4; code++) begin
-        if (luma_code == 2'(code) && c + LUMA_OFFSET[code] >= 0) begin
+        if (luma_shift[code] && c + LUMA_OFFSET[code] >= 0) begin
           if (luma_captured_word == 2'((c + LUMA_OFFSET[code]) / 12))
             top_luma_en[c] = luma_captured;
           top_luma_value[c] = luma_read[(c + LUMA_OFFSET[code]) % 12];
@@ -297,7 +288,7 @@ module dbk_row_port (
       top_cb_value[c] = '0;
       top_cr_value[c] = '0;
       for (int code = 0; code < 4; code++) begin
-        if (chroma_code == 2'(code) && c + CHROMA_OFFSET[code] >= 0) begin
+        if (chroma_shift[code] && c + CHROMA_OFFSET[code] >= 0) begin
           if (cb_captured_word == 1'((c + CHROMA_OFFSET[code]) / 12))
             top_cb_en[c] = cb_captured;
           if (cr_captured_word == 1'((c + CHROMA_OFFSET[code]) / 12))

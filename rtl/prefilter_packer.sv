@@ -1,9 +1,9 @@
 // Pre-filter row packer: bottom window rows into 12-sample SRAM words
 // Each of the ten rows (luma 0..3, Cb 0..2, Cr 0..2) keeps the samples of its
 // unfinished word from the previous region column. A row is packed as the kept
-// samples followed by the window row, and word k of that sequence is formed in one
-// cycle; the kept samples are renewed on the row's last word. The selected window
-// row also serves as the next region's top row.
+// samples followed by the window row, word k of that sequence is formed in one
+// cycle, and the kept samples are renewed on the row's last word. The selected
+// window row also serves as the next region's top row.
 module prefilter_packer (
   input  logic                   clk,
   input  logic                   rst,

@@ -95,6 +95,7 @@ module region_control
 
   logic        load_valid;
   region_t     load_region;
+  cfg_t        load_cfg;
   logic [9:0]  load_luma_word;
   logic [3:0]  load_luma_offset;
   logic [8:0]  load_chroma_word;
@@ -186,8 +187,10 @@ module region_control
   region_t    walk_region;
   area_desc_t walk_area;
 
-  // The shadow settings change only at take_ack, and the next picture is taken after
-  // the last region of this one has started filtering, so cfg is the picture's own.
+  // The shadow settings change only at take_ack, which comes after the picture's last
+  // region has started loading, so they serve the walker. The loading region keeps
+  // its own copy for the filter, because the next picture may be taken before it
+  // starts filtering.
   assign width = cfg.width;
   assign height = cfg.height;
   assign walk_last_col = walk_x == width - 8'd1;
@@ -213,7 +216,7 @@ module region_control
     walk_region.pic_last = walk_last_col && walk_last_row;
   end
 
-  // area geometry of section 3.3
+  // area geometry
   always_comb begin
     walk_area.luma_rows = 5'd16;
     walk_area.luma_width = 5'd16;
@@ -244,7 +247,10 @@ module region_control
   logic copy_fire;
   logic seq_load_begin;
 
-  assign take_fire = !load_valid && next_first && !take_wait && !take_done && rec_s_valid;
+  // The next picture starts in the cycle its first rec word is on the link, which is
+  // when the last region of this picture has all its rec words.
+  assign take_fire = next_first && (!load_valid || rec_count == 7'd96) && !take_wait && !take_done &&
+                     rec_s_valid;
   assign start_fire = !load_valid && !area_desc_valid && !ctu_desc_valid && (!next_first || take_done);
 
   always_ff @(posedge root_clock) begin
@@ -315,6 +321,7 @@ module region_control
   always_ff @(posedge desc_clock) begin
     if (rst) begin
       load_region <= '0;
+      load_cfg <= '0;
       area_desc <= '0;
       ctu_desc <= '0;
       load_luma_word <= '0;
@@ -323,6 +330,7 @@ module region_control
       load_chroma_offset <= '0;
     end else begin
       load_region <= walk_region;
+      load_cfg <= cfg;
       area_desc <= walk_area;
       ctu_desc.cx <= walk_region.cx;
       ctu_desc.cy <= walk_region.cy;
@@ -481,7 +489,7 @@ module region_control
       work_chroma_offset <= '0;
     end else begin
       filter_region <= load_region;
-      filter_cfg <= cfg;
+      filter_cfg <= load_cfg;
       work_luma_word <= load_luma_word;
       work_luma_offset <= load_luma_offset;
       work_chroma_word <= load_chroma_word;
@@ -699,7 +707,7 @@ module region_control
     end
   end
 
-  // stage B: address, write data and window reads; the selects come decoded from flops
+  // stage B: address, write data and window reads, with the selects decoded into flops
   logic [3:0] a_index;
 
   assign a_index = (seq_phase == SEQ_ROW_COPY) ? a_row : seq_index;
@@ -765,7 +773,9 @@ module region_control
     end
   end
 
-  // strip words of section 9.2, and word 10 with the column that the right neighbour reloads
+  // strip words 0..9, and word 10 with column 16 rows 1..3 (chroma column 8 rows 1..2)
+  // The horizontal edge at row 4 changes those samples after the region above has
+  // passed them on, so the right neighbour reloads its column 0 from word 10.
   logic [10:0]   strip_hot;
   logic [127:0]  strip_word;
   logic [3999:0] luma_flat;
@@ -826,7 +836,7 @@ module region_control
     .row_samples   (row_samples)
   );
 
-  // SRAM ports; one access a cycle, so address and data are shared
+  // SRAM ports, sharing one address and one write word
   logic         issue;
   logic [127:0] write_word;
   logic         wd_clock;
@@ -938,6 +948,9 @@ module region_control
   end
 
   assign strip_data = read_word[119:0];
+
+  // Rows 0..3 below a region come as row copies, because column 0 needs the corner
+  // patch, so the window is never shifted.
   assign shift_up = 1'b0;
 
   logic corner_clock;

@@ -22,6 +22,7 @@ unit-front-control: $(FRONT_BUILD)/region_control_tb/Vregion_control_tb
 	$< +set=shapes +seed=2
 	$< +set=shapes +seed=3 +gaps=0
 	$< +set=wide +seed=4
+	$< +set=tall +seed=5
 	$< +set=single +gaps=0 +filter_delay=28
 
 # the real filter, against the reference model's region windows

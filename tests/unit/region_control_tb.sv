@@ -9,7 +9,7 @@ module region_control_tb;
 
   localparam int MAX_PICS = 16;
   localparam int MAX_REGIONS = 4000;
-  localparam int LUMA_ROWS = 160;
+  localparam int LUMA_ROWS = 16 * 270;
   localparam int LUMA_COLS = 3840;
 
   logic clk = 1'b0;
@@ -303,6 +303,24 @@ module region_control_tb;
     sweep_busy = 1'b0;
   end
 
+  // the picture is taken in the cycle its first rec word is offered
+  int edges = 0;
+  int first_offer = 0;
+  int offers_seen = 0;
+  int early_takes = 0;
+
+  always @(posedge clk) begin
+    edges++;
+    if (rec_s_valid && rec_first_word && offers_seen < first_offers) begin
+      first_offer = edges;
+      offers_seen++;
+    end
+    if (take_req && edges != first_offer + 1)
+      fail($sformatf("take_req %0d cycles after the picture's first rec word was offered", edges - first_offer));
+    if (take_req && dut.load_valid)
+      early_takes++;
+  end
+
   // links_open
   always @(posedge clk) begin
     if (!rst && links_open && (sweep_busy || !cfg_valid))
@@ -310,6 +328,8 @@ module region_control_tb;
   end
 
   // rec and side sources
+  logic rec_first_word = 1'b0;
+  int   first_offers = 0;
   task automatic random_gap();
     if (gaps != 0 && ($urandom % 4) == 0) begin
       int n;
@@ -344,6 +364,9 @@ module region_control_tb;
         @(negedge clk);
         rec_s_valid = 1'b1;
         rec_s_data = word;
+        rec_first_word = w == 0 && x == 0 && y == 0;
+        if (rec_first_word)
+          first_offers++;
         do @(posedge clk); while (!rec_s_ready);
       end
     end
@@ -357,7 +380,14 @@ module region_control_tb;
     @(posedge links_open);
     for (int n = 0; n < region_total; n++) begin
       for (int b = 0; b < 4; b++) begin
-        if (gaps != 0 && ($urandom % 3) == 0) begin
+        // the last side word of a picture now and then comes well after the next picture's first rec word
+        if (gaps != 0 && b == 3 && (n + 1 == region_total || region_pic[n + 1] != region_pic[n]) &&
+            ($urandom % 2) == 0) begin
+          repeat (300) begin
+            @(negedge clk);
+            side_s_valid = 1'b0;
+          end
+        end else if (gaps != 0 && ($urandom % 3) == 0) begin
           int k;
           k = $urandom % 40;
           repeat (k) begin
@@ -496,7 +526,7 @@ module region_control_tb;
       fail($sformatf("region %0d side blocks %h, expected %h", n, filter_side, e));
   endfunction
 
-  // the positions that the filter writes, as 4.5 gives them
+  // window positions that the filter may write
   function automatic logic luma_written(int r, int c, region_t e);
     logic v;
     logic hz;
@@ -778,6 +808,9 @@ module region_control_tb;
     end else if (set == "wide") begin
       add_picture(240, 5);
       add_picture(123, 2);
+    end else if (set == "tall") begin
+      add_picture(2, 270);
+      add_picture(3, 137);
     end else begin
       add_picture(8, 8);
     end
@@ -807,6 +840,7 @@ module region_control_tb;
       fail("root clock still enabled when idle");
     $display("regions %0d, windows checked %0d, strip words %0d, pre-filter words %0d, CTU descriptors %0d",
              region_total, window_checks, strip_writes, row_writes, ctu_descs);
+    $display("pictures taken while the last region of the one before was loading: %0d", early_takes);
     if (gaps == 0)
       $display("FIGURE region_cycles %0d", (last_rec_time - first_rec_time + region_total - 2) / (region_total - 1));
     if (errors != 0)
