@@ -17,7 +17,7 @@ module chroma_item_stream (
   input  logic [2:0][11:0][9:0] start_rows_cr,
   output logic                  busy,
 
-  output logic                  port_claim,
+  output logic                  port_request,
   output logic                  port_comp,
   output logic [3:0]            port_index,
   input  logic [11:0][9:0]      port_row,
@@ -43,12 +43,30 @@ module chroma_item_stream (
   logic       row_end;
   logic       plane_end;
 
-  assign first_row_index = first_row ? 4'd3 : 4'd0;
-  assign last_row_index = last_row ? 4'd10 : 4'd7;
-  assign first_col_index = first_col ? 4'd3 : 4'd0;
-  assign last_col_index = last_col ? 4'd10 : 4'd7;
+  // edges of the area, copied at the start as in the luma stream
+  logic area_first_row;
+  logic area_last_row;
+  logic area_first_col;
+  logic area_last_col;
+  logic area_ctu_last;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      area_first_row <= first_row;
+      area_last_row <= last_row;
+      area_first_col <= first_col;
+      area_last_col <= last_col;
+      area_ctu_last <= ctu_last;
+      first_row_index <= first_row ? 4'd3 : 4'd0;
+      last_row_index <= last_row ? 4'd10 : 4'd7;
+      first_col_index <= first_col ? 4'd3 : 4'd0;
+      last_col_index <= last_col ? 4'd10 : 4'd7;
+    end
+  end
 
   logic next_valid;
+  logic fetch_issued;
+  logic fetch_landing;
 
   assign row_end = col == last_col_index;
   assign plane_end = row_end & (row == last_row_index);
@@ -60,7 +78,7 @@ module chroma_item_stream (
   logic [2:0][11:0][9:0]  buffer;
   logic [11:0][9:0]       next_row;
 
-  assign port_claim = active & ~next_valid & (row != last_row_index);
+  assign port_request = active & ~next_valid & ~fetch_issued & ~fetch_landing & (row != last_row_index);
   assign port_comp = comp;
   assign port_index = row + 4'd3;
 
@@ -73,7 +91,7 @@ module chroma_item_stream (
 
   clock_gate u_next_gate (
     .clk_in(clk),
-    .enable(port_claim | rst),
+    .enable(fetch_landing | rst),
     .test_enable(test_mode),
     .clk_out(next_clk)
   );
@@ -99,8 +117,18 @@ module chroma_item_stream (
       next_valid <= 1'b0;
     else if (start || (step && row_end))
       next_valid <= 1'b0;
-    else if (port_claim)
+    else if (fetch_landing)
       next_valid <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_issued <= 1'b0;
+      fetch_landing <= 1'b0;
+    end else begin
+      fetch_issued <= port_request;
+      fetch_landing <= fetch_issued;
+    end
   end
 
   // item cursor
@@ -113,8 +141,8 @@ module chroma_item_stream (
     end else if (start) begin
       active <= 1'b1;
       comp <= 1'b0;
-      row <= first_row_index;
-      col <= first_col_index;
+      row <= first_row ? 4'd3 : 4'd0;
+      col <= first_col ? 4'd3 : 4'd0;
     end else if (step) begin
       if (!row_end) begin
         col <= col + 4'd1;
@@ -140,10 +168,10 @@ module chroma_item_stream (
         patch[i][j] = '0;
         if (col + 4'(j) <= 4'd11)
           patch[i][j] = buffer[i][col + 4'(j)];
-        outside[i][j] = (i == 0 && first_row && row == 4'd3)
-                      || (i == 2 && last_row && row == 4'd10)
-                      || (j == 0 && first_col && col == 4'd3)
-                      || (j == 2 && last_col && col == 4'd10);
+        outside[i][j] = (i == 0 && area_first_row && row == 4'd3)
+                      || (i == 2 && area_last_row && row == 4'd10)
+                      || (j == 0 && area_first_col && col == 4'd3)
+                      || (j == 2 && area_last_col && col == 4'd10);
       end
     end
   end
@@ -163,7 +191,7 @@ module chroma_item_stream (
       cp_comp <= comp;
       cp_patch <= patch;
       cp_outside <= outside;
-      cp_ctu_last <= ctu_last & comp & plane_end;
+      cp_ctu_last <= area_ctu_last & comp & plane_end;
     end
   end
 

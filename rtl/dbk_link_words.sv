@@ -1,7 +1,9 @@
 // dbk link reader: the held area as link words, one a cycle.
-// Rows come one at a time from the window's row ports into a line buffer, in the cycles
-// that the classifier streams leave the ports free, and the words are cut from the line.
-// The next row is loaded as the last word of a line goes out, so a free port costs no gap.
+// Rows are fetched through the window's row ports into a next-line register, in the cycles
+// that the classifier streams leave the ports free, and move on to the line that the words
+// are cut from. The next row is requested as soon as the next line is empty or moves on.
+// The words leave through an output register with a skid entry, so that dbk_ready only
+// enables registers.
 module dbk_link_words (
   input  logic             clk,
   input  logic             rst,
@@ -13,10 +15,13 @@ module dbk_link_words (
   input  logic             first_col,
   input  logic             last_col,
   output logic             busy,
+  output logic             words_held,
 
+  output logic             luma_request,
   output logic [4:0]       luma_index,
   input  logic             luma_free,
   input  logic [20:0][9:0] luma_row,
+  output logic             chroma_request,
   output logic             chroma_comp,
   output logic [3:0]       chroma_index,
   input  logic             chroma_free,
@@ -34,28 +39,56 @@ module dbk_link_words (
   logic [4:0] load_last_row;
   logic       load_plane_end;
   logic       port_free;
-  logic       load;
+  logic       want;
+  logic       fetch;
 
-  // line buffer and word cursor
+  // fetch in flight, next line, line and word cursor
+  logic             fetch_issued;
+  logic             fetch_landing;
+  logic             fetch_chroma;
+  logic             next_valid;
+  logic             next_chroma;
+  logic             next_move;
   logic             line_valid;
   logic             line_chroma;
   logic [2:0]       word;
   logic [2:0]       last_word;
   logic             line_end;
-  logic             step;
+  logic             push;
+  logic             skid_valid;
 
-  assign load_last_row = (load_plane == 2'd0) ? (last_row ? 5'd19 : 5'd15) : (last_row ? 5'd10 : 5'd7);
+  // edges of the area, copied at the start to keep the region flags off the fetch logic
+  logic area_first_row;
+  logic area_last_row;
+  logic area_first_col;
+  logic area_last_col;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      area_first_row <= first_row;
+      area_last_row <= last_row;
+      area_first_col <= first_col;
+      area_last_col <= last_col;
+    end
+  end
+
+  assign load_last_row = (load_plane == 2'd0) ? (area_last_row ? 5'd19 : 5'd15)
+                                              : (area_last_row ? 5'd10 : 5'd7);
   assign load_plane_end = load_row == load_last_row;
   assign port_free = (load_plane == 2'd0) ? luma_free : chroma_free;
 
-  assign last_word = line_chroma ? ((last_col & ~first_col) ? 3'd2 : 3'd1)
-                                 : 3'd3 + {2'b00, last_col} - {2'b00, first_col};
+  assign last_word = line_chroma ? ((area_last_col & ~area_first_col) ? 3'd2 : 3'd1)
+                                 : 3'd3 + {2'b00, area_last_col} - {2'b00, area_first_col};
   assign line_end = word == last_word;
-  assign step = line_valid & (~dbk_valid | dbk_ready);
-  assign load = load_active & port_free & (~line_valid | (step & line_end));
+  assign push = line_valid & ~skid_valid;
+  assign next_move = next_valid & (~line_valid | (push & line_end));
+  assign want = load_active & ~fetch_issued & ~fetch_landing & (~next_valid | next_move);
+  assign fetch = want & port_free;
 
   // window rows are port index 1 and up, index 0 being the top ring
+  assign luma_request = want & (load_plane == 2'd0);
   assign luma_index = load_row + 5'd1;
+  assign chroma_request = want & (load_plane != 2'd0);
   assign chroma_comp = load_plane[1];
   assign chroma_index = load_row[3:0] + 4'd1;
 
@@ -68,13 +101,36 @@ module dbk_link_words (
       load_active <= 1'b1;
       load_plane <= 2'd0;
       load_row <= first_row ? 5'd4 : 5'd0;
-    end else if (load) begin
+    end else if (fetch) begin
       if (!load_plane_end) begin
         load_row <= load_row + 5'd1;
       end else begin
-        load_row <= first_row ? 5'd3 : 5'd0;
+        load_row <= area_first_row ? 5'd3 : 5'd0;
         load_plane <= load_plane + 2'd1;
         load_active <= load_plane != 2'd2;
+      end
+    end
+  end
+
+  // The port data is there in the second cycle after a granted request. The request
+  // waits until the next line is empty or moves on, so the row always has room to land.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_issued <= 1'b0;
+      fetch_landing <= 1'b0;
+      fetch_chroma <= 1'b0;
+      next_valid <= 1'b0;
+      next_chroma <= 1'b0;
+    end else begin
+      fetch_issued <= fetch;
+      fetch_landing <= fetch_issued;
+      if (fetch)
+        fetch_chroma <= load_plane != 2'd0;
+      if (fetch_landing) begin
+        next_valid <= 1'b1;
+        next_chroma <= fetch_chroma;
+      end else if (next_move) begin
+        next_valid <= 1'b0;
       end
     end
   end
@@ -84,32 +140,45 @@ module dbk_link_words (
       line_valid <= 1'b0;
       line_chroma <= 1'b0;
       word <= 3'd0;
-    end else if (load) begin
+    end else if (next_move) begin
       line_valid <= 1'b1;
-      line_chroma <= load_plane != 2'd0;
+      line_chroma <= next_chroma;
       word <= 3'd0;
-    end else if (step) begin
+    end else if (push) begin
       line_valid <= ~line_end;
       word <= word + 3'd1;
     end
   end
 
-  // line buffer
+  // next line and line
+  logic             next_clk;
   logic             line_clk;
+  logic [19:0][9:0] next_line;
   logic [19:0][9:0] line;
+
+  clock_gate u_next_gate (
+    .clk_in(clk),
+    .enable(fetch_landing | rst),
+    .test_enable(test_mode),
+    .clk_out(next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    if (fetch_chroma)
+      next_line <= {90'd0, chroma_row[11:1]};
+    else
+      next_line <= luma_row[20:1];
+  end
 
   clock_gate u_line_gate (
     .clk_in(clk),
-    .enable(load | rst),
+    .enable(next_move | rst),
     .test_enable(test_mode),
     .clk_out(line_clk)
   );
 
   always_ff @(posedge line_clk) begin
-    if (load_plane == 2'd0)
-      line <= luma_row[20:1];
-    else
-      line <= {90'd0, chroma_row[11:1]};
+    line <= next_line;
   end
 
   // word of the cursor
@@ -118,10 +187,11 @@ module dbk_link_words (
   logic [3:0]      chroma_last;
   logic [3:0][9:0] luma_word;
   logic [3:0][9:0] chroma_word;
+  logic [39:0]     word_data;
 
-  assign luma_group = word + {2'b00, first_col};
-  assign chroma_start = (first_col ? 4'd3 : 4'd0) + {word[1:0], 2'b00};
-  assign chroma_last = last_col ? 4'd10 : 4'd7;
+  assign luma_group = word + {2'b00, area_first_col};
+  assign chroma_start = (area_first_col ? 4'd3 : 4'd0) + {word[1:0], 2'b00};
+  assign chroma_last = area_last_col ? 4'd10 : 4'd7;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -132,21 +202,43 @@ module dbk_link_words (
     end
   end
 
-  // output register
+  assign word_data = line_chroma ? chroma_word : luma_word;
+
+  // output register and skid entry
+  logic [39:0] skid_data;
+
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       dbk_valid <= 1'b0;
-    else if (step)
-      dbk_valid <= 1'b1;
-    else if (dbk_ready)
-      dbk_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!dbk_valid || dbk_ready) begin
+      dbk_valid <= skid_valid | push;
+      skid_valid <= 1'b0;
+    end else if (push) begin
+      skid_valid <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (step)
-      dbk_data <= line_chroma ? chroma_word : luma_word;
+    if (push)
+      skid_data <= word_data;
   end
 
-  assign busy = load_active | line_valid;
+  // The output word has its own gate, so that dbk_ready drives one enable.
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk_in(clk),
+    .enable(~dbk_valid | dbk_ready | rst),
+    .test_enable(test_mode),
+    .clk_out(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    dbk_data <= skid_valid ? skid_data : word_data;
+  end
+
+  assign busy = load_active | fetch_issued | fetch_landing | next_valid | line_valid;
+  assign words_held = dbk_valid | skid_valid;
 
 endmodule

@@ -57,6 +57,7 @@ module dbk_out
   logic root_enable;
 
   logic link_busy;
+  logic link_words_held;
   logic luma_busy;
   logic chroma_busy;
   logic port_busy;
@@ -102,6 +103,18 @@ module dbk_out
   logic [3:0] chroma_shift;
 
   assign next_phase = (x_mod3 == 2'd0) ? 2'd2 : x_mod3 - 2'd1;
+
+  // The store port takes its own copies of the read and write decisions, to keep the
+  // region flags off its SRAM paths.
+  logic port_read;
+  logic port_write;
+
+  always_ff @(posedge unit_clk) begin
+    if (area_copy) begin
+      port_read <= ring_read;
+      port_write <= area_region.ctu_bottom & ~area_region.last_row;
+    end
+  end
 
   always_ff @(posedge unit_clk) begin
     if (area_copy) begin
@@ -156,13 +169,19 @@ module dbk_out
   assign luma_start = luma_pending & luma_ring_ok;
   assign chroma_start = chroma_pending & chroma_ring_ok;
 
-  assign area_ready = ~rst & ~(area_start | luma_pending | chroma_pending
-                               | link_busy | luma_busy | chroma_busy | port_busy);
+  // The ready is registered, so it comes a cycle after the last reader lets go.
+  always_ff @(posedge unit_clk) begin
+    if (rst)
+      area_ready <= 1'b0;
+    else
+      area_ready <= ~(area_copy | area_start | luma_pending | chroma_pending
+                      | link_busy | luma_busy | chroma_busy | port_busy);
+  end
 
   // root gate
-  assign root_enable = rst | area_copy | area_start | luma_pending | chroma_pending
+  assign root_enable = rst | ~area_ready | area_copy | area_start | luma_pending | chroma_pending
                      | link_busy | luma_busy | chroma_busy | port_busy
-                     | dbk_valid | lp_valid | cp_valid | sig_req_valid | sig_busy;
+                     | link_words_held | lp_valid | cp_valid | sig_req_valid | sig_busy;
 
   clock_gate u_root_gate (
     .clk_in(clk),
@@ -312,9 +331,26 @@ module dbk_out
   logic [12:0][11:0][9:0] cb_ext;
   logic [12:0][11:0][9:0] cr_ext;
 
-  assign left_luma_now = left_luma[region.q];
-  assign left_cb_now = left_cb[region.q];
-  assign left_cr_now = left_cr[region.q];
+  // ring of the area's region row, selected by a one-hot copy of q
+  logic [3:0] ring_select;
+
+  always_ff @(posedge unit_clk) begin
+    if (area_copy) begin
+      for (int q = 0; q < 4; q++)
+        ring_select[q] <= area_region.q == 2'(q);
+    end
+  end
+
+  always_comb begin
+    left_luma_now = '0;
+    left_cb_now = '0;
+    left_cr_now = '0;
+    for (int q = 0; q < 4; q++) begin
+      left_luma_now = left_luma_now | ({210{ring_select[q]}} & left_luma[q]);
+      left_cb_now = left_cb_now | ({120{ring_select[q]}} & left_cb[q]);
+      left_cr_now = left_cr_now | ({120{ring_select[q]}} & left_cr[q]);
+    end
+  end
 
   always_comb begin
     luma_ext[0] = {top_luma, left_luma_now[0]};
@@ -344,27 +380,109 @@ module dbk_out
     end
   end
 
-  // One row port per plane. A classifier stream takes it for one cycle in each row to
-  // fetch its row after next, and the dbk link uses it in every other cycle.
-  logic             luma_claim;
+  // One row port per plane, shared by the dbk link and a classifier stream, which wins.
+  // The rows span most of the unit, so the port is two register stages deep: the grant
+  // is registered as a one-hot row select, each half of the window is reduced to one row
+  // in a register, and the two halves are combined as the reader takes the row. A row
+  // requested in one cycle reaches its reader at the end of the second cycle after it.
+  logic             luma_stream_request;
   logic [4:0]       luma_stream_index;
+  logic             luma_link_request;
   logic [4:0]       luma_link_index;
-  logic [4:0]       luma_port_index;
+  logic [20:1]      luma_select;
+  logic             luma_fetch;
   logic [20:0][9:0] luma_port_row;
-  logic             chroma_claim;
+  logic             chroma_stream_request;
   logic             chroma_stream_comp;
   logic [3:0]       chroma_stream_index;
+  logic             chroma_link_request;
   logic             chroma_link_comp;
   logic [3:0]       chroma_link_index;
-  logic             chroma_port_comp;
-  logic [3:0]       chroma_port_index;
+  logic [11:1]      cb_select;
+  logic [11:1]      cr_select;
+  logic             chroma_fetch;
   logic [11:0][9:0] chroma_port_row;
 
-  assign luma_port_index = luma_claim ? luma_stream_index : luma_link_index;
-  assign luma_port_row = luma_ext[luma_port_index];
-  assign chroma_port_comp = chroma_claim ? chroma_stream_comp : chroma_link_comp;
-  assign chroma_port_index = chroma_claim ? chroma_stream_index : chroma_link_index;
-  assign chroma_port_row = chroma_port_comp ? cr_ext[chroma_port_index] : cb_ext[chroma_port_index];
+  always_ff @(posedge unit_clk) begin
+    if (luma_stream_request | luma_link_request) begin
+      for (int r = 1; r <= 20; r++) begin
+        if (luma_stream_request)
+          luma_select[r] <= luma_stream_index == 5'(r);
+        else
+          luma_select[r] <= luma_link_index == 5'(r);
+      end
+    end
+    if (chroma_stream_request | chroma_link_request) begin
+      for (int r = 1; r <= 11; r++) begin
+        if (chroma_stream_request) begin
+          cb_select[r] <= ~chroma_stream_comp & (chroma_stream_index == 4'(r));
+          cr_select[r] <= chroma_stream_comp & (chroma_stream_index == 4'(r));
+        end else begin
+          cb_select[r] <= ~chroma_link_comp & (chroma_link_index == 4'(r));
+          cr_select[r] <= chroma_link_comp & (chroma_link_index == 4'(r));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      luma_fetch <= 1'b0;
+      chroma_fetch <= 1'b0;
+    end else begin
+      luma_fetch <= luma_stream_request | luma_link_request;
+      chroma_fetch <= chroma_stream_request | chroma_link_request;
+    end
+  end
+
+  // half rows, one gate per plane
+  logic                  luma_half_clk;
+  logic                  chroma_half_clk;
+  logic [1:0][20:0][9:0] luma_half;
+  logic [1:0][11:0][9:0] chroma_half;
+
+  clock_gate u_luma_half_gate (
+    .clk_in(unit_clk),
+    .enable(luma_fetch | rst),
+    .test_enable(test_mode),
+    .clk_out(luma_half_clk)
+  );
+
+  clock_gate u_chroma_half_gate (
+    .clk_in(unit_clk),
+    .enable(chroma_fetch | rst),
+    .test_enable(test_mode),
+    .clk_out(chroma_half_clk)
+  );
+
+  // The selects are one-hot, so the halves are AND-OR trees. Rows past the window select
+  // nothing and read as zero.
+  logic [1:0][20:0][9:0] luma_half_next;
+  logic [1:0][11:0][9:0] chroma_half_next;
+
+  always_comb begin
+    luma_half_next = '0;
+    for (int r = 1; r <= 10; r++) begin
+      luma_half_next[0] = luma_half_next[0] | ({210{luma_select[r]}} & luma_ext[r]);
+      luma_half_next[1] = luma_half_next[1] | ({210{luma_select[r + 10]}} & luma_ext[r + 10]);
+    end
+    chroma_half_next = '0;
+    for (int r = 1; r <= 11; r++) begin
+      chroma_half_next[0] = chroma_half_next[0] | ({120{cb_select[r]}} & cb_ext[r]);
+      chroma_half_next[1] = chroma_half_next[1] | ({120{cr_select[r]}} & cr_ext[r]);
+    end
+  end
+
+  always_ff @(posedge luma_half_clk) begin
+    luma_half <= luma_half_next;
+  end
+
+  always_ff @(posedge chroma_half_clk) begin
+    chroma_half <= chroma_half_next;
+  end
+
+  assign luma_port_row = luma_half[0] | luma_half[1];
+  assign chroma_port_row = chroma_half[0] | chroma_half[1];
 
   // readers
   dbk_link_words u_link (
@@ -377,12 +495,15 @@ module dbk_out
     .first_col(region.first_col),
     .last_col(region.last_col),
     .busy(link_busy),
+    .words_held(link_words_held),
+    .luma_request(luma_link_request),
     .luma_index(luma_link_index),
-    .luma_free(~luma_claim),
+    .luma_free(~luma_stream_request),
     .luma_row(luma_port_row),
+    .chroma_request(chroma_link_request),
     .chroma_comp(chroma_link_comp),
     .chroma_index(chroma_link_index),
-    .chroma_free(~chroma_claim),
+    .chroma_free(~chroma_stream_request),
     .chroma_row(chroma_port_row),
     .dbk_valid(dbk_valid),
     .dbk_data(dbk_data),
@@ -401,7 +522,7 @@ module dbk_out
     .ctu_last(region.ctu_last),
     .start_rows(luma_start_rows),
     .busy(luma_busy),
-    .port_claim(luma_claim),
+    .port_request(luma_stream_request),
     .port_index(luma_stream_index),
     .port_row(luma_port_row),
     .lp_valid(lp_valid),
@@ -424,7 +545,7 @@ module dbk_out
     .start_rows_cb(cb_start_rows),
     .start_rows_cr(cr_start_rows),
     .busy(chroma_busy),
-    .port_claim(chroma_claim),
+    .port_request(chroma_stream_request),
     .port_comp(chroma_stream_comp),
     .port_index(chroma_stream_index),
     .port_row(chroma_port_row),
@@ -442,8 +563,8 @@ module dbk_out
     .rst(rst),
     .test_mode(test_mode),
     .start(area_start),
-    .do_read(region.ctu_top & ~region.first_row),
-    .do_write(region.ctu_bottom & ~region.last_row),
+    .do_read(port_read),
+    .do_write(port_write),
     .first_col(region.first_col),
     .last_col(region.last_col),
     .col_third(col_third),

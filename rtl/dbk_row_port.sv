@@ -54,37 +54,50 @@ module dbk_row_port (
   localparam int LUMA_OFFSET [4] = '{-4, 0, 4, 8};
   localparam int CHROMA_OFFSET [4] = '{-3, 1, 5, 9};
 
+  // Word addresses and counts are registered at the start, and the steps begin in the
+  // cycle after it, so that every SRAM input is decided from this port's own registers.
+  logic [8:0] start_luma_base;
+  logic [7:0] start_chroma_base;
   logic [8:0] luma_base;
   logic [7:0] chroma_base;
+  logic [8:0] luma_word_1;
+  logic [8:0] luma_word_2;
+  logic [7:0] chroma_word_1;
+  logic [1:0] luma_words;
+  logic [1:0] chroma_words;
 
-  assign luma_base = first_col ? 9'd0 : {col_third, col_phase + 2'd1};
-  assign chroma_base = first_col ? 8'd0 : {col_third, col_phase != 2'd0};
+  assign start_luma_base = first_col ? 9'd0 : {col_third, col_phase + 2'd1};
+  assign start_chroma_base = first_col ? 8'd0 : {col_third, col_phase != 2'd0};
 
-  // step sequencer, one-hot because the steps select the SRAM data directly
+  // complete words, and at the right edge also the last one
+  always_ff @(posedge clk) begin
+    if (start) begin
+      luma_base <= start_luma_base;
+      chroma_base <= start_chroma_base;
+      luma_word_1 <= start_luma_base + 9'd1;
+      luma_word_2 <= start_luma_base + 9'd2;
+      chroma_word_1 <= start_chroma_base + 8'd1;
+      luma_words <= (luma_shift[3] ? 2'd2 : 2'd1) + {1'b0, last_col};
+      chroma_words <= {1'b0, chroma_shift[2] | chroma_shift[3]} + {1'b0, last_col};
+    end
+  end
+
+  // Step sequencer, one-hot because the steps select the SRAM data directly. A top area
+  // is a bottom area only in the last CTU row, which is never written, so an area either
+  // reads or writes.
   logic [4:0] step;
   logic       reading;
-  logic [4:0] step_now;
-  logic       running;
-  logic       read_now;
-
-  // A top area is a bottom area only in the last CTU row, which is never written, so an
-  // area either reads or writes.
-  assign step_now = {step[4:1], step[0] | (start & (do_read | do_write))};
-  assign running = |step_now;
-  assign read_now = start ? do_read : reading;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       step <= 5'd0;
       reading <= 1'b0;
     end else begin
-      step <= {step_now[3:0], 1'b0};
-      if (running)
-        reading <= read_now;
+      step <= {step[3:0], start & (do_read | do_write)};
+      if (start)
+        reading <= do_read;
     end
   end
-
-  assign busy = |step;
 
   // Words of a bottom area: the unfinished word, then the window row. Samples right of
   // the area land only in positions that are never written, and past window column 19
@@ -95,8 +108,6 @@ module dbk_row_port (
   logic [35:0][9:0] luma_line;
   logic [23:0][9:0] cb_line;
   logic [23:0][9:0] cr_line;
-  logic [1:0]       luma_words;
-  logic [1:0]       chroma_words;
 
   always_comb begin
     for (int i = 0; i < 36; i++) begin
@@ -127,15 +138,11 @@ module dbk_row_port (
     end
   end
 
-  // complete words, and at the right edge also the last one
-  assign luma_words = (luma_shift[3] ? 2'd2 : 2'd1) + {1'b0, last_col};
-  assign chroma_words = {1'b0, chroma_shift[2] | chroma_shift[3]} + {1'b0, last_col};
-
   // unfinished words, kept for the next region column
   logic part_clk;
   logic part_enable;
 
-  assign part_enable = (step_now[4] & ~read_now) | rst;
+  assign part_enable = (step[4] & ~reading) | rst;
 
   clock_gate u_part_gate (
     .clk_in(clk),
@@ -166,34 +173,21 @@ module dbk_row_port (
   logic [11:0][9:0] cb_data;
   logic [11:0][9:0] cr_data;
 
-  // the following words' addresses are added up during the first step
-  logic [8:0] luma_word_1;
-  logic [8:0] luma_word_2;
-  logic [7:0] chroma_word_1;
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      luma_word_1 <= luma_base + 9'd1;
-      luma_word_2 <= luma_base + 9'd2;
-      chroma_word_1 <= chroma_base + 8'd1;
-    end
-  end
-
-  assign luma_word = step_now[0] ? luma_base : step_now[1] ? luma_word_1 : luma_word_2;
-  assign chroma_index = step_now[1] | step_now[4];
+  assign luma_word = step[0] ? luma_base : step[1] ? luma_word_1 : luma_word_2;
+  assign chroma_index = step[1] | step[4];
   assign chroma_word = chroma_index ? chroma_word_1 : chroma_base;
-  assign luma_use = step_now[0]
-                  | (step_now[1] & (read_now | (luma_words >= 2'd2)))
-                  | (step_now[2] & (read_now | (luma_words == 2'd3)));
-  assign cr_use = (step_now[0] & (read_now | (chroma_words >= 2'd1)))
-                | (step_now[1] & (read_now | (chroma_words == 2'd2)));
-  assign cb_use = (step_now[3] & (read_now | (chroma_words >= 2'd1)))
-                | (step_now[4] & (read_now | (chroma_words == 2'd2)));
+  assign luma_use = step[0]
+                  | (step[1] & (reading | (luma_words >= 2'd2)))
+                  | (step[2] & (reading | (luma_words == 2'd3)));
+  assign cr_use = (step[0] & (reading | (chroma_words >= 2'd1)))
+                | (step[1] & (reading | (chroma_words == 2'd2)));
+  assign cb_use = (step[3] & (reading | (chroma_words >= 2'd1)))
+                | (step[4] & (reading | (chroma_words == 2'd2)));
 
   always_comb begin
-    luma_data = ({120{step_now[0]}} & luma_line[11:0])
-              | ({120{step_now[1]}} & luma_line[23:12])
-              | ({120{step_now[2]}} & luma_line[35:24]);
+    luma_data = ({120{step[0]}} & luma_line[11:0])
+              | ({120{step[1]}} & luma_line[23:12])
+              | ({120{step[2]}} & luma_line[35:24]);
     if (chroma_index) begin
       cb_data = cb_line[23:12];
       cr_data = cr_line[23:12];
@@ -203,34 +197,99 @@ module dbk_row_port (
     end
   end
 
-  // signature requests take u_dbk_row_2 when the steps leave it free
-  logic own_row_2;
-  logic sig_take;
-  logic sig_read_issued;
+  // A signature request waits in a holding register and takes u_dbk_row_2 when the steps
+  // leave it free. The holding register lets the ready come from a flop.
+  logic        own_row_2;
+  logic        sig_accept;
+  logic        sig_held;
+  logic        sig_held_write;
+  logic [5:0]  sig_held_cx;
+  logic [63:0] sig_held_data;
+  logic        sig_take;
+  logic        sig_held_next;
 
-  assign own_row_2 = step_now[0] | step_now[1];
-  assign sig_req_ready = ~rst & ~own_row_2;
-  assign sig_take = sig_req_valid & sig_req_ready;
+  assign own_row_2 = step[0] | step[1];
+  assign sig_accept = sig_req_valid & sig_req_ready;
+  assign sig_take = sig_held & ~own_row_2;
+  assign sig_held_next = sig_accept | (sig_held & ~sig_take);
 
-  // SRAM ports: luma words 0 to 255 in u_dbk_row_0, the rest and Cb in u_dbk_row_1
-  always_comb begin
-    dbk_row_ce[0] = luma_use & ~luma_word[8];
-    dbk_row_we[0] = ~read_now;
-    dbk_row_addr[0] = luma_word[7:0];
-    dbk_row_wd[0] = {8'd0, luma_data};
-
-    dbk_row_ce[1] = (luma_use & luma_word[8]) | cb_use;
-    dbk_row_we[1] = ~read_now;
-    dbk_row_addr[1] = (step_now[3] | step_now[4]) ? (8'd64 + chroma_word) : luma_word[7:0];
-    dbk_row_wd[1] = (step_now[3] | step_now[4]) ? {8'd0, cb_data} : {8'd0, luma_data};
-
-    dbk_row_ce[2] = cr_use | sig_take;
-    dbk_row_we[2] = own_row_2 ? ~read_now : sig_req_write;
-    dbk_row_addr[2] = own_row_2 ? chroma_word : (8'd160 + {2'b00, sig_req_cx});
-    dbk_row_wd[2] = own_row_2 ? {8'd0, cr_data} : {64'd0, sig_req_data};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sig_held <= 1'b0;
+      sig_req_ready <= 1'b0;
+    end else begin
+      sig_held <= sig_held_next;
+      sig_req_ready <= ~sig_held_next;
+    end
   end
 
-  // read data of the top ring, used in the cycle after each read
+  always_ff @(posedge clk) begin
+    if (sig_accept) begin
+      sig_held_write <= sig_req_write;
+      sig_held_cx <= sig_req_cx;
+      sig_held_data <= sig_req_data;
+    end
+  end
+
+  // SRAM inputs: luma words 0 to 255 in u_dbk_row_0, the rest and Cb in u_dbk_row_1
+  logic [2:0]             access_ce;
+  logic [2:0]             access_we;
+  logic [2:0][7:0]        access_addr;
+  logic [2:0][11:0][9:0]  access_wd;
+
+  always_comb begin
+    access_ce[0] = luma_use & ~luma_word[8];
+    access_we[0] = ~reading;
+    access_addr[0] = luma_word[7:0];
+    access_wd[0] = luma_data;
+
+    access_ce[1] = (luma_use & luma_word[8]) | cb_use;
+    access_we[1] = ~reading;
+    access_addr[1] = (step[3] | step[4]) ? (8'd64 + chroma_word) : luma_word[7:0];
+    access_wd[1] = (step[3] | step[4]) ? cb_data : luma_data;
+
+    access_ce[2] = cr_use | sig_take;
+    access_we[2] = own_row_2 ? ~reading : sig_held_write;
+    access_addr[2] = own_row_2 ? chroma_word : (8'd160 + {2'b00, sig_held_cx});
+    access_wd[2] = own_row_2 ? cr_data : {56'd0, sig_held_data};
+  end
+
+  // The SRAM inputs come straight from flops, so read data is there two cycles after the
+  // access is decided.
+  logic [2:0][119:0] wd_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dbk_row_ce <= 3'd0;
+    end else begin
+      dbk_row_ce <= access_ce;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      if (access_ce[i]) begin
+        dbk_row_we[i] <= access_we[i];
+        dbk_row_addr[i] <= access_addr[i];
+        wd_q[i] <= access_wd[i];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 3; i++)
+      dbk_row_wd[i] = {8'd0, wd_q[i]};
+  end
+
+  // reads in flight, then the cycle that their data is on the SRAM outputs
+  logic       luma_issued;
+  logic [1:0] luma_issued_word;
+  logic       luma_issued_high;
+  logic       cb_issued;
+  logic       cb_issued_word;
+  logic       cr_issued;
+  logic       cr_issued_word;
+  logic       sig_read_issued;
   logic       luma_captured;
   logic [1:0] luma_captured_word;
   logic       luma_captured_high;
@@ -238,26 +297,42 @@ module dbk_row_port (
   logic       cb_captured_word;
   logic       cr_captured;
   logic       cr_captured_word;
+  logic       sig_read_captured;
+  logic       step_tail;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      luma_issued <= 1'b0;
+      cb_issued <= 1'b0;
+      cr_issued <= 1'b0;
+      sig_read_issued <= 1'b0;
       luma_captured <= 1'b0;
       cb_captured <= 1'b0;
       cr_captured <= 1'b0;
-      sig_read_issued <= 1'b0;
+      sig_read_captured <= 1'b0;
+      step_tail <= 1'b0;
     end else begin
-      luma_captured <= luma_use & read_now;
-      cb_captured <= cb_use & read_now;
-      cr_captured <= cr_use & read_now;
-      sig_read_issued <= sig_take & ~sig_req_write;
+      luma_issued <= luma_use & reading;
+      cb_issued <= cb_use & reading;
+      cr_issued <= cr_use & reading;
+      sig_read_issued <= sig_take & ~sig_held_write;
+      luma_captured <= luma_issued;
+      cb_captured <= cb_issued;
+      cr_captured <= cr_issued;
+      sig_read_captured <= sig_read_issued;
+      step_tail <= step[4];
     end
   end
 
   always_ff @(posedge clk) begin
-    luma_captured_word <= {step_now[2], step_now[1]};
-    luma_captured_high <= luma_word[8];
-    cb_captured_word <= chroma_index;
-    cr_captured_word <= step_now[1];
+    luma_issued_word <= {step[2], step[1]};
+    luma_issued_high <= luma_word[8];
+    cb_issued_word <= chroma_index;
+    cr_issued_word <= step[1];
+    luma_captured_word <= luma_issued_word;
+    luma_captured_high <= luma_issued_high;
+    cb_captured_word <= cb_issued_word;
+    cr_captured_word <= cr_issued_word;
   end
 
   logic [11:0][9:0] luma_read;
@@ -300,6 +375,9 @@ module dbk_row_port (
     end
   end
 
+  // the last step's access is still in the SRAM input flops for a cycle
+  assign busy = |step | step_tail;
+
   assign luma_ring_done = luma_captured & (luma_captured_word == 2'd2);
   assign chroma_ring_done = cb_captured & cb_captured_word;
 
@@ -308,14 +386,14 @@ module dbk_row_port (
     if (rst)
       sig_rsp_valid <= 1'b0;
     else
-      sig_rsp_valid <= sig_read_issued;
+      sig_rsp_valid <= sig_read_captured;
   end
 
   always_ff @(posedge clk) begin
-    if (sig_read_issued)
+    if (sig_read_captured)
       sig_rsp_data <= dbk_row_rd[2][63:0];
   end
 
-  assign sig_busy = sig_read_issued | sig_rsp_valid;
+  assign sig_busy = sig_held | (|dbk_row_ce) | sig_read_issued | sig_read_captured | sig_rsp_valid;
 
 endmodule

@@ -1,8 +1,10 @@
 // Deblocking of one region in the window, in a fixed schedule of 27 or 29 cycles.
 // A one-hot phase register runs the ten edge segments of the region through
 // edge_decision into a segment table, then issues the vertical edges (eight steps)
-// and, once their results are written back, the horizontal edges (eight or ten
-// steps) to four luma and two chroma filter lines, reading the window at each step.
+// and the horizontal edges (eight or ten steps) to four luma and two chroma filter
+// lines, reading the window at each step. The phase register only feeds small
+// registered copies: each line has its own one-hot step select, and the window gets
+// its write-back steps one cycle early, so that it can register them next to its rows.
 module filter_control
   import hacksaw_pkg::*;
 (
@@ -34,12 +36,14 @@ module filter_control
 
   // Phase i is the i-th cycle after filter_start. Segment i enters edge_decision
   // in phase i and lands in the table at the end of phase i + 2. Vertical step k
-  // issues in phase 4 + k and horizontal step k in phase 15 + k, and each line's
-  // result is written to the window three phases after its issue.
+  // issues in phase 4 + k and horizontal step k in phase 14 + k, and each line's
+  // result is written to the window four phases after its issue.
+  // The horizontal pass starts once vertical step 5 has landed, not step 7, because
+  // it reads only rows 1 to 6 and 9 to 14 (chroma 1 to 4), which steps 6 and 7 never write.
   localparam int PHASES = 28;
   localparam int VERTICAL_ISSUE = 4;
-  localparam int HORIZONTAL_ISSUE = 15;
-  localparam int LINE_LATENCY = 3;
+  localparam int HORIZONTAL_ISSUE = 14;
+  localparam int LINE_LATENCY = 4;
   localparam int LAST_PHASE = HORIZONTAL_ISSUE + 7 + LINE_LATENCY;
   localparam int LAST_PHASE_WIDE = HORIZONTAL_ISSUE + 9 + LINE_LATENCY;
 
@@ -84,8 +88,17 @@ module filter_control
     end
   end
 
-  assign line_vertical = phase[VERTICAL_ISSUE + LINE_LATENCY +: 8];
-  assign line_horizontal = phase[HORIZONTAL_ISSUE + LINE_LATENCY +: 10];
+  // write-back steps for the window, one cycle ahead of the line results
+  always_ff @(posedge control_clock) begin
+    if (rst) begin
+      line_vertical <= '0;
+      line_horizontal <= '0;
+    end
+    else begin
+      line_vertical <= phase[VERTICAL_ISSUE + LINE_LATENCY - 2 +: 8];
+      line_horizontal <= phase[HORIZONTAL_ISSUE + LINE_LATENCY - 2 +: 10] & {{2{filter_region.last_col}}, 8'hff};
+    end
+  end
 
   // The ten segments and their blocks (P left of or above Q):
   //   0 left[0]/cur[0]   1 cur[0]/cur[1]   2 left[1]/cur[2]   3 cur[2]/cur[3]   vertical
@@ -141,6 +154,16 @@ module filter_control
   logic [9:0][7:0] segment_chroma_alpha;
   logic [9:0][4:0] segment_chroma_beta;
 
+  // entry write enables, each high in phase j + 2
+  logic [9:0] segment_write;
+
+  always_ff @(posedge control_clock) begin
+    if (rst)
+      segment_write <= '0;
+    else
+      segment_write <= phase[1 +: 10];
+  end
+
   for (genvar j = 0; j < 10; j++) begin : g_segment
     logic       entry_clock;
     logic [1:0] bs_q;
@@ -151,7 +174,7 @@ module filter_control
 
     clock_gate u_entry_gate (
       .clk_in      (control_clock),
-      .enable      (phase[j + 2] | rst),
+      .enable      (segment_write[j] | rst),
       .test_enable (test_mode),
       .clk_out     (entry_clock)
     );
@@ -171,12 +194,12 @@ module filter_control
     assign segment_chroma_beta[j] = chroma_beta_q;
   end
 
-  // issue steps
-  logic [7:0] vertical_issue;
-  logic [9:0] horizontal_issue;
+  // issue steps, next cycle's
+  logic [7:0] vertical_next;
+  logic [9:0] horizontal_next;
 
-  assign vertical_issue = phase[VERTICAL_ISSUE +: 8];
-  assign horizontal_issue = phase[HORIZONTAL_ISSUE +: 10];
+  assign vertical_next = phase[VERTICAL_ISSUE - 1 +: 8];
+  assign horizontal_next = phase[HORIZONTAL_ISSUE - 1 +: 10];
 
   // Luma line l serves edge 4 (l < 2) or 12, on rows 4 + 2k + l % 2 of the vertical
   // pass and columns 1 + 2k + l % 2 of the horizontal pass. The edge at picture
@@ -189,13 +212,37 @@ module filter_control
     logic [5:0][9:0] read;
     logic [59:0]     vertical_samples [8];
     logic [59:0]     horizontal_samples [10];
+    logic [7:0]      vertical_step;
+    logic [9:0]      horizontal_step;
     logic [9:0]      segment_select;
-    logic            vertical_valid;
-    logic            horizontal_valid;
+    logic            valid_next;
     logic            line_valid;
     logic [1:0]      line_bs;
     logic [9:0]      line_alpha;
     logic [6:0]      line_beta;
+
+    // own step select and valid
+    always_comb begin
+      valid_next = (|vertical_next) && (l >= 2 || !filter_region.first_col);
+      for (int k = 0; k < 10; k++) begin
+        if (1 + 2 * k + PARITY <= 19 && (l >= 2 || !filter_region.first_row))
+          valid_next |= horizontal_next[k] && (k < 8 || filter_region.last_col) && (1 + 2 * k + PARITY >= 4 || !filter_region.first_col);
+      end
+    end
+
+    // The step selects take no reset, because they only steer samples into a line
+    // whose valid is low until the first region.
+    always_ff @(posedge control_clock) begin
+      if (rst)
+        line_valid <= 1'b0;
+      else
+        line_valid <= valid_next;
+    end
+
+    always_ff @(posedge control_clock) begin
+      vertical_step <= vertical_next;
+      horizontal_step <= horizontal_next;
+    end
 
     // candidate lines, p2 first
     for (genvar k = 0; k < 8; k++) begin : g_vertical
@@ -218,22 +265,16 @@ module filter_control
     always_comb begin
       read = '0;
       segment_select = '0;
-      horizontal_valid = 1'b0;
       for (int k = 0; k < 8; k++) begin
-        read |= {60{vertical_issue[k]}} & vertical_samples[k];
-        segment_select[(l < 2 ? 0 : 1) + (k < 4 ? 0 : 2)] |= vertical_issue[k];
+        read |= {60{vertical_step[k]}} & vertical_samples[k];
+        segment_select[(l < 2 ? 0 : 1) + (k < 4 ? 0 : 2)] |= vertical_step[k];
       end
       for (int k = 0; k < 10; k++) begin
-        read |= {60{horizontal_issue[k]}} & horizontal_samples[k];
-        if (1 + 2 * k + PARITY <= 19) begin
-          segment_select[(l < 2 ? 4 : 7) + (1 + 2 * k + PARITY <= 3 ? 0 : (1 + 2 * k + PARITY <= 11 ? 1 : 2))] |= horizontal_issue[k];
-          horizontal_valid |= horizontal_issue[k] && (k < 8 || filter_region.last_col) && (1 + 2 * k + PARITY >= 4 || !filter_region.first_col);
-        end
+        read |= {60{horizontal_step[k]}} & horizontal_samples[k];
+        if (1 + 2 * k + PARITY <= 19)
+          segment_select[(l < 2 ? 4 : 7) + (1 + 2 * k + PARITY <= 3 ? 0 : (1 + 2 * k + PARITY <= 11 ? 1 : 2))] |= horizontal_step[k];
       end
     end
-
-    assign vertical_valid = (|vertical_issue) && (l >= 2 || !filter_region.first_col);
-    assign line_valid = vertical_valid || (horizontal_valid && (l >= 2 || !filter_region.first_row));
 
     always_comb begin
       line_bs = '0;
@@ -254,19 +295,19 @@ module filter_control
     filter_line #(
       .CHROMA (0)
     ) u_line (
-      .clk         (control_clock),
-      .rst         (rst),
-      .test_mode   (test_mode),
-      .in_valid    (line_valid),
-      .in_p        ({read[0], read[1], read[2]}),
-      .in_q        ({read[5], read[4], read[3]}),
-      .in_bs       (line_bs),
-      .in_alpha    (line_alpha),
-      .in_beta     (line_beta),
-      .out_p       (result_p),
-      .out_q       (result_q),
-      .out_p_write (write_p),
-      .out_q_write (write_q)
+      .clk          (control_clock),
+      .rst          (rst),
+      .test_mode    (test_mode),
+      .in_valid     (line_valid),
+      .in_p         ({read[0], read[1], read[2]}),
+      .in_q         ({read[5], read[4], read[3]}),
+      .in_bs        (line_bs),
+      .in_alpha     (line_alpha),
+      .in_beta      (line_beta),
+      .out_p        (result_p),
+      .out_q        (result_q),
+      .next_p_write (write_p),
+      .next_q_write (write_q)
     );
 
     assign luma_line_data[l] = {result_q, result_p[0], result_p[1], result_p[2]};
@@ -280,14 +321,37 @@ module filter_control
     logic [3:0][9:0]        read;
     logic [39:0]            vertical_samples [8];
     logic [39:0]            horizontal_samples [10];
+    logic [7:0]             vertical_step;
+    logic [9:0]             horizontal_step;
     logic [9:0]             segment_select;
-    logic                   horizontal_valid;
+    logic                   valid_next;
     logic                   line_valid;
     logic [1:0]             line_bs;
     logic [9:0]             line_alpha;
     logic [6:0]             line_beta;
 
     assign plane = (m == 0) ? cb : cr;
+
+    // own step select and valid
+    always_comb begin
+      valid_next = (|vertical_next) && !filter_region.first_col;
+      for (int k = 0; k < 10; k++)
+        valid_next |= horizontal_next[k] && !filter_region.first_row && (k < 8 || filter_region.last_col) && (k >= 2 || !filter_region.first_col);
+    end
+
+    // The step selects take no reset, because they only steer samples into a line
+    // whose valid is low until the first region.
+    always_ff @(posedge control_clock) begin
+      if (rst)
+        line_valid <= 1'b0;
+      else
+        line_valid <= valid_next;
+    end
+
+    always_ff @(posedge control_clock) begin
+      vertical_step <= vertical_next;
+      horizontal_step <= horizontal_next;
+    end
 
     // candidate lines, p1 first
     for (genvar k = 0; k < 8; k++) begin : g_vertical
@@ -305,19 +369,15 @@ module filter_control
     always_comb begin
       read = '0;
       segment_select = '0;
-      horizontal_valid = 1'b0;
       for (int k = 0; k < 8; k++) begin
-        read |= {40{vertical_issue[k]}} & vertical_samples[k];
-        segment_select[k < 4 ? 0 : 2] |= vertical_issue[k];
+        read |= {40{vertical_step[k]}} & vertical_samples[k];
+        segment_select[k < 4 ? 0 : 2] |= vertical_step[k];
       end
       for (int k = 0; k < 10; k++) begin
-        read |= {40{horizontal_issue[k]}} & horizontal_samples[k];
-        segment_select[4 + (k < 2 ? 0 : (k < 6 ? 1 : 2))] |= horizontal_issue[k];
-        horizontal_valid |= horizontal_issue[k] && (k < 8 || filter_region.last_col) && (k >= 2 || !filter_region.first_col);
+        read |= {40{horizontal_step[k]}} & horizontal_samples[k];
+        segment_select[4 + (k < 2 ? 0 : (k < 6 ? 1 : 2))] |= horizontal_step[k];
       end
     end
-
-    assign line_valid = ((|vertical_issue) && !filter_region.first_col) || (horizontal_valid && !filter_region.first_row);
 
     always_comb begin
       line_bs = '0;
@@ -338,19 +398,19 @@ module filter_control
     filter_line #(
       .CHROMA (1)
     ) u_line (
-      .clk         (control_clock),
-      .rst         (rst),
-      .test_mode   (test_mode),
-      .in_valid    (line_valid),
-      .in_p        ({read[0], read[1]}),
-      .in_q        ({read[3], read[2]}),
-      .in_bs       (line_bs),
-      .in_alpha    (line_alpha),
-      .in_beta     (line_beta),
-      .out_p       (result_p),
-      .out_q       (result_q),
-      .out_p_write (write_p),
-      .out_q_write (write_q)
+      .clk          (control_clock),
+      .rst          (rst),
+      .test_mode    (test_mode),
+      .in_valid     (line_valid),
+      .in_p         ({read[0], read[1]}),
+      .in_q         ({read[3], read[2]}),
+      .in_bs        (line_bs),
+      .in_alpha     (line_alpha),
+      .in_beta      (line_beta),
+      .out_p        (result_p),
+      .out_q        (result_q),
+      .next_p_write (write_p),
+      .next_q_write (write_q)
     );
 
     assign chroma_line_data[m] = {result_q, result_p[0], result_p[1]};

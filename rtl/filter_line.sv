@@ -1,9 +1,10 @@
 // Line filter across one deblocking edge, luma (CHROMA = 0) or chroma (CHROMA = 1).
-// The samples of a line are captured with its strength and thresholds. The next
-// stage makes the threshold tests and the branch choice, and adds p0 + q0 and the
-// two three-sample sums that every filter equation shares (and the strong p2). The
-// last stage finishes each branch's sums and keeps those of the chosen branch,
-// flagging the samples to write back. Latency is three cycles.
+// The samples of a line are captured with its strength and thresholds. The second
+// stage makes the threshold tests and the pair sums that the filter equations
+// share, the third picks the branch and finishes every branch's sums, and the last
+// keeps the sums of the chosen branch. Latency is four cycles. The write flags
+// leave one cycle ahead of the samples they belong to, so that the window can
+// register them next to its rows.
 module filter_line #(
   parameter int CHROMA = 0,
   localparam int TAPS = (CHROMA != 0) ? 2 : 3
@@ -19,8 +20,8 @@ module filter_line #(
   input  logic [6:0]            in_beta,
   output logic [TAPS-1:0][9:0]  out_p,
   output logic [TAPS-1:0][9:0]  out_q,
-  output logic [TAPS-1:0]       out_p_write,
-  output logic [TAPS-1:0]       out_q_write
+  output logic [TAPS-1:0]       next_p_write,
+  output logic [TAPS-1:0]       next_q_write
 );
 
   // |a - b| < limit as two three-operand compares, to avoid a subtract before the compare
@@ -29,6 +30,15 @@ module filter_line #(
     logic [11:0] behind;
     ahead = {2'b00, a} - {2'b00, b} - {2'b00, limit};
     behind = {2'b00, b} - {2'b00, a} - {2'b00, limit};
+    return ahead[11] && behind[11];
+  endfunction
+
+  // |a - b| < (alpha >> 2) + 2, with the 2 folded into the compares
+  function automatic logic below_near(input logic [9:0] a, input logic [9:0] b, input logic [7:0] quarter);
+    logic [11:0] ahead;
+    logic [11:0] behind;
+    ahead = {2'b00, a} - {2'b00, b} - {4'b0000, quarter} - 12'd2;
+    behind = {2'b00, b} - {2'b00, a} - {4'b0000, quarter} - 12'd2;
     return ahead[11] && behind[11];
   endfunction
 
@@ -56,57 +66,60 @@ module filter_line #(
   end
 
   // threshold tests
-  logic [9:0] strong_limit;
-  logic       edge_on;
-  logic       near_edge;
-  logic       p1_flat;
-  logic       q1_flat;
-
-  assign strong_limit = {2'b00, alpha_c[9:2]} + 10'd2;
-  assign edge_on = valid_c && bs_c != 2'd0 && below(p_c[0], q_c[0], alpha_c);
-  assign near_edge = below(p_c[0], q_c[0], strong_limit);
-  assign p1_flat = below(p_c[1], p_c[0], {3'b000, beta_c});
-  assign q1_flat = below(q_c[1], q_c[0], {3'b000, beta_c});
-
-  // shared sums
-  logic                 strong_s;
-  logic                 normal_s;
-  logic                 weak_s;
-  logic [TAPS-1:0][9:0] p_s;
-  logic [TAPS-1:0][9:0] q_s;
-  logic [10:0]          centre_s;
-  logic [11:0]          p_side_s;
-  logic [11:0]          q_side_s;
+  logic                 edge_on_t;
+  logic                 strong_bs_t;
+  logic                 p1_flat_t;
+  logic                 q1_flat_t;
 
   always_ff @(posedge clk) begin
-    p_s <= p_c;
-    q_s <= q_c;
-    centre_s <= {1'b0, p_c[0]} + {1'b0, q_c[0]};
-    p_side_s <= {2'b00, p_c[1]} + {2'b00, p_c[0]} + {2'b00, q_c[0]};
-    q_side_s <= {2'b00, q_c[1]} + {2'b00, q_c[0]} + {2'b00, p_c[0]};
+    if (rst)
+      edge_on_t <= 1'b0;
+    else
+      edge_on_t <= valid_c && bs_c != 2'd0 && below(p_c[0], q_c[0], alpha_c);
+  end
+
+  always_ff @(posedge clk) begin
+    strong_bs_t <= bs_c == 2'd2;
+    p1_flat_t <= below(p_c[1], p_c[0], {3'b000, beta_c});
+    q1_flat_t <= below(q_c[1], q_c[0], {3'b000, beta_c});
+  end
+
+  // shared pair sums
+  logic [TAPS-1:0][9:0] p_t;
+  logic [TAPS-1:0][9:0] q_t;
+  logic [10:0]          centre_t;
+  logic [11:0]          p_side_t;
+  logic [11:0]          q_side_t;
+
+  always_ff @(posedge clk) begin
+    p_t <= p_c;
+    q_t <= q_c;
+    centre_t <= {1'b0, p_c[0]} + {1'b0, q_c[0]};
+    p_side_t <= {2'b00, p_c[1]} + {2'b00, p_c[0]} + {2'b00, q_c[0]};
+    q_side_t <= {2'b00, q_c[1]} + {2'b00, q_c[0]} + {2'b00, p_c[0]};
   end
 
   if (CHROMA != 0) begin : g_chroma
 
-    // branch choice
-    logic both_flat;
-    logic strong_edge;
+    // branch choice, as thermometer write flags {normal, normal or weak}
+    logic       both_flat;
+    logic [1:0] write_next;
+    logic [1:0] write_s;
+    logic [1:0] write_port_s;
 
-    assign both_flat = p1_flat && q1_flat;
-    assign strong_edge = bs_c == 2'd2;
+    assign both_flat = edge_on_t && p1_flat_t && q1_flat_t;
+    assign write_next = {both_flat && strong_bs_t, both_flat};
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        normal_s <= 1'b0;
-        weak_s <= 1'b0;
+        write_s <= '0;
+        write_port_s <= '0;
       end
       else begin
-        normal_s <= edge_on && both_flat && strong_edge;
-        weak_s <= edge_on && both_flat && !strong_edge;
+        write_s <= write_next;
+        write_port_s <= write_next;
       end
     end
-
-    assign strong_s = 1'b0;
 
     // normal p0 = (p1 + 2 p0 + q0 + 2) >> 2, weak p0 = (3 p0 + q0 + 2) >> 2
     logic [11:0] normal_p0_sum;
@@ -115,79 +128,86 @@ module filter_line #(
     logic [11:0] weak_q0_sum;
     logic [11:0] p1_sum;
     logic [11:0] q1_sum;
+    logic [9:0]  normal_p0_s;
+    logic [9:0]  normal_q0_s;
+    logic [9:0]  weak_p0_s;
+    logic [9:0]  weak_q0_s;
+    logic [9:0]  p1_s;
+    logic [9:0]  q1_s;
 
-    assign normal_p0_sum = p_side_s + {2'b00, p_s[0]} + 12'd2;
-    assign normal_q0_sum = q_side_s + {2'b00, q_s[0]} + 12'd2;
-    assign weak_p0_sum = {1'b0, centre_s} + {1'b0, p_s[0], 1'b0} + 12'd2;
-    assign weak_q0_sum = {1'b0, centre_s} + {1'b0, q_s[0], 1'b0} + 12'd2;
-    assign p1_sum = p_side_s + {2'b00, p_s[1]} + 12'd2;
-    assign q1_sum = q_side_s + {2'b00, q_s[1]} + 12'd2;
+    assign normal_p0_sum = p_side_t + {2'b00, p_t[0]} + 12'd2;
+    assign normal_q0_sum = q_side_t + {2'b00, q_t[0]} + 12'd2;
+    assign weak_p0_sum = {1'b0, centre_t} + {1'b0, p_t[0], 1'b0} + 12'd2;
+    assign weak_q0_sum = {1'b0, centre_t} + {1'b0, q_t[0], 1'b0} + 12'd2;
+    assign p1_sum = p_side_t + {2'b00, p_t[1]} + 12'd2;
+    assign q1_sum = q_side_t + {2'b00, q_t[1]} + 12'd2;
 
     always_ff @(posedge clk) begin
-      out_p[0] <= normal_s ? normal_p0_sum[11:2] : weak_p0_sum[11:2];
-      out_q[0] <= normal_s ? normal_q0_sum[11:2] : weak_q0_sum[11:2];
-      out_p[1] <= p1_sum[11:2];
-      out_q[1] <= q1_sum[11:2];
+      normal_p0_s <= normal_p0_sum[11:2];
+      normal_q0_s <= normal_q0_sum[11:2];
+      weak_p0_s <= weak_p0_sum[11:2];
+      weak_q0_s <= weak_q0_sum[11:2];
+      p1_s <= p1_sum[11:2];
+      q1_s <= q1_sum[11:2];
     end
 
+    // chosen branch
     always_ff @(posedge clk) begin
-      if (rst) begin
-        out_p_write <= '0;
-        out_q_write <= '0;
-      end
-      else begin
-        out_p_write <= {normal_s, normal_s || weak_s};
-        out_q_write <= {normal_s, normal_s || weak_s};
-      end
+      out_p[0] <= write_s[1] ? normal_p0_s : weak_p0_s;
+      out_q[0] <= write_s[1] ? normal_q0_s : weak_q0_s;
+      out_p[1] <= p1_s;
+      out_q[1] <= q1_s;
     end
+
+    assign next_p_write = write_port_s;
+    assign next_q_write = write_port_s;
 
   end
   else begin : g_luma
 
-    // side flatness, FS and branch choice
-    logic       p2_flat;
-    logic       q2_flat;
+    // remaining tests, the strong p2 taps and the outer taps of strong p0
+    logic        near_edge_t;
+    logic        p2_flat_t;
+    logic        q2_flat_t;
+    logic [10:0] p_tail_t;
+    logic [10:0] q_tail_t;
+    logic [12:0] p2_five_t;
+    logic [12:0] q2_five_t;
+
+    always_ff @(posedge clk) begin
+      near_edge_t <= below_near(p_c[0], q_c[0], alpha_c[9:2]);
+      p2_flat_t <= below(p_c[2], p_c[0], {3'b000, beta_c});
+      q2_flat_t <= below(q_c[2], q_c[0], {3'b000, beta_c});
+      p_tail_t <= {1'b0, p_c[2]} + {1'b0, q_c[1]};
+      q_tail_t <= {1'b0, q_c[2]} + {1'b0, p_c[1]};
+      p2_five_t <= {1'b0, p_c[2], 2'b00} + {3'b000, p_c[2]};
+      q2_five_t <= {1'b0, q_c[2], 2'b00} + {3'b000, q_c[2]};
+    end
+
+    // FS and the branch choice, as thermometer write flags {strong, normal up, any}.
+    // A strong edge has all four sides flat, so normal-or-strong is FS >= 3.
     logic [2:0] flat_count;
     logic       strong_edge;
+    logic [2:0] write_next;
+    logic [2:0] write_s;
+    logic [2:0] write_port_s;
 
-    assign p2_flat = below(p_c[2], p_c[0], {3'b000, beta_c});
-    assign q2_flat = below(q_c[2], q_c[0], {3'b000, beta_c});
-    assign flat_count = {2'b00, p1_flat} + {2'b00, p2_flat} + {2'b00, q1_flat} + {2'b00, q2_flat};
-    assign strong_edge = bs_c == 2'd2 && flat_count == 3'd4 && near_edge;
+    assign flat_count = {2'b00, p1_flat_t} + {2'b00, p2_flat_t} + {2'b00, q1_flat_t} + {2'b00, q2_flat_t};
+    assign strong_edge = strong_bs_t && flat_count == 3'd4 && near_edge_t;
+    assign write_next = {edge_on_t && strong_edge, edge_on_t && flat_count >= 3'd3, edge_on_t && flat_count >= 3'd2};
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        strong_s <= 1'b0;
-        normal_s <= 1'b0;
-        weak_s <= 1'b0;
+        write_s <= '0;
+        write_port_s <= '0;
       end
       else begin
-        strong_s <= edge_on && strong_edge;
-        normal_s <= edge_on && !strong_edge && flat_count >= 3'd3;
-        weak_s <= edge_on && flat_count == 3'd2;
+        write_s <= write_next;
+        write_port_s <= write_next;
       end
     end
 
-    // strong p2 and the outer taps of strong p0, ahead of the branch choice
-    logic [10:0] p_tail_s;
-    logic [10:0] q_tail_s;
-    logic [12:0] p2_sum;
-    logic [12:0] q2_sum;
-    logic [9:0]  p2_new_s;
-    logic [9:0]  q2_new_s;
-
-    assign p2_sum = {1'b0, p_c[2], 2'b00} + {3'b000, p_c[2]} + {3'b000, p_c[1]} + {3'b000, p_c[0]} + {3'b000, q_c[0]} + 13'd4;
-    assign q2_sum = {1'b0, q_c[2], 2'b00} + {3'b000, q_c[2]} + {3'b000, q_c[1]} + {3'b000, q_c[0]} + {3'b000, p_c[0]} + 13'd4;
-
-    always_ff @(posedge clk) begin
-      p_tail_s <= {1'b0, p_c[2]} + {1'b0, q_c[1]};
-      q_tail_s <= {1'b0, q_c[2]} + {1'b0, p_c[1]};
-      p2_new_s <= p2_sum[12:3];
-      q2_new_s <= q2_sum[12:3];
-    end
-
-    // Each branch has its own adder from registers, and the flags only drive the
-    // final select, because they fan out to every output bit.
+    // every branch's sums
     logic [12:0] strong_p0_sum;
     logic [12:0] strong_q0_sum;
     logic [11:0] normal_p0_sum;
@@ -198,47 +218,72 @@ module filter_line #(
     logic [11:0] strong_q1_sum;
     logic [11:0] normal_p1_sum;
     logic [11:0] normal_q1_sum;
+    logic [12:0] p2_sum;
+    logic [12:0] q2_sum;
 
-    assign strong_p0_sum = {p_side_s, 1'b0} + {2'b00, p_tail_s} + 13'd4;
-    assign strong_q0_sum = {q_side_s, 1'b0} + {2'b00, q_tail_s} + 13'd4;
-    assign normal_p0_sum = p_side_s + {2'b00, p_s[0]} + 12'd2;
-    assign normal_q0_sum = q_side_s + {2'b00, q_s[0]} + 12'd2;
-    assign weak_p0_sum = {1'b0, centre_s} + {1'b0, p_s[0], 1'b0} + 12'd2;
-    assign weak_q0_sum = {1'b0, centre_s} + {1'b0, q_s[0], 1'b0} + 12'd2;
-    assign strong_p1_sum = p_side_s + {2'b00, p_s[2]} + 12'd2;
-    assign strong_q1_sum = q_side_s + {2'b00, q_s[2]} + 12'd2;
-    assign normal_p1_sum = p_side_s + {2'b00, p_s[1]} + 12'd2;
-    assign normal_q1_sum = q_side_s + {2'b00, q_s[1]} + 12'd2;
+    assign strong_p0_sum = {p_side_t, 1'b0} + {2'b00, p_tail_t} + 13'd4;
+    assign strong_q0_sum = {q_side_t, 1'b0} + {2'b00, q_tail_t} + 13'd4;
+    assign normal_p0_sum = p_side_t + {2'b00, p_t[0]} + 12'd2;
+    assign normal_q0_sum = q_side_t + {2'b00, q_t[0]} + 12'd2;
+    assign weak_p0_sum = {1'b0, centre_t} + {1'b0, p_t[0], 1'b0} + 12'd2;
+    assign weak_q0_sum = {1'b0, centre_t} + {1'b0, q_t[0], 1'b0} + 12'd2;
+    assign strong_p1_sum = p_side_t + {2'b00, p_t[2]} + 12'd2;
+    assign strong_q1_sum = q_side_t + {2'b00, q_t[2]} + 12'd2;
+    assign normal_p1_sum = p_side_t + {2'b00, p_t[1]} + 12'd2;
+    assign normal_q1_sum = q_side_t + {2'b00, q_t[1]} + 12'd2;
+    assign p2_sum = p2_five_t + {1'b0, p_side_t} + 13'd4;
+    assign q2_sum = q2_five_t + {1'b0, q_side_t} + 13'd4;
 
-    always_ff @(posedge clk) begin
-      if (strong_s)
-        out_p[0] <= strong_p0_sum[12:3];
-      else if (normal_s)
-        out_p[0] <= normal_p0_sum[11:2];
-      else
-        out_p[0] <= weak_p0_sum[11:2];
-      if (strong_s)
-        out_q[0] <= strong_q0_sum[12:3];
-      else if (normal_s)
-        out_q[0] <= normal_q0_sum[11:2];
-      else
-        out_q[0] <= weak_q0_sum[11:2];
-      out_p[1] <= strong_s ? strong_p1_sum[11:2] : normal_p1_sum[11:2];
-      out_q[1] <= strong_s ? strong_q1_sum[11:2] : normal_q1_sum[11:2];
-      out_p[2] <= p2_new_s;
-      out_q[2] <= q2_new_s;
-    end
+    logic [9:0] strong_p0_s;
+    logic [9:0] strong_q0_s;
+    logic [9:0] normal_p0_s;
+    logic [9:0] normal_q0_s;
+    logic [9:0] weak_p0_s;
+    logic [9:0] weak_q0_s;
+    logic [9:0] strong_p1_s;
+    logic [9:0] strong_q1_s;
+    logic [9:0] normal_p1_s;
+    logic [9:0] normal_q1_s;
+    logic [9:0] p2_s;
+    logic [9:0] q2_s;
 
     always_ff @(posedge clk) begin
-      if (rst) begin
-        out_p_write <= '0;
-        out_q_write <= '0;
-      end
-      else begin
-        out_p_write <= {strong_s, strong_s || normal_s, strong_s || normal_s || weak_s};
-        out_q_write <= {strong_s, strong_s || normal_s, strong_s || normal_s || weak_s};
-      end
+      strong_p0_s <= strong_p0_sum[12:3];
+      strong_q0_s <= strong_q0_sum[12:3];
+      normal_p0_s <= normal_p0_sum[11:2];
+      normal_q0_s <= normal_q0_sum[11:2];
+      weak_p0_s <= weak_p0_sum[11:2];
+      weak_q0_s <= weak_q0_sum[11:2];
+      strong_p1_s <= strong_p1_sum[11:2];
+      strong_q1_s <= strong_q1_sum[11:2];
+      normal_p1_s <= normal_p1_sum[11:2];
+      normal_q1_s <= normal_q1_sum[11:2];
+      p2_s <= p2_sum[12:3];
+      q2_s <= q2_sum[12:3];
     end
+
+    // chosen branch
+    always_ff @(posedge clk) begin
+      if (write_s[2])
+        out_p[0] <= strong_p0_s;
+      else if (write_s[1])
+        out_p[0] <= normal_p0_s;
+      else
+        out_p[0] <= weak_p0_s;
+      if (write_s[2])
+        out_q[0] <= strong_q0_s;
+      else if (write_s[1])
+        out_q[0] <= normal_q0_s;
+      else
+        out_q[0] <= weak_q0_s;
+      out_p[1] <= write_s[2] ? strong_p1_s : normal_p1_s;
+      out_q[1] <= write_s[2] ? strong_q1_s : normal_q1_s;
+      out_p[2] <= p2_s;
+      out_q[2] <= q2_s;
+    end
+
+    assign next_p_write = write_port_s;
+    assign next_q_write = write_port_s;
 
   end
 

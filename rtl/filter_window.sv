@@ -1,6 +1,6 @@
 // The deblocking window holds 20x20 luma samples and 11x11 of each chroma component
-// in flops. Region loading writes it through the rec, strip, top-row and shift ports,
-// and the filter lines write their results back by pass and step. Luma line l always
+// in flops. Region loading writes it through the rec, strip and top-row ports, and
+// the filter lines write their results back by pass and step. Luma line l always
 // serves edge 4 (l < 2) or 12 (l >= 2) on the rows or columns of parity l % 2, and
 // chroma line 0 serves Cb and line 1 Cr, so every sample has at most one filter
 // writer in each pass. Every window row sits behind its own clock gate.
@@ -20,7 +20,7 @@ module filter_window (
   input  logic [1:0]                  top_plane,
   input  logic [1:0]                  top_row,
   input  logic [199:0]                top_data,
-  input  logic                        shift_up,
+  input  logic                        shift_up,             // unused, the loader never shifts
 
   // filter write-back
   input  logic                        filter_busy,
@@ -41,7 +41,7 @@ module filter_window (
   logic window_enable;
   logic window_clock;
 
-  assign window_enable = rec_we | strip_we | top_we | shift_up | filter_busy | rst;
+  assign window_enable = rec_we | strip_we | top_we | filter_busy | rst;
 
   clock_gate u_window_gate (
     .clk_in      (clk),
@@ -64,12 +64,34 @@ module filter_window (
       top_plane_hit[p] = top_we && top_plane == 2'(p);
   end
 
-  // filter writes by row
-  logic       filter_horizontal;
+  // The write-back steps and write flags arrive a cycle ahead of the line results
+  // and are registered here, so that only local flops drive the sample selects.
+  logic [7:0]      vertical_step;
+  logic [9:0]      horizontal_step;
+  logic [3:0][5:0] luma_write;
+  logic [1:0][3:0] chroma_write;
+
+  always_ff @(posedge window_clock) begin
+    if (rst) begin
+      vertical_step <= '0;
+      horizontal_step <= '0;
+      luma_write <= '0;
+      chroma_write <= '0;
+    end
+    else begin
+      vertical_step <= line_vertical;
+      horizontal_step <= line_horizontal;
+      luma_write <= luma_line_write;
+      chroma_write <= chroma_line_write;
+    end
+  end
+
+  // write-back row enables, decoded a cycle ahead
+  logic       horizontal_next;
   logic [3:0] luma_line_active;
   logic [1:0] chroma_line_active;
 
-  assign filter_horizontal = |line_horizontal;
+  assign horizontal_next = |line_horizontal;
 
   for (genvar l = 0; l < 4; l++) begin : g_luma_active
     assign luma_line_active[l] = |luma_line_write[l];
@@ -91,19 +113,28 @@ module filter_window (
     logic row_load;
     logic row_vertical;
     logic row_horizontal;
+    logic row_filter;
     logic row_enable;
     logic row_clock;
 
     if (r < 4) begin : g_top_load
-      assign row_load = (top_plane_hit[0] && top_row == 2'(r)) || shift_up;
+      assign row_load = top_plane_hit[0] && top_row == 2'(r);
     end
     else begin : g_region_load
       assign row_load = (|rec_hit[4 * (r - 4) +: 4]) || strip_hit[(r - 4) / 3];
     end
 
     assign row_vertical = ROW_VERTICAL && line_vertical[ROW_STEP] && (luma_line_active[ROW_PARITY] || luma_line_active[2 + ROW_PARITY]);
-    assign row_horizontal = ROW_HORIZONTAL && filter_horizontal && (luma_line_write[2 * ROW_EDGE][ROW_SLOT] || luma_line_write[2 * ROW_EDGE + 1][ROW_SLOT]);
-    assign row_enable = row_load | row_vertical | row_horizontal | rst;
+    assign row_horizontal = ROW_HORIZONTAL && horizontal_next && (luma_line_write[2 * ROW_EDGE][ROW_SLOT] || luma_line_write[2 * ROW_EDGE + 1][ROW_SLOT]);
+
+    always_ff @(posedge window_clock) begin
+      if (rst)
+        row_filter <= 1'b0;
+      else
+        row_filter <= row_vertical || row_horizontal;
+    end
+
+    assign row_enable = row_load | row_filter | rst;
 
     clock_gate u_row_gate (
       .clk_in      (window_clock),
@@ -138,7 +169,6 @@ module filter_window (
       localparam int H_SLOT = HAS_HORIZONTAL ? r - 8 * H_EDGE - 1 : 0;
 
       logic top_write;
-      logic shift_write;
       logic rec_write;
       logic strip_write;
       logic vertical_write;
@@ -146,20 +176,18 @@ module filter_window (
       logic hold;
 
       assign top_write = HAS_TOP && top_plane_hit[0] && top_row == 2'(r);
-      assign shift_write = HAS_TOP && shift_up;
       assign rec_write = HAS_REC && rec_hit[REC_WORD];
       assign strip_write = HAS_STRIP && strip_hit[STRIP_WORD];
-      assign vertical_write = HAS_VERTICAL && line_vertical[V_STEP] && luma_line_write[V_LINE][V_SLOT];
-      assign horizontal_write = HAS_HORIZONTAL && line_horizontal[H_STEP] && luma_line_write[H_LINE][H_SLOT];
+      assign vertical_write = HAS_VERTICAL && vertical_step[V_STEP] && luma_write[V_LINE][V_SLOT];
+      assign horizontal_write = HAS_HORIZONTAL && horizontal_step[H_STEP] && luma_write[H_LINE][H_SLOT];
 
       // Writers never meet on one sample, so the select is a plain AND-OR.
-      assign hold = !(top_write || shift_write || rec_write || strip_write || vertical_write || horizontal_write);
+      assign hold = !(top_write || rec_write || strip_write || vertical_write || horizontal_write);
       assign sample_next = ({10{horizontal_write}} & luma_line_data[H_LINE][H_SLOT])
                          | ({10{vertical_write}} & luma_line_data[V_LINE][V_SLOT])
                          | ({10{strip_write}} & strip_data[10 * STRIP_LANE +: 10])
                          | ({10{rec_write}} & rec_data[10 * REC_LANE +: 10])
                          | ({10{top_write}} & top_data[10 * c +: 10])
-                         | ({10{shift_write}} & luma[(r + 16) % 20][c])
                          | ({10{hold}} & sample_q);
 
       always_ff @(posedge row_clock)
@@ -182,19 +210,28 @@ module filter_window (
       logic row_load;
       logic row_vertical;
       logic row_horizontal;
+      logic row_filter;
       logic row_enable;
       logic row_clock;
 
       if (r < 3) begin : g_top_load
-        assign row_load = (top_plane_hit[1 + k] && top_row == 2'(r)) || shift_up;
+        assign row_load = top_plane_hit[1 + k] && top_row == 2'(r);
       end
       else begin : g_region_load
         assign row_load = (|rec_hit[64 + 16 * k + 2 * (r - 3) +: 2]) || strip_hit[6 + 2 * k + (r - 3) / 4];
       end
 
       assign row_vertical = ROW_VERTICAL && line_vertical[ROW_STEP] && chroma_line_active[k];
-      assign row_horizontal = ROW_HORIZONTAL && filter_horizontal && chroma_line_write[k][ROW_SLOT];
-      assign row_enable = row_load | row_vertical | row_horizontal | rst;
+      assign row_horizontal = ROW_HORIZONTAL && horizontal_next && chroma_line_write[k][ROW_SLOT];
+
+      always_ff @(posedge window_clock) begin
+        if (rst)
+          row_filter <= 1'b0;
+        else
+          row_filter <= row_vertical || row_horizontal;
+      end
+
+      assign row_enable = row_load | row_filter | rst;
 
       clock_gate u_row_gate (
         .clk_in      (window_clock),
@@ -223,7 +260,6 @@ module filter_window (
         localparam int H_SLOT = HAS_HORIZONTAL ? r - 1 : 0;
 
         logic top_write;
-        logic shift_write;
         logic rec_write;
         logic strip_write;
         logic vertical_write;
@@ -231,19 +267,17 @@ module filter_window (
         logic hold;
 
         assign top_write = HAS_TOP && top_plane_hit[1 + k] && top_row == 2'(r);
-        assign shift_write = HAS_TOP && shift_up;
         assign rec_write = HAS_REC && rec_hit[REC_WORD];
         assign strip_write = HAS_STRIP && strip_hit[STRIP_WORD];
-        assign vertical_write = HAS_VERTICAL && line_vertical[V_STEP] && chroma_line_write[k][V_SLOT];
-        assign horizontal_write = HAS_HORIZONTAL && line_horizontal[H_STEP] && chroma_line_write[k][H_SLOT];
+        assign vertical_write = HAS_VERTICAL && vertical_step[V_STEP] && chroma_write[k][V_SLOT];
+        assign horizontal_write = HAS_HORIZONTAL && horizontal_step[H_STEP] && chroma_write[k][H_SLOT];
 
-        assign hold = !(top_write || shift_write || rec_write || strip_write || vertical_write || horizontal_write);
+        assign hold = !(top_write || rec_write || strip_write || vertical_write || horizontal_write);
         assign sample_next = ({10{horizontal_write}} & chroma_line_data[k][H_SLOT])
                            | ({10{vertical_write}} & chroma_line_data[k][V_SLOT])
                            | ({10{strip_write}} & strip_data[10 * STRIP_LANE +: 10])
                            | ({10{rec_write}} & rec_data[10 * REC_LANE +: 10])
                            | ({10{top_write}} & top_data[10 * c +: 10])
-                           | ({10{shift_write}} & plane[(r + 8) % 11][c])
                            | ({10{hold}} & sample_q);
 
         always_ff @(posedge row_clock)

@@ -58,6 +58,52 @@ module hacksaw_dbf
     .rst       (reg_rst)
   );
 
+  // Core reset copies, one flop per unit, so that each unit's reset tree starts from a
+  // flop placed among its own registers. The keep attribute stops synthesis from merging
+  // the copies back into one flop. link_in, dbk_out and param_out take the synchronizer
+  // output itself, because their port registers must be in reset from the third edge
+  // with rst_n low, and a copy would make them one edge late.
+  logic rst_q_config_shadow;
+  logic rst_q_region_control;
+  logic rst_q_row_store;
+  logic rst_q_filter_window;
+  logic rst_q_filter_control;
+  logic rst_q_classify;
+  logic rst_q_stat_accumulate;
+  logic rst_q_rd_search;
+
+  (* keep *) always_ff @(posedge clk) begin
+    rst_q_config_shadow <= rst;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    rst_q_region_control <= rst;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    rst_q_row_store <= rst;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    rst_q_filter_window <= rst;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    rst_q_filter_control <= rst;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    rst_q_classify <= rst;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    rst_q_stat_accumulate <= rst;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    rst_q_rd_search <= rst;
+  end
+
   // input links
   logic        links_open;
   logic        rec_s_valid;
@@ -119,7 +165,7 @@ module hacksaw_dbf
     .status_req  (status_req),
     .status_data (status_data),
     .status_ack  (status_ack),
-    .core_rst    (rst)
+    .core_rst    (rst_q_config_shadow)
   );
 
   logic take_req;
@@ -129,7 +175,7 @@ module hacksaw_dbf
 
   config_shadow u_config_shadow (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (rst_q_config_shadow),
     .test_mode   (test_mode),
     .xfer_req    (xfer_req),
     .xfer_cfg    (xfer_cfg),
@@ -183,7 +229,7 @@ module hacksaw_dbf
 
   region_control u_region_control (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst_q_region_control),
     .test_mode       (test_mode),
     .rec_s_valid     (rec_s_valid),
     .rec_s_data      (rec_s_data),
@@ -242,7 +288,7 @@ module hacksaw_dbf
 
   row_store u_row_store (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst_q_row_store),
     .test_mode    (test_mode),
     .pre_ce       (pre_ce),
     .pre_we       (pre_we),
@@ -267,7 +313,7 @@ module hacksaw_dbf
 
   filter_window u_filter_window (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (rst_q_filter_window),
     .test_mode         (test_mode),
     .rec_we            (window_rec_we),
     .rec_index         (window_rec_index),
@@ -294,7 +340,7 @@ module hacksaw_dbf
 
   filter_control u_filter_control (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (rst_q_filter_control),
     .test_mode         (test_mode),
     .filter_start      (filter_start),
     .filter_region     (filter_region),
@@ -381,7 +427,7 @@ module hacksaw_dbf
 
   classify u_classify (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst_q_classify),
     .test_mode       (test_mode),
     .org_s_valid     (org_s_valid),
     .org_s_data      (org_s_data),
@@ -419,7 +465,7 @@ module hacksaw_dbf
 
   stat_accumulate u_stat_accumulate (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_q_stat_accumulate),
     .test_mode      (test_mode),
     .lane_valid     (lane_valid),
     .lane_class     (lane_class),
@@ -447,7 +493,7 @@ module hacksaw_dbf
     .CANDIDATES (CANDIDATES)
   ) u_rd_search (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_q_rd_search),
     .test_mode      (test_mode),
     .ctu_desc_valid (ctu_desc_valid),
     .ctu_desc       (ctu_desc),

@@ -17,7 +17,7 @@ module luma_pair_stream (
   input  logic [2:0][20:0][9:0] start_rows,
   output logic                  busy,
 
-  output logic                  port_claim,
+  output logic                  port_request,
   output logic [4:0]            port_index,
   input  logic [20:0][9:0]      port_row,
 
@@ -33,34 +33,51 @@ module luma_pair_stream (
   logic [4:0] col;
 
   logic       step;
-  logic [4:0] first_row_index;
   logic [4:0] last_row_index;
   logic [4:0] first_col_index;
   logic [4:0] last_col_index;
   logic       row_end;
   logic       area_end;
 
-  assign first_row_index = first_row ? 5'd4 : 5'd0;
-  assign last_row_index = last_row ? 5'd19 : 5'd15;
-  assign first_col_index = first_col ? 5'd4 : 5'd0;
-  assign last_col_index = last_col ? 5'd18 : 5'd14;
+  // The area's edges are copied at the start, so that the region flags of dbk_out feed
+  // only the first cycle.
+  logic area_first_row;
+  logic area_last_row;
+  logic area_first_col;
+  logic area_last_col;
+  logic area_ctu_last;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      area_first_row <= first_row;
+      area_last_row <= last_row;
+      area_first_col <= first_col;
+      area_last_col <= last_col;
+      area_ctu_last <= ctu_last;
+      last_row_index <= last_row ? 5'd19 : 5'd15;
+      first_col_index <= first_col ? 5'd4 : 5'd0;
+      last_col_index <= last_col ? 5'd18 : 5'd14;
+    end
+  end
 
   logic next_valid;
+  logic fetch_issued;
+  logic fetch_landing;
 
   assign row_end = col == last_col_index;
   assign area_end = row_end & (row == last_row_index);
   assign step = active & (~lp_valid | lp_ready) & (~row_end | area_end | next_valid);
 
   // Row buffer, columns -1 to 19 indexed from 0. The port index counts rows from -1, so
-  // row r + 2 is index r + 3; index 21 lies below the picture and reads as zero. The
-  // fetch is decided from registers alone because the port select fans out to every
-  // sample of the window.
+  // row r + 2 is index r + 3; index 21 lies below the picture and reads as zero. A
+  // request always wins the port, and its row arrives at the end of the second cycle
+  // after it.
   logic                   buffer_clk;
   logic                   next_clk;
   logic [2:0][20:0][9:0]  buffer;
   logic [20:0][9:0]       next_row;
 
-  assign port_claim = active & ~next_valid & (row != last_row_index);
+  assign port_request = active & ~next_valid & ~fetch_issued & ~fetch_landing & (row != last_row_index);
   assign port_index = row + 5'd3;
 
   clock_gate u_buffer_gate (
@@ -72,7 +89,7 @@ module luma_pair_stream (
 
   clock_gate u_next_gate (
     .clk_in(clk),
-    .enable(port_claim | rst),
+    .enable(fetch_landing | rst),
     .test_enable(test_mode),
     .clk_out(next_clk)
   );
@@ -96,8 +113,18 @@ module luma_pair_stream (
       next_valid <= 1'b0;
     else if (start || (step && row_end))
       next_valid <= 1'b0;
-    else if (port_claim)
+    else if (fetch_landing)
       next_valid <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_issued <= 1'b0;
+      fetch_landing <= 1'b0;
+    end else begin
+      fetch_issued <= port_request;
+      fetch_landing <= fetch_issued;
+    end
   end
 
   // pair cursor
@@ -108,8 +135,8 @@ module luma_pair_stream (
       col <= 5'd0;
     end else if (start) begin
       active <= 1'b1;
-      row <= first_row_index;
-      col <= first_col_index;
+      row <= first_row ? 5'd4 : 5'd0;
+      col <= first_col ? 5'd4 : 5'd0;
     end else if (step) begin
       if (!row_end) begin
         col <= col + 5'd2;
@@ -131,10 +158,10 @@ module luma_pair_stream (
         patch[i][j] = '0;
         if (col + 5'(j) <= 5'd20)
           patch[i][j] = buffer[i][col + 5'(j)];
-        outside[i][j] = (i == 0 && first_row && row == 5'd4)
-                      || (i == 2 && last_row && row == 5'd19)
-                      || (j == 0 && first_col && col == 5'd4)
-                      || (j == 3 && last_col && col == 5'd18);
+        outside[i][j] = (i == 0 && area_first_row && row == 5'd4)
+                      || (i == 2 && area_last_row && row == 5'd19)
+                      || (j == 0 && area_first_col && col == 5'd4)
+                      || (j == 3 && area_last_col && col == 5'd18);
       end
     end
   end
@@ -153,7 +180,7 @@ module luma_pair_stream (
     if (step) begin
       lp_patch <= patch;
       lp_outside <= outside;
-      lp_ctu_last <= ctu_last & area_end;
+      lp_ctu_last <= area_ctu_last & area_end;
     end
   end
 

@@ -18,24 +18,33 @@ module param_out (
   logic [DEPTH-1:0]  entry_clk;
 
   logic [63:0]       entry_word [DEPTH];
-  logic [1:0]        write_ptr_q;
-  logic [1:0]        read_ptr_q;
-  logic [2:0]        count_q;
+  logic [2:0]        write_ptr_q;
+  logic [2:0]        read_ptr_q;
   logic              ready_q;
   logic              par_valid_q;
   logic [63:0]       par_data_q;
 
   logic              push;
+  logic              empty;
   logic              advance;
   logic              pop;
-  logic [2:0]        count_next;
+  logic [2:0]        write_ptr_next;
+  logic [2:0]        used_next;
   logic              active;
 
+  // The pointers carry a wrap bit, so that full and empty need no counter.
   assign push = pw_valid & ready_q;
+  assign empty = write_ptr_q == read_ptr_q;
+  assign write_ptr_next = write_ptr_q + {2'b00, push};
+  assign active = pw_valid | !empty | par_valid_q;
+
+  // par_ready reaches only the output register and the read pointer, through two gates.
   assign advance = !par_valid_q | par_ready;
-  assign pop = advance & (count_q != 3'd0);
-  assign count_next = count_q + {2'b00, push} - {2'b00, pop};
-  assign active = pw_valid | (count_q != 3'd0) | par_valid_q;
+  assign pop = advance & !empty;
+
+  // Ready leaves out this cycle's pop, so that it does not depend on par_ready. After a
+  // pop from a full FIFO it rises one cycle late.
+  assign used_next = write_ptr_next - read_ptr_q;
 
   // unit gate
   clock_gate u_unit_gate (
@@ -48,23 +57,19 @@ module param_out (
   // pointers and flags
   always_ff @(posedge unit_clk) begin
     if (rst) begin
-      write_ptr_q <= 2'd0;
-      read_ptr_q <= 2'd0;
-      count_q <= 3'd0;
+      write_ptr_q <= 3'd0;
+      read_ptr_q <= 3'd0;
       ready_q <= 1'b0;
       par_valid_q <= 1'b0;
     end
     else begin
-      if (push) begin
-        write_ptr_q <= write_ptr_q + 2'd1;
-      end
+      write_ptr_q <= write_ptr_next;
       if (pop) begin
-        read_ptr_q <= read_ptr_q + 2'd1;
+        read_ptr_q <= read_ptr_q + 3'd1;
       end
-      count_q <= count_next;
-      ready_q <= count_next < 3'(DEPTH);
+      ready_q <= used_next < 3'(DEPTH);
       if (advance) begin
-        par_valid_q <= count_q != 3'd0;
+        par_valid_q <= !empty;
       end
     end
   end
@@ -73,7 +78,7 @@ module param_out (
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     clock_gate u_entry_gate (
       .clk_in      (unit_clk),
-      .enable      (push & (write_ptr_q == 2'(i)) | rst),
+      .enable      (push & (write_ptr_q[1:0] == 2'(i)) | rst),
       .test_enable (test_mode),
       .clk_out     (entry_clk[i])
     );
@@ -96,7 +101,7 @@ module param_out (
   );
 
   always_ff @(posedge out_clk) begin
-    par_data_q <= entry_word[read_ptr_q];
+    par_data_q <= entry_word[read_ptr_q[1:0]];
   end
 
   assign pw_ready = ready_q;

@@ -1,9 +1,9 @@
 // Pre-filter row packer: bottom window rows into 12-sample SRAM words
 // Each of the ten rows (luma 0..3, Cb 0..2, Cr 0..2) keeps the samples of its
-// unfinished word from the previous region column. A row is packed as the kept
-// samples followed by the window row, word k of that sequence is formed in one
-// cycle, and the kept samples are renewed on the row's last word. The selected
-// window row also serves as the next region's top row.
+// unfinished word from the previous region column, and a row is packed as those
+// samples followed by the window row. We register the selected row, its kept samples
+// and the word selects first, and form word k from the registers a cycle later. The
+// same row register carries the strip words and the next region's top rows.
 module prefilter_packer (
   input  logic                   clk,
   input  logic                   rst,
@@ -20,10 +20,16 @@ module prefilter_packer (
   input  logic [3:0]             luma_offset,
   input  logic [3:0]             chroma_offset,
   input  logic                   update,
+  input  logic                   capture,
+
+  // strip word, zero unless strip_select
+  input  logic                   strip_select,
+  input  logic [127:0]           strip_word,
 
   // side information of blocks 2x-4 .. 2x+1 of the bottom block row
   input  logic [5:0][15:0]       bottom_side,
 
+  // one cycle after capture
   output logic [127:0]           packed_word,
   output logic [19:0][9:0]       row_samples
 );
@@ -33,6 +39,11 @@ module prefilter_packer (
   logic [5:0] chroma_hot;
   logic [2:0] luma_align;
   logic [2:0] chroma_align;
+  logic       row_luma;
+  logic       row_chroma;
+
+  assign row_luma = |row_hot[3:0];
+  assign row_chroma = |row_hot[9:4];
 
   assign luma_align[0] = luma_offset == 4'd0;
   assign luma_align[1] = luma_offset == 4'd4;
@@ -43,9 +54,9 @@ module prefilter_packer (
 
   for (genvar k = 0; k < 3; k++) begin : g_word_select
     for (genvar p = 0; p < 3; p++) begin : g_align_select
-      assign luma_hot[3 * k + p] = word_hot[k] && luma_align[p];
+      assign luma_hot[3 * k + p] = word_hot[k] && luma_align[p] && row_luma;
       if (k < 2) begin : g_chroma_select
-        assign chroma_hot[3 * k + p] = word_hot[k] && chroma_align[p];
+        assign chroma_hot[3 * k + p] = word_hot[k] && chroma_align[p] && row_chroma;
       end
     end
   end
@@ -115,7 +126,49 @@ module prefilter_packer (
     end
   end
 
-  assign row_samples = (|row_hot[3:0]) ? luma_row : {90'd0, chroma_row};
+  // spare byte: block 3j + r of this word column sits at 1 + p + 3k + r in bottom_side
+  logic [95:0] side_flat;
+  logic [15:0] block;
+  logic [7:0]  spare;
+
+  assign side_flat = bottom_side;
+
+  always_comb begin
+    block = '0;
+    for (int k = 0; k < 2; k++)
+      for (int p = 0; p < 3; p++)
+        for (int r = 0; r < 3; r++)
+          if (1 + p + 3 * k + r < 6)
+            block = block | (side_flat[16 * (1 + p + 3 * k + r) +: 16]
+                             & {16{chroma_hot[3 * k + p] && (row_hot[4 + r] || row_hot[7 + r])}});
+    spare = (|row_hot[9:7]) ? block[15:8] : block[7:0];
+  end
+
+  // Selected row, kept samples and word selects. Only one of the row and strip
+  // sources is non-zero, so they are simply ORed.
+  logic             packer_clock;
+  logic [199:0]     row_q;
+  logic [89:0]      kept_q;
+  logic [8:0]       luma_hot_q;
+  logic [5:0]       chroma_hot_q;
+  logic [7:0]       spare_q;
+
+  clock_gate u_row_gate (
+    .clk_in      (clk),
+    .enable      (capture | rst),
+    .test_enable (test_mode),
+    .clk_out     (packer_clock)
+  );
+
+  always_ff @(posedge packer_clock) begin
+    row_q <= luma_row | {90'd0, chroma_row} | {72'd0, strip_word};
+    kept_q <= {10'd0, luma_kept} | chroma_kept;
+    luma_hot_q <= luma_hot;
+    chroma_hot_q <= chroma_hot;
+    spare_q <= spare;
+  end
+
+  assign row_samples = row_q;
 
   // luma word k with p kept groups: sample s is kept sample 8 - 4p + s, or window column 12k + s - 4p
   logic [119:0] luma_samples;
@@ -127,10 +180,10 @@ module prefilter_packer (
         for (int p = 0; p < 3; p++) begin
           if (k == 0 && s < 4 * p)
             luma_samples[10 * s +: 10] = luma_samples[10 * s +: 10]
-                                       | (luma_kept[10 * (8 - 4 * p + s) +: 10] & {10{luma_hot[3 * k + p]}});
+                                       | (kept_q[10 * (8 - 4 * p + s) +: 10] & {10{luma_hot_q[3 * k + p]}});
           else if (12 * k + s - 4 * p < 20)
             luma_samples[10 * s +: 10] = luma_samples[10 * s +: 10]
-                                       | (luma_row[10 * (12 * k + s - 4 * p) +: 10] & {10{luma_hot[3 * k + p]}});
+                                       | (row_q[10 * (12 * k + s - 4 * p) +: 10] & {10{luma_hot_q[3 * k + p]}});
         end
       end
     end
@@ -146,34 +199,22 @@ module prefilter_packer (
         for (int p = 0; p < 3; p++) begin
           if (k == 0 && s < 9 - 4 * p)
             chroma_samples[10 * s +: 10] = chroma_samples[10 * s +: 10]
-                                         | (chroma_kept[10 * (4 * p + s) +: 10] & {10{chroma_hot[3 * k + p]}});
+                                         | (kept_q[10 * (4 * p + s) +: 10] & {10{chroma_hot_q[3 * k + p]}});
           else if (12 * k + s - 9 + 4 * p < 11)
             chroma_samples[10 * s +: 10] = chroma_samples[10 * s +: 10]
-                                         | (chroma_row[10 * (12 * k + s - 9 + 4 * p) +: 10] & {10{chroma_hot[3 * k + p]}});
+                                         | (row_q[10 * (12 * k + s - 9 + 4 * p) +: 10] & {10{chroma_hot_q[3 * k + p]}});
         end
       end
     end
   end
 
-  // spare byte: block 3j + r of this word column sits at 1 + p + 3k + r in bottom_side
-  logic [95:0] side_flat;
-  logic [15:0] block;
-  logic        chroma_cr;
+  // Luma, chroma and strip words are zero when not selected
+  logic strip_q;
 
-  assign side_flat = bottom_side;
-  assign chroma_cr = |row_hot[9:7];
-
-  always_comb begin
-    block = '0;
-    for (int k = 0; k < 2; k++)
-      for (int p = 0; p < 3; p++)
-        for (int r = 0; r < 3; r++)
-          if (1 + p + 3 * k + r < 6)
-            block = block | (side_flat[16 * (1 + p + 3 * k + r) +: 16]
-                             & {16{chroma_hot[3 * k + p] && (row_hot[4 + r] || row_hot[7 + r])}});
+  always_ff @(posedge packer_clock) begin
+    strip_q <= strip_select;
   end
 
-  assign packed_word = (|row_hot[3:0]) ? {8'd0, luma_samples}
-                                       : {(chroma_cr ? block[15:8] : block[7:0]), chroma_samples};
+  assign packed_word = {8'd0, luma_samples} | {spare_q, chroma_samples} | (row_q[127:0] & {128{strip_q}});
 
 endmodule

@@ -118,17 +118,32 @@ module region_control
   logic [3:0]  seq_index;
   logic [1:0]  seq_word;
 
-  // sequencer pipeline: B forms the access, C is the SRAM cycle, M has read data, R the read word
+  // sequencer pipeline: B reads the window and forms the address, W forms the write
+  // word, C is the SRAM cycle, M has read data, R the read word
   logic        b_valid;
   seq_phase_t  b_phase;
   logic [3:0]  b_index;
-  logic [10:0] b_hot;
+  logic [10:0] b_strip_hot;
+  logic [9:0]  b_row_hot;
+  logic [6:0]  b_corner_hot;
+  logic        b_capture;
   logic [1:0]  b_word;
   logic [2:0]  b_word_hot;
   logic        b_access;
   logic        b_row_last;
   logic [10:0] b_word_index;
   logic [1:0]  b_strip_q;
+  logic        w_valid;
+  seq_phase_t  w_phase;
+  logic [3:0]  w_index;
+  logic [1:0]  w_word;
+  logic        w_row_last;
+  logic        w_access;
+  logic        w_write;
+  logic [8:0]  w_sram_hot;
+  logic [7:0]  w_addr;
+  logic        w_copy;
+  logic [6:0]  w_corner_hot;
   logic        c_read;
   seq_phase_t  c_phase;
   logic [3:0]  c_index;
@@ -154,7 +169,7 @@ module region_control
   logic root_clock;
   logic pipe_busy;
 
-  assign pipe_busy = b_valid | c_read | m_read | r_valid | top_we | strip_we;
+  assign pipe_busy = b_valid | w_valid | c_read | m_read | r_valid | top_we | strip_we;
 
   assign root_enable = rst | !links_open_q | rec_s_valid | side_s_valid | take_wait | take_done |
                        load_valid | filtering | copy_pending | area_copy | store_req | store_busy |
@@ -579,19 +594,18 @@ module region_control
 
   // Row copies take the rows without a corner sample first, so that the corner word
   // read just before them has arrived when the others need it.
+  // Written as AND-OR terms rather than a case, which synthesis would map to a ROM.
   always_comb begin
-    case (seq_index)
-      4'd1:    a_row = 4'd4;
-      4'd2:    a_row = 4'd7;
-      4'd3:    a_row = 4'd1;
-      4'd4:    a_row = 4'd2;
-      4'd5:    a_row = 4'd3;
-      4'd6:    a_row = 4'd5;
-      4'd7:    a_row = 4'd6;
-      4'd8:    a_row = 4'd8;
-      4'd9:    a_row = 4'd9;
-      default: a_row = 4'd0;
-    endcase
+    a_row = '0;
+    a_row = a_row | ({4{seq_index == 4'd1}} & 4'd4);
+    a_row = a_row | ({4{seq_index == 4'd2}} & 4'd7);
+    a_row = a_row | ({4{seq_index == 4'd3}} & 4'd1);
+    a_row = a_row | ({4{seq_index == 4'd4}} & 4'd2);
+    a_row = a_row | ({4{seq_index == 4'd5}} & 4'd3);
+    a_row = a_row | ({4{seq_index == 4'd6}} & 4'd5);
+    a_row = a_row | ({4{seq_index == 4'd7}} & 4'd6);
+    a_row = a_row | ({4{seq_index == 4'd8}} & 4'd8);
+    a_row = a_row | ({4{seq_index == 4'd9}} & 4'd9);
   end
 
   // word k of a row is the column's first word plus k
@@ -707,17 +721,26 @@ module region_control
     end
   end
 
-  // stage B: address, write data and window reads, with the selects decoded into flops
+  // stage B: address and window reads, with the selects decoded into flops
+  // Strip, row and corner selects are separate one-hot copies, each zero outside its
+  // own phase, because every one of them fans out to hundreds of window samples.
   logic [3:0] a_index;
+  logic       a_strip_out;
+  logic       a_row_select;
 
   assign a_index = (seq_phase == SEQ_ROW_COPY) ? a_row : seq_index;
+  assign a_strip_out = seq_phase == SEQ_STRIP_OUT;
+  assign a_row_select = seq_phase == SEQ_ROWS_OUT || seq_phase == SEQ_ROW_COPY;
 
   always_ff @(posedge root_clock) begin
     if (rst) begin
       b_valid <= 1'b0;
       b_phase <= SEQ_IDLE;
       b_index <= '0;
-      b_hot <= '0;
+      b_strip_hot <= '0;
+      b_row_hot <= '0;
+      b_corner_hot <= '0;
+      b_capture <= 1'b0;
       b_word <= '0;
       b_word_hot <= '0;
       b_access <= 1'b0;
@@ -729,7 +752,17 @@ module region_control
       b_phase <= seq_phase;
       b_index <= a_index;
       for (int i = 0; i < 11; i++)
-        b_hot[i] <= a_index == 4'(i);
+        b_strip_hot[i] <= a_strip_out && a_index == 4'(i);
+      for (int i = 0; i < 10; i++)
+        b_row_hot[i] <= a_row_select && a_index == 4'(i);
+      b_corner_hot[0] <= seq_phase == SEQ_ROW_COPY && a_index == 4'd1;
+      b_corner_hot[1] <= seq_phase == SEQ_ROW_COPY && a_index == 4'd2;
+      b_corner_hot[2] <= seq_phase == SEQ_ROW_COPY && a_index == 4'd3;
+      b_corner_hot[3] <= seq_phase == SEQ_ROW_COPY && a_index == 4'd5;
+      b_corner_hot[4] <= seq_phase == SEQ_ROW_COPY && a_index == 4'd6;
+      b_corner_hot[5] <= seq_phase == SEQ_ROW_COPY && a_index == 4'd8;
+      b_corner_hot[6] <= seq_phase == SEQ_ROW_COPY && a_index == 4'd9;
+      b_capture <= a_strip_out || a_row_select;
       b_word <= seq_word;
       for (int k = 0; k < 3; k++)
         b_word_hot[k] <= seq_word == 2'(k);
@@ -782,7 +815,7 @@ module region_control
   logic [1209:0] cb_flat;
   logic [1209:0] cr_flat;
 
-  assign strip_hot = b_hot;
+  assign strip_hot = b_strip_hot;
   assign luma_flat = luma;
   assign cb_flat = cb;
   assign cr_flat = cr;
@@ -826,35 +859,66 @@ module region_control
     .luma_rows     (luma[19:16]),
     .cb_rows       (cb[10:8]),
     .cr_rows       (cr[10:8]),
-    .row_hot       (b_hot[9:0]),
+    .row_hot       (b_row_hot),
     .word_hot      (b_word_hot),
     .luma_offset   (work_luma_offset),
     .chroma_offset (work_chroma_offset),
     .update        (b_valid && b_phase == SEQ_ROWS_OUT && b_row_last),
+    .capture       (b_capture),
+    .strip_select  (b_phase == SEQ_STRIP_OUT),
+    .strip_word    (strip_word),
     .bottom_side   (bottom_side),
     .packed_word   (packed_word),
     .row_samples   (row_samples)
   );
 
+  // stage W: write word, and the access passed on to the SRAM ports
+  always_ff @(posedge root_clock) begin
+    if (rst) begin
+      w_valid <= 1'b0;
+      w_phase <= SEQ_IDLE;
+      w_index <= '0;
+      w_word <= '0;
+      w_row_last <= 1'b0;
+      w_access <= 1'b0;
+      w_write <= 1'b0;
+      w_sram_hot <= '0;
+      w_addr <= '0;
+      w_copy <= 1'b0;
+      w_corner_hot <= '0;
+    end else begin
+      w_valid <= b_valid;
+      w_phase <= b_phase;
+      w_index <= b_index;
+      w_word <= b_word;
+      w_row_last <= b_row_last;
+      w_access <= b_access;
+      w_write <= b_write;
+      for (int s = 0; s < 9; s++)
+        w_sram_hot[s] <= b_sram == 4'(s);
+      w_addr <= b_addr;
+      w_copy <= b_valid && b_phase == SEQ_ROW_COPY;
+      w_corner_hot <= b_corner_hot;
+    end
+  end
+
   // SRAM ports, sharing one address and one write word
   logic         issue;
-  logic [127:0] write_word;
   logic         wd_clock;
   logic [7:0]   issue_addr;
   logic [127:0] issue_wd;
 
-  assign issue = b_valid && b_access;
-  assign write_word = (b_phase == SEQ_STRIP_OUT) ? strip_word : packed_word;
+  assign issue = w_valid && w_access;
 
   clock_gate u_wd_gate (
     .clk_in      (root_clock),
-    .enable      ((issue && b_write) | rst),
+    .enable      ((issue && w_write) | rst),
     .test_enable (test_mode),
     .clk_out     (wd_clock)
   );
 
   always_ff @(posedge wd_clock) begin
-    issue_wd <= write_word;
+    issue_wd <= packed_word;
   end
 
   always_ff @(posedge root_clock) begin
@@ -863,11 +927,10 @@ module region_control
       pre_we <= '0;
       issue_addr <= '0;
     end else begin
-      for (int s = 0; s < 9; s++)
-        pre_ce[s] <= issue && b_sram == 4'(s);
-      pre_we <= {9{b_write}};
+      pre_ce <= {9{issue}} & w_sram_hot;
+      pre_we <= {9{w_write}};
       if (issue)
-        issue_addr <= b_addr;
+        issue_addr <= w_addr;
     end
   end
 
@@ -898,11 +961,11 @@ module region_control
       r_word_hot <= '0;
       r_row_last <= 1'b0;
     end else begin
-      c_read <= b_valid && !b_write && b_access;
-      c_phase <= b_phase;
-      c_index <= b_index;
-      c_word <= b_word;
-      c_row_last <= b_row_last;
+      c_read <= w_valid && !w_write && w_access;
+      c_phase <= w_phase;
+      c_index <= w_index;
+      c_word <= w_word;
+      c_row_last <= w_row_last;
       m_read <= c_read;
       m_phase <= c_phase;
       m_index <= c_index;
@@ -928,12 +991,16 @@ module region_control
     .clk_out     (read_clock)
   );
 
-  always_ff @(posedge read_clock) begin
-    logic [127:0] selected;
-    selected = '0;
+  logic [127:0] read_select;
+
+  always_comb begin
+    read_select = '0;
     for (int s = 0; s < 9; s++)
-      selected = selected | (pre_rd[s] & {128{m_hot[s]}});
-    read_word <= selected;
+      read_select = read_select | (pre_rd[s] & {128{m_hot[s]}});
+  end
+
+  always_ff @(posedge read_clock) begin
+    read_word <= read_select;
   end
 
   // stage R: strip words go straight to the window
@@ -943,7 +1010,8 @@ module region_control
       strip_index <= '0;
     end else begin
       strip_we <= m_read && m_phase == SEQ_STRIP_IN;
-      strip_index <= m_index;
+      if (m_read && m_phase == SEQ_STRIP_IN)
+        strip_index <= m_index;
     end
   end
 
@@ -953,17 +1021,19 @@ module region_control
   // patch, so the window is never shifted.
   assign shift_up = 1'b0;
 
+  // The corner word is taken straight from the read data, a cycle ahead of the read
+  // word, because the first row copy that needs it is only four cycles behind it.
   logic corner_clock;
 
   clock_gate u_corner_gate (
     .clk_in      (root_clock),
-    .enable      ((r_valid && r_phase == SEQ_CORNER) | rst),
+    .enable      ((m_read && m_phase == SEQ_CORNER) | rst),
     .test_enable (test_mode),
     .clk_out     (corner_clock)
   );
 
   always_ff @(posedge corner_clock) begin
-    corner_word <= read_word[69:0];
+    corner_word <= read_select[69:0];
   end
 
   // top rows copied from window rows 16..19, with column 0 from the corner word
@@ -973,28 +1043,22 @@ module region_control
   logic [1:0]  copy_plane;
   logic [1:0]  copy_row;
 
-  assign copy_load = b_valid && b_phase == SEQ_ROW_COPY;
+  assign copy_load = w_copy;
+  assign corner_hot = w_corner_hot;
 
   always_comb begin
-    corner_hot[0] = b_hot[1];
-    corner_hot[1] = b_hot[2];
-    corner_hot[2] = b_hot[3];
-    corner_hot[3] = b_hot[5];
-    corner_hot[4] = b_hot[6];
-    corner_hot[5] = b_hot[8];
-    corner_hot[6] = b_hot[9];
     copy_corner = '0;
     for (int i = 0; i < 7; i++)
       copy_corner = copy_corner | (corner_word[10 * i +: 10] & {10{corner_hot[i]}});
-    if (b_index < 4'd4) begin
+    if (w_index < 4'd4) begin
       copy_plane = 2'd0;
-      copy_row = b_index[1:0];
-    end else if (b_index < 4'd7) begin
+      copy_row = w_index[1:0];
+    end else if (w_index < 4'd7) begin
       copy_plane = 2'd1;
-      copy_row = 2'(b_index - 4'd4);
+      copy_row = 2'(w_index - 4'd4);
     end else begin
       copy_plane = 2'd2;
-      copy_row = 2'(b_index - 4'd7);
+      copy_row = 2'(w_index - 4'd7);
     end
   end
 

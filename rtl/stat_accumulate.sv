@@ -223,15 +223,36 @@ module stat_accumulate (
   end
 
   // select and add
+  // The forwarded words come from flops, so they are merged first and the SRAM words meet
+  // only the last OR in front of the adder. The upper 13 bits of the sum move by the low
+  // carry minus the residual's sign and nothing else, so they are taken from base, base + 1
+  // and base - 1, formed beside the 11-bit low add and picked by its carry.
+  logic [2:0][36:0] forward_base;
+  logic [2:0][36:0] sram_base;
+  logic [2:0][11:0] low_sum;
+  logic [2:0][12:0] high_up;
+  logic [2:0][12:0] high_down;
+  logic [2:0][12:0] high_if_carry;
+  logic [2:0][12:0] high_if_none;
+
   always_comb begin
     for (int l = 0; l < 3; l++) begin
-      add_base[l] = {37{add_from_write[l]}} & write_word[l];
-      add_base[l] = add_base[l] | ({37{add_from_held[l]}} & held_word[l]);
+      forward_base[l] = ({37{add_from_write[l]}} & write_word[l]) | ({37{add_from_held[l]}} & held_word[l]);
+      sram_base[l] = '0;
       for (int s = 0; s < 4; s++) begin
-        add_base[l] = add_base[l] | ({37{add_from_sram[l][s]}} & sram_word[l][s]);
+        sram_base[l] = sram_base[l] | ({37{add_from_sram[l][s]}} & sram_word[l][s]);
       end
+      add_base[l] = forward_base[l] | sram_base[l];
+
+      low_sum[l] = {1'b0, add_base[l][10:0]} + {1'b0, add_resid[l]};
+      high_up[l] = add_base[l][23:11] + 13'd1;
+      high_down[l] = add_base[l][23:11] - 13'd1;
+      high_if_carry[l] = add_resid[l][10] ? add_base[l][23:11] : high_up[l];
+      high_if_none[l] = add_resid[l][10] ? high_down[l] : add_base[l][23:11];
+
       add_result[l][36:24] = add_base[l][36:24] + 13'd1;
-      add_result[l][23:0] = add_base[l][23:0] + {{13{add_resid[l][10]}}, add_resid[l]};
+      add_result[l][23:11] = low_sum[l][11] ? high_if_carry[l] : high_if_none[l];
+      add_result[l][10:0] = low_sum[l][10:0];
     end
   end
 

@@ -34,7 +34,7 @@ $(DBKOUT_BUILD)/dbk_out_tb/sim: $(DBKOUT_SRC)
 define dbkout_run
 $(DBKOUT_BUILD)/$(1).pass: $(DBKOUT_BUILD)/dbk_out_tb/sim $(DBKOUT_BUILD)/cases/len.stamp
 	rm -f $$@
-	$$< +verilator+quiet $(subst +, +,$(2)) > $(DBKOUT_BUILD)/$(1).log 2>&1; grep -v "^- " $(DBKOUT_BUILD)/$(1).log | tail -1 | grep -qx "BENCH PASS" \
+	$$< +verilator+quiet +dir=$(DBKOUT_BUILD)/cases $(subst +, +,$(2)) > $(DBKOUT_BUILD)/$(1).log 2>&1; grep -v "^- " $(DBKOUT_BUILD)/$(1).log | tail -1 | grep -qx "BENCH PASS" \
 	  || { tail -20 $(DBKOUT_BUILD)/$(1).log; exit 1; }
 	touch $$@
 endef

@@ -85,6 +85,7 @@ module dbk_out_tb;
 
   // settings
   string case_name;
+  string case_dir;
   int    stall_percent;
   int    gap_percent;
   int    sig_percent;
@@ -175,6 +176,7 @@ module dbk_out_tb;
   logic [63:0] sig_shadow [60];
   bit          sig_known [60];
   logic [63:0] sig_expect [$];
+  logic [135:0] sig_write_expect [$];
   int          sig_reads = 0;
   int          sig_writes = 0;
   int          sig_waits = 0;
@@ -284,8 +286,10 @@ module dbk_out_tb;
       // store writes, apart from signature writes
       for (int s = 0; s < 3; s++) begin
         if (dbk_row_ce[s] && dbk_row_we[s]) begin
-          if (s == 2 && sig_req_valid && sig_req_ready && sig_req_write) begin
-            if (dbk_row_addr[2] != 8'd160 + sig_req_cx || dbk_row_wd[2] != {64'd0, sig_req_data})
+          if (s == 2 && dbk_row_addr[2] >= 8'd160) begin
+            if (sig_write_expect.size() == 0)
+              fail("signature write without a request");
+            else if ({dbk_row_addr[2], dbk_row_wd[2]} != sig_write_expect.pop_front())
               fail("signature write reaches the wrong word");
           end else begin
             check_write(s);
@@ -305,6 +309,7 @@ module dbk_out_tb;
         sig_waits++;
       if (sig_req_valid && sig_req_ready) begin
         if (sig_req_write) begin
+          sig_write_expect.push_back({8'd160 + 8'(sig_req_cx), 64'd0, sig_req_data});
           sig_shadow[sig_req_cx] = sig_req_data;
           sig_known[sig_req_cx] = 1;
           sig_writes++;
@@ -320,6 +325,8 @@ module dbk_out_tb;
   initial begin
     if (!$value$plusargs("case=%s", case_name))
       case_name = "mixed";
+    if (!$value$plusargs("dir=%s", case_dir))
+      case_dir = "build/dbkout/cases";
     if (!$value$plusargs("stall=%d", stall_percent))
       stall_percent = 0;
     if (!$value$plusargs("gap=%d", gap_percent))
@@ -330,7 +337,7 @@ module dbk_out_tb;
       seed = 1;
     void'($urandom(seed));
 
-    $readmemh({"build/dbkout/cases/", case_name, "/len.hex"}, counts);
+    $readmemh({case_dir, "/", case_name, "/len.hex"}, counts);
     n_areas = int'(counts[0]);
     n_dbk = int'(counts[1]);
     n_lp = int'(counts[2]);
@@ -340,14 +347,14 @@ module dbk_out_tb;
       $display("BENCH FAIL: case %s could not be read", case_name);
       $finish;
     end
-    $readmemh({"build/dbkout/cases/", case_name, "/region.hex"}, region_mem, 0, n_areas - 1);
-    $readmemh({"build/dbkout/cases/", case_name, "/window.hex"}, window_mem, 0,
+    $readmemh({case_dir, "/", case_name, "/region.hex"}, region_mem, 0, n_areas - 1);
+    $readmemh({case_dir, "/", case_name, "/window.hex"}, window_mem, 0,
               n_areas * WINDOW_SAMPLES - 1);
-    $readmemh({"build/dbkout/cases/", case_name, "/dbk.hex"}, dbk_mem, 0, n_dbk - 1);
-    $readmemh({"build/dbkout/cases/", case_name, "/lp.hex"}, lp_mem, 0, n_lp - 1);
-    $readmemh({"build/dbkout/cases/", case_name, "/cp.hex"}, cp_mem, 0, n_cp - 1);
+    $readmemh({case_dir, "/", case_name, "/dbk.hex"}, dbk_mem, 0, n_dbk - 1);
+    $readmemh({case_dir, "/", case_name, "/lp.hex"}, lp_mem, 0, n_lp - 1);
+    $readmemh({case_dir, "/", case_name, "/cp.hex"}, cp_mem, 0, n_cp - 1);
     if (n_writes > 0)
-      $readmemh({"build/dbkout/cases/", case_name, "/wr.hex"}, write_mem, 0, n_writes - 1);
+      $readmemh({case_dir, "/", case_name, "/wr.hex"}, write_mem, 0, n_writes - 1);
 
     repeat (8) @(negedge clk);
     if (area_ready || sig_req_ready)
@@ -355,7 +362,8 @@ module dbk_out_tb;
     rst = 1'b0;
 
     while ((copies < n_areas || !area_ready || dbk_seen < n_dbk || lp_seen < n_lp || cp_seen < n_cp
-            || sig_req_valid || sig_expect.size() > 0) && cycle < MAX_CYCLES)
+            || sig_req_valid || sig_expect.size() > 0 || sig_write_expect.size() > 0)
+           && cycle < MAX_CYCLES)
       @(negedge clk);
     repeat (4) @(negedge clk);
     close_writes(n_areas);

@@ -42,12 +42,16 @@ module edge_decision_tb;
 
   int errors = 0;
 
+  // vector folder, build/filter unless +vectors=DIR is given
+  string folder = "build/filter";
+
   // The offsets are held for the two cycles of the pipeline, as filter_control
   // holds them for a whole region.
   initial begin
     logic [159:0] vector;
     logic [159:0] expected;
-    $readmemh("build/filter/edge_decision.hex", vectors);
+    void'($value$plusargs("vectors=%s", folder));
+    $readmemh({folder, "/edge_decision.hex"}, vectors);
     cfg = '0;
     for (int n = 0; n < COUNT; n++) begin
       vector = vectors[n];

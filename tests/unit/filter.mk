@@ -22,17 +22,17 @@ filter_parse:
 filter_line_tb: $(FILTER_VECTORS)
 	$(FILTER_VERILATOR) --top-module filter_line_tb -Mdir $(FILTER_BUILD)/filter_line_tb \
 	  rtl/filter_line.sv tests/unit/filter_line_tb.sv -o filter_line_tb
-	$(FILTER_BUILD)/filter_line_tb/filter_line_tb > $(FILTER_BUILD)/filter_line_tb.log
+	$(FILTER_BUILD)/filter_line_tb/filter_line_tb +vectors=$(FILTER_BUILD) > $(FILTER_BUILD)/filter_line_tb.log
 	grep -q "^BENCH PASS" $(FILTER_BUILD)/filter_line_tb.log
 
 edge_decision_tb: $(FILTER_VECTORS)
 	$(FILTER_VERILATOR) --top-module edge_decision_tb -Mdir $(FILTER_BUILD)/edge_decision_tb \
 	  rtl/hacksaw_pkg.sv rtl/edge_decision.sv tests/unit/edge_decision_tb.sv -o edge_decision_tb
-	$(FILTER_BUILD)/edge_decision_tb/edge_decision_tb > $(FILTER_BUILD)/edge_decision_tb.log
+	$(FILTER_BUILD)/edge_decision_tb/edge_decision_tb +vectors=$(FILTER_BUILD) > $(FILTER_BUILD)/edge_decision_tb.log
 	grep -q "^BENCH PASS" $(FILTER_BUILD)/edge_decision_tb.log
 
 filter_control_tb: $(FILTER_VECTORS)
 	$(FILTER_VERILATOR) --top-module filter_control_tb -Mdir $(FILTER_BUILD)/filter_control_tb \
 	  $(FILTER_RTL) tb/models/ICGx2_ASAP7_75t_R.v tests/unit/filter_control_tb.sv -o filter_control_tb
-	$(FILTER_BUILD)/filter_control_tb/filter_control_tb > $(FILTER_BUILD)/filter_control_tb.log
+	$(FILTER_BUILD)/filter_control_tb/filter_control_tb +vectors=$(FILTER_BUILD) > $(FILTER_BUILD)/filter_control_tb.log
 	grep -q "^BENCH PASS" $(FILTER_BUILD)/filter_control_tb.log

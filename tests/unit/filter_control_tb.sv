@@ -108,7 +108,9 @@ module filter_control_tb;
 
   // Loads go out in random order, up to one on each port in a cycle, with gaps.
   // The bench drives at the falling edge, away from the gated clocks' rising edges.
-  task automatic load_region(input int n, input logic from_above);
+  // The top rows are always loaded through the top-row port, also for a region whose
+  // rows come from the region above, because the window no longer shifts.
+  task automatic load_region(input int n);
     int rec_order [$];
     int strip_order [$];
     int top_order [$];
@@ -116,15 +118,12 @@ module filter_control_tb;
       rec_order.push_back(i);
     for (int i = 0; i < 10; i++)
       strip_order.push_back(i);
-    if (!from_above) begin
-      for (int i = 0; i < 10; i++)
-        top_order.push_back(i);
-    end
+    for (int i = 0; i < 10; i++)
+      top_order.push_back(i);
     rec_order.shuffle();
     strip_order.shuffle();
     top_order.shuffle();
     @(negedge clk);
-    shift_up = from_above;
     while (rec_order.size() + strip_order.size() + top_order.size() > 0) begin
       rec_we = 1'b0;
       strip_we = 1'b0;
@@ -153,7 +152,6 @@ module filter_control_tb;
         void'(top_order.pop_front());
       end
       @(negedge clk);
-      shift_up = 1'b0;
     end
     rec_we = 1'b0;
     strip_we = 1'b0;
@@ -190,6 +188,9 @@ module filter_control_tb;
     end
   endtask
 
+  // vector folder, build/filter unless +vectors=DIR is given
+  string folder = "build/filter";
+
   initial begin
     logic [207:0] vector;
     logic [15:0]  flags;
@@ -197,11 +198,12 @@ module filter_control_tb;
     region_t      region;
     cfg_t         cfg;
     side_blocks_t side;
-    $readmemh("build/filter/region_case.hex", cases);
-    $readmemh("build/filter/region_rec.hex", rec_words);
-    $readmemh("build/filter/region_strip.hex", strip_words);
-    $readmemh("build/filter/region_top.hex", top_words);
-    $readmemh("build/filter/region_expect.hex", expected_rows);
+    void'($value$plusargs("vectors=%s", folder));
+    $readmemh({folder, "/region_case.hex"}, cases);
+    $readmemh({folder, "/region_rec.hex"}, rec_words);
+    $readmemh({folder, "/region_strip.hex"}, strip_words);
+    $readmemh({folder, "/region_top.hex"}, top_words);
+    $readmemh({folder, "/region_expect.hex"}, expected_rows);
     rec_we = 1'b0;
     strip_we = 1'b0;
     top_we = 1'b0;
@@ -217,7 +219,7 @@ module filter_control_tb;
     for (int n = 0; n < CASES; n++) begin
       vector = cases[n];
       flags = slot(vector, 0);
-      load_region(n, flags[5]);
+      load_region(n);
       repeat ($urandom_range(2)) @(negedge clk);
 
       // region, settings and blocks stay stable until filter_done

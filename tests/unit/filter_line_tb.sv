@@ -2,7 +2,7 @@
 module filter_line_tb;
 
   localparam int COUNT = 20000;
-  localparam int LATENCY = 3;
+  localparam int LATENCY = 4;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -26,23 +26,25 @@ module filter_line_tb;
   logic [6:0]      luma_beta;
   logic [2:0][9:0] luma_out_p;
   logic [2:0][9:0] luma_out_q;
+  logic [2:0]      luma_next_p;
+  logic [2:0]      luma_next_q;
   logic [2:0]      luma_write_p;
   logic [2:0]      luma_write_q;
 
   filter_line #(.CHROMA(0)) u_luma (
-    .clk         (clk),
-    .rst         (rst),
-    .test_mode   (1'b0),
-    .in_valid    (luma_valid),
-    .in_p        (luma_p),
-    .in_q        (luma_q),
-    .in_bs       (luma_bs),
-    .in_alpha    (luma_alpha),
-    .in_beta     (luma_beta),
-    .out_p       (luma_out_p),
-    .out_q       (luma_out_q),
-    .out_p_write (luma_write_p),
-    .out_q_write (luma_write_q)
+    .clk          (clk),
+    .rst          (rst),
+    .test_mode    (1'b0),
+    .in_valid     (luma_valid),
+    .in_p         (luma_p),
+    .in_q         (luma_q),
+    .in_bs        (luma_bs),
+    .in_alpha     (luma_alpha),
+    .in_beta      (luma_beta),
+    .out_p        (luma_out_p),
+    .out_q        (luma_out_q),
+    .next_p_write (luma_next_p),
+    .next_q_write (luma_next_q)
   );
 
   // chroma line
@@ -54,24 +56,34 @@ module filter_line_tb;
   logic [6:0]      chroma_beta;
   logic [1:0][9:0] chroma_out_p;
   logic [1:0][9:0] chroma_out_q;
+  logic [1:0]      chroma_next_p;
+  logic [1:0]      chroma_next_q;
   logic [1:0]      chroma_write_p;
   logic [1:0]      chroma_write_q;
 
   filter_line #(.CHROMA(1)) u_chroma (
-    .clk         (clk),
-    .rst         (rst),
-    .test_mode   (1'b0),
-    .in_valid    (chroma_valid),
-    .in_p        (chroma_p),
-    .in_q        (chroma_q),
-    .in_bs       (chroma_bs),
-    .in_alpha    (chroma_alpha),
-    .in_beta     (chroma_beta),
-    .out_p       (chroma_out_p),
-    .out_q       (chroma_out_q),
-    .out_p_write (chroma_write_p),
-    .out_q_write (chroma_write_q)
+    .clk          (clk),
+    .rst          (rst),
+    .test_mode    (1'b0),
+    .in_valid     (chroma_valid),
+    .in_p         (chroma_p),
+    .in_q         (chroma_q),
+    .in_bs        (chroma_bs),
+    .in_alpha     (chroma_alpha),
+    .in_beta      (chroma_beta),
+    .out_p        (chroma_out_p),
+    .out_q        (chroma_out_q),
+    .next_p_write (chroma_next_p),
+    .next_q_write (chroma_next_q)
   );
+
+  // The write flags lead the samples by a cycle, as the window registers them.
+  always_ff @(posedge clk) begin
+    luma_write_p <= luma_next_p;
+    luma_write_q <= luma_next_q;
+    chroma_write_p <= chroma_next_p;
+    chroma_write_q <= chroma_next_q;
+  end
 
   // stimulus at the falling edge: one vector a cycle, with a random idle cycle now and then
   int luma_sent [$];
@@ -182,11 +194,15 @@ module filter_line_tb;
     chroma_checked++;
   endtask
 
+  // vector folder, build/filter unless +vectors=DIR is given
+  string folder = "build/filter";
+
   initial begin
     int luma_index;
     int chroma_index;
-    $readmemh("build/filter/filter_line_luma.hex", luma_vectors);
-    $readmemh("build/filter/filter_line_chroma.hex", chroma_vectors);
+    void'($value$plusargs("vectors=%s", folder));
+    $readmemh({folder, "/filter_line_luma.hex"}, luma_vectors);
+    $readmemh({folder, "/filter_line_chroma.hex"}, chroma_vectors);
     luma_valid = 1'b0;
     chroma_valid = 1'b0;
     repeat (4) @(negedge clk);
