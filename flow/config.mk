@@ -1,0 +1,65 @@
+# OpenROAD-flow-scripts settings for hacksaw_dbf, by stage
+
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_SCRIPTS)/..)
+
+export DESIGN_NAME = hacksaw_dbf
+export DESIGN_NICKNAME = hacksaw_dbf
+export PLATFORM = asap7
+
+# Sources
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/func.sdc
+export FLOW_FREE_SCAN_EN = 1
+export SYNTH_HDL_FRONTEND = slang
+
+# Libraries. LVT comes first, so flops and clock buffers are LVT. RVT holds the
+# clock gates and port drivers that the RTL and SDC name, and SLVT is for repair.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# The stock adder map (FAx1, HAxp5) and ABC's own pass inside 'synth' give slow
+# arithmetic at 909 ps, so both are off and the final ABC run maps for delay.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# Floorplan
+# The core holds the first synthesis at 53% utilization, 1.6:1: 21,247 um2 of cells,
+# 2,353 um2 more once the 32,276 flops are scan flops, and 19,663 um2 of SRAMs make
+# 43,263 um2, so 81,628 um2 of core, rounded up to 837 rows of 6,696 sites. Die and
+# core share a 1.08 um margin for the pins.
+export DIE_AREA = 0 0 363.744 228.150
+export CORE_AREA = 1.080 1.080 362.664 227.070
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN ?= 1
+export GPL_ROUTABILITY_DRIVEN ?= 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+export SKIP_REPORT_METRICS ?= 0

@@ -1,0 +1,34 @@
+# Implementation stages through placement, run on OpenROAD-flow-scripts
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= build/flow
+FLOW_CORES ?= 8
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/hacksaw_dbf/base
+
+# The platform sets DONT_USE_CELLS itself, so it goes on the command line. Yosys
+# would map every flop to DFFHQx4, which has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=base \
+  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FLOW_FLOORPLAN_HOOKS = flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl
+
+.PHONY: synth floorplan place
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+# Each stage reruns whole when its inputs change, and the next ones follow.
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) constraints/func.sdc flow/config.mk
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN_HOOKS)
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/post_place.tcl
+	$(ORFS) do-place

@@ -1,0 +1,3 @@
+# After detailed placement: supply pins of the cells that repair added
+
+global_connect
