@@ -330,6 +330,19 @@ def case_flat():
         rec = [np.full((unit * height, unit * width), level, dtype=np.int64) for unit in (16, 8, 8)]
         org = [noise.array(low, high, plane.shape) for plane in rec]
         case.picture(cfg, rec, org, natural_side(noise, width, height))
+
+    # flat again, with one residual for each output CTU column: every CTU of the
+    # second CTU row has the set of the CTU above, and none that of its left
+    width, height = 8, 8
+    cfg = model.Config(width=width, height=height, lambda_=16)
+    rec = [np.full((unit * height, unit * width), 500, dtype=np.int64) for unit in (16, 8, 8)]
+    org = []
+    for unit, lag in ((16, 4), (8, 3)):
+        columns = np.arange(unit * width)
+        residual = np.where(columns < 4 * unit - lag, 3, -5)
+        org.append(rec[0 if unit == 16 else 1] + residual[None, :])
+    org.append(org[1].copy())
+    case.picture(cfg, rec, org, natural_side(noise, width, height))
     return case
 
 

@@ -275,7 +275,7 @@ foreach inst [$block getInsts] {
 }
 proc driven_by_port {iterm port} {
   set net [$iterm getNet]
-  for {set hops 0} {$net ne "NULL" && $hops < 12} {incr hops} {
+  for {set hops 0} {$net ne "NULL" && $hops < 64} {incr hops} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
         return 1

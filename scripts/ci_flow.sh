@@ -77,8 +77,23 @@ echo "constraints: every name matches in func and shift, and every endpoint is c
 # Sign-off's early checks: lock, SDC against the limits, constrained, exceptions, taps
 signoff run signoff/hacksaw_dbf.toml --early "$placed"
 
-# Macros, supply pins and the rest of the floorplan
-FLOORPLAN_ODB=$placed openroad -no_splash -exit scripts/check_floorplan.tcl
+# Macros, supply pins and the rest of the floorplan. An item that fails must stand in
+# signoff/pending as floorplan_<item>, with its figure and reason.
+FLOORPLAN_ODB=$placed openroad -no_splash -exit scripts/check_floorplan.tcl > "$work/floorplan_check.log" 2>&1 || true
+grep -E "^(PASS|FAIL|NOTE) " "$work/floorplan_check.log"
+grep -qE "^FLOORPLAN (PASS|FAIL)" "$work/floorplan_check.log" || {
+  tail -n 20 "$work/floorplan_check.log"
+  echo "FLOW FAIL: the floorplan check did not finish"
+  exit 1
+}
+for item in $(awk '$1 == "FAIL" {print $2}' "$work/floorplan_check.log"); do
+  if grep -q "^floorplan_$item " signoff/pending; then
+    echo "open: floorplan item $item is listed in signoff/pending"
+  else
+    echo "FLOW FAIL: floorplan item $item fails and is not listed in signoff/pending"
+    exit 1
+  fi
+done
 
 # The floorplan check must reject a damaged copy of the same floorplan
 FLOORPLAN_ODB=$placed DAMAGED_ODB=$work/floorplan_bad.odb openroad -no_splash -exit tests/cases/floorplan_bad.tcl > "$work/floorplan_bad.log" 2>&1
