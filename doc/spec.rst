@@ -700,3 +700,42 @@ and ``shift`` (both 1).
   hang below the unit's root gate, whose enable is the unit's activity (valid
   input or non-empty pipeline) ORed with ``rst``. The link input registers, the
   synchronizers and the reset synchronizers are not gated.
+
+12. Sizes, outline and power
+----------------------------
+
+12.1 Rate
+  A 3840 x 4320 tile column at 60 pictures a second is 995 million luma samples a
+  second, or 3.89 million regions. At 256 cycles a region that needs 995 MHz, and
+  10% for picture-level work gives the 1.1 GHz (909 ps) clock. The block takes a
+  region in about 150 cycles when the links never stall, so paced input leaves the
+  pipeline idle for about 40% of each slot.
+
+12.2 Search margin
+  At ``CANDIDATES`` = 2 a CTU's search takes 384 x 4 + 43 = 1,579 cycles, against
+  4,096 cycles of the next CTU's accumulation at the required rate (2,048 in the
+  two-region-row CTUs of an 8K picture's last row).
+
+12.3 Planned size
+  The plan estimated 50,000 cells. The first synthesis at full size gave 155,823
+  cells at ``CANDIDATES`` = 4 and 145,303 at 2 (about 21,000 um2 of cells, 34,800
+  flops), mostly in the filter window, the output window and rings, the org FIFOs
+  and the offset files that the function needs. ``CANDIDATES`` is therefore 2, the
+  end of its range nearest the plan, and the planned size is about 150,000 cells,
+  under the ceiling of 1.5 x 100,000 synthesized logic cells.
+
+12.4 Outline
+  At 53% utilization of cells and SRAMs, (21,247 + 19,663) / 0.53 gives about
+  77,200 um2, so the core is 361.58 x 225.99 um at 1.6:1, in a 363.744 x
+  228.15 um die, with the long edges north and south. Macros, pins and the power
+  grid are placed by the scripts in ``flow/`` from the data flow: pre-filter SRAMs
+  along the south edge in pin-facing pairs, deblocked-row SRAMs at the north edge,
+  statistics SRAMs in two east columns with their loops in the channel, the search
+  and parameter output north-east, the register bank south-east.
+
+12.5 Power grid
+  VDD and VSS run on M1 and M2 rails, M5 and M6 straps (M5 also over the SRAMs to
+  their M4 pins) and an M8/M9 mesh that carries nothing else. The static IR
+  analysis feeds each rail from bumps on a 50 um pitch in x and y, VDD and VSS
+  offset by 25 um, each bump on the M9 straps under its 16 um pad, with 4 mW per
+  fakeram_256x128 and 2 mW per fakeregfile_128x64 at full load.

@@ -1,0 +1,22 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is setup at SS
+(0.63 V, 100 C) with 30 ps uncertainty and 5% derates, ideal clocks, parasitics
+estimated from placement, before timing repair. Cells count standard cells
+without taps and fill; logic cells leave out buffers and inverters.
+
+.. csv-table::
+   :header: "Run", "Stage reached", "Commit", "WNS ps", "TNS ns", "Hold ps", "Overflow", "DRC", "Cells", "Area um2 (cells + SRAMs)"
+
+   "01", "synthesis, CANDIDATES 4", "6c2211f", "n/a", "n/a", "n/a", "n/a", "not run", "155,823 (123,096 logic)", "21,247 + 19,663"
+   "02", "global placement on the plan's 292 x 182 um core, stopped", "6c2211f", "n/a", "n/a", "n/a", "near 0.97 after 2,600 iterations", "not run", "155,823", "21,247 + 19,663"
+   "03", "placement on the recomputed core, timing- and routability-driven", "a7741c9", "-453", "-201.3", "+20.9 (FF)", "weighted congestion 1.18", "not run", "about 157,000", "not recorded"
+   "04", "placement, CI settings (not timing-driven)", "a7741c9", "-1,034", "-549.7", "not measured", "0.16 at the end", "not run", "about 157,000", "not recorded"
+   "05", "placement, CI settings, after RTL timing fixes", "a7760fe", "-162", "-5.4", "not measured", "0.16 at the end", "not run", "153,981 (112,282 logic)", "25,046 + 19,663"
+
+Records: ``01_first_synthesis.rst``, ``02_outline.rst`` (runs 02 and 03),
+``03_rtl_timing.rst`` (runs 04 and 05).
+The layout picture of run 05 is ``placed_05.png`` (cells coloured by unit: window
+blue, filter control cyan, region control green, dbk_out red, classify orange,
+statistics brown, search purple, parameter output pink, links olive, SRAMs grey).
