@@ -5,7 +5,6 @@ set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
-set die_middle [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2.0}]
 
 set row_sram [[ord::get_db] findMaster fakeram_256x128]
 set row_width [ord::dbu_to_microns [$row_sram getWidth]]
@@ -43,10 +42,17 @@ proc sram {wrapper master x y orient} {
   } elseif {[[$inst getBBox] yMin] < [$core yMin]} {
     set shift $track
   }
-  if {$shift != 0.0} {
+  # An x past the east edge (a column flush with it) comes back by whole sites.
+  set site 0.054
+  set shift_x 0.0
+  if {[[$inst getBBox] xMax] > [$core xMax]} {
+    set excess [ord::dbu_to_microns [expr {[[$inst getBBox] xMax] - [$core xMax]}]]
+    set shift_x [expr {-ceil($excess / $site) * $site}]
+  }
+  if {$shift != 0.0 || $shift_x != 0.0} {
     lassign [$inst getLocation] left bottom
     $inst setPlacementStatus PLACED
-    $inst setLocation $left [expr {$bottom + [ord::microns_to_dbu $shift]}]
+    $inst setLocation [expr {$left + [ord::microns_to_dbu $shift_x]}] [expr {$bottom + [ord::microns_to_dbu $shift]}]
   }
   $inst setPlacementStatus FIRM
   return [ord::dbu_to_microns [[$inst getBBox] yMin]]
@@ -75,21 +81,25 @@ foreach {west east} $row_names {
 }
 set row_end $x
 
-# Deblocked rows along the north edge, the pair's channel under the clock pin and
-# the third facing east towards the classifier
+# Deblocked rows along the north edge, east of where the pre-filter row ends, the pair
+# facing each other and the third facing east towards the classifier. Where the two
+# SRAM rows overlapped in x (run 09), horizontal routes had only a 58 um band with
+# M2 and M4, and global routing overflowed all along it.
 set top [expr {$core_top - $row_height}]
-set left [expr {$die_middle - $row_channel / 2.0 - $row_width}]
+set left [expr {$row_end + 12.0}]
 sram u_row_store.u_dbk_row_0 fakeram_256x128 $left $top MY
-sram u_row_store.u_dbk_row_1 fakeram_256x128 [expr {$die_middle + $row_channel / 2.0}] $top R0
-sram u_row_store.u_dbk_row_2 fakeram_256x128 [expr {$die_middle + $row_channel / 2.0 + $row_width}] $top MY
-soft_blockage [expr {$die_middle - $row_channel / 2.0}] [expr {$top - 4.0}] \
-  [expr {$die_middle + $row_channel / 2.0}] [expr {$top + 8.0}]
+set mouth [expr {$left + $row_width}]
+sram u_row_store.u_dbk_row_1 fakeram_256x128 [expr {$mouth + $row_channel}] $top R0
+sram u_row_store.u_dbk_row_2 fakeram_256x128 [expr {$mouth + $row_channel + $row_width}] $top MY
+soft_blockage $mouth [expr {$top - 4.0}] [expr {$mouth + $row_channel}] [expr {$top + 8.0}]
 
-# Statistics in two columns of five east of both SRAM rows, flush with the north edge,
-# lane 0 west and lane 1 east of the loop channel, chroma at the bottom
-set rows_end [expr {max($row_end, $die_middle + $row_channel / 2.0 + 2 * $row_width)}]
-set west_column [expr {$rows_end + 12.0}]
-set east_column [expr {$west_column + $stat_width + $stat_channel}]
+# Statistics in two columns of five flush with the north-east corner of the core, lane 0
+# west and lane 1 east of the loop channel, chroma at the bottom. At the east edge no
+# bus has to cross the columns, which close M1 to M4 over their height (run 08 overflowed
+# in global routing west of columns that stood at 63-73% of the width).
+set core_right [ord::dbu_to_microns [$core xMax]]
+set east_column [expr {$core_right - $stat_width}]
+set west_column [expr {$east_column - $stat_channel - $stat_width}]
 set y [expr {$core_top - $stat_height}]
 foreach {west east} {l0_b0_lo l1_b0_lo l0_b0_hi l1_b0_hi l0_b1_lo l1_b1_lo l0_b1_hi l1_b1_hi c_b0 c_b1} {
   set west_bottom [sram u_stat_accumulate.u_stat_$west fakeregfile_128x64 $west_column $y MY]

@@ -43,14 +43,16 @@ set links [concat rec_valid [bus rec_data 40] rec_ready side_valid [bus side_dat
              org_valid [bus org_data 40] org_ready]
 spread $links west $west_top $west_bottom
 
-# East edge, middle
+# East edge, south of the statistics columns, which stand flush with the north-east
+# corner and close M1 to M4 along the edge above 0.25 of the height
 set dbk [concat dbk_valid [bus dbk_data 40] dbk_ready]
-spread $dbk east [expr {0.62 * $die_height}] [expr {0.38 * $die_height}]
+spread $dbk east [expr {0.23 * $die_height}] [expr {0.04 * $die_height}]
 
-# North edge: clock and reset in the middle, parameter link at the east end
+# North edge: clock and reset in the middle, parameter link at the east end, just
+# west of the statistics columns
 spread {rst_n clk} north [expr {0.5 * $die_width - 0.48}] [expr {0.5 * $die_width}]
 set par [concat par_valid [bus par_data 64] par_ready]
-spread $par north [expr {$die_width - 50.0}] [expr {$die_width - 6.0}]
+spread $par north [expr {$die_width - 92.0}] [expr {$die_width - 42.0}]
 
 # South edge, east of the pre-filter SRAM row: test ports, then the register port
 set test [concat test_mode scan_en [bus scan_in 16] [bus scan_out 16]]
