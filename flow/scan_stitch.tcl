@@ -94,8 +94,14 @@ proc serpentine {band} {
   return [concat $up $down]
 }
 
+# Timing-driven global placement can leave a scan port without a net, since its
+# virtual repair removes the tie buffers on scan_out.
 proc port_net {name} {
-  return [[[ord::get_db_block] findBTerm $name] getNet]
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {[$bterm getNet] eq "NULL"} {
+    $bterm connect [odb::dbNet_create [ord::get_db_block] "scan_port_$name"]
+  }
+  return [$bterm getNet]
 }
 
 # Connect one chain from scan_in[index] to scan_out[index].
@@ -122,6 +128,11 @@ proc stitch {index order} {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     }
+  }
+  # After timing-driven global placement the tie cell may drive the port itself.
+  if {$driver ne "NULL" && [$driver findITerm A] eq "NULL"} {
+    odb::dbInst_destroy $driver
+    set driver NULL
   }
   if {$driver eq "NULL"} {
     set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
