@@ -1,16 +1,19 @@
 # Clock tree balancing after the tree is built
 
 # The tree builder balances gated branches against free ones only coarsely, so
-# leaf nets of clk come out up to 250 ps apart at SS. We delay each early leaf
-# net by buffers at its root until its mean arrival is near the target, and
-# hang a late SRAM gate copy up to two buffer levels higher up the tree. Moving
-# late flop leaves up the same way loads the upper nets and made the tail worse,
-# so those stay as built. The SRAM clock pins are placed ahead of the flops by
-# 25 ps at FF, which is 44 ps at SS. Arrivals are read at the slow corner.
+# leaf nets of clk come out up to 200 ps apart at SS. We delay each early leaf
+# by buffers in front of its driver until its mean arrival is near the target,
+# the 99th percentile of the flop arrivals, and hang a late SRAM gate copy up
+# to two buffer levels higher up the tree. Moving late flop leaves up the same
+# way loads the upper nets and made the tail worse, so those stay as built. The
+# SRAM clock pins are placed ahead of the flops by 25 ps at FF, which is 44 ps
+# at SS. Arrivals are read at the slow corner.
 set ::balance_buffer BUFx2_ASAP7_75t_L
 set balance_tolerance 8.0
 set sram_lead 44.0
-set balance_rounds 6
+set balance_rounds 5
+set buffer_delay 20.0
+set ::balance_index 0
 
 proc leaf_groups {} {
   set groups {}
@@ -38,14 +41,61 @@ proc leaf_groups {} {
   return $groups
 }
 
-# A buffer between a leaf net and all its sinks, at the sinks' centre. Done in
-# the database, since insert_buffer takes minutes a call at this size.
-proc delay_leaf {net_name loads index} {
+# Delay buffers go in front of the leaf driver's clock input, each driving one pin, so
+# that every buffer adds about the same delay whatever the leaf's load. A buffer in
+# front of the sinks themselves (run 09) slowed large leaves by far more than planned.
+# Done in the database, since insert_buffer takes minutes a call at this size.
+proc leaf_driver {net_name} {
+  set net [sta::sta_to_db_net [get_nets $net_name]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![regexp {^(SDFH|fake)} [[[$iterm getInst] getMaster] getName]]} {
+      return NULL
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      foreach pin {CLK A} {
+        set input [$driver findITerm $pin]
+        if {$input ne "NULL"} {
+          return $input
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+proc delay_driver {input count} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::balance_buffer]
+  lassign [[$input getInst] getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    incr ::balance_index
+    set upper [$input getNet]
+    set buffer [odb::dbInst_create $block $master "clock_balance_$::balance_index"]
+    set out [odb::dbNet_create $block "clock_balance_net_$::balance_index"]
+    $out setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $upper
+    [$buffer findITerm Y] connect $out
+    $input connect $out
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+# A leaf net that also feeds further tree cells is split: the group's sinks move
+# to a buffer of their own, sized by their number, with the rest of the delay in
+# front of it.
+proc delay_sinks {net_name loads count} {
+  set block [ord::get_db_block]
   set net [sta::sta_to_db_net [get_nets $net_name]]
-  set buffer [odb::dbInst_create $block $master "clock_balance_$index"]
-  set out [odb::dbNet_create $block "clock_balance_net_$index"]
+  set size [expr {[llength $loads] <= 4 ? 2 : [llength $loads] <= 12 ? 4 : 8}]
+  set master [[ord::get_db] findMaster [expr {$size == 2 ? "BUFx2_ASAP7_75t_L" : $size == 4 ? "BUFx4_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]]
+  incr ::balance_index
+  set buffer [odb::dbInst_create $block $master "clock_balance_$::balance_index"]
+  set out [odb::dbNet_create $block "clock_balance_net_$::balance_index"]
   $out setSigType CLOCK
   set sum_x 0
   set sum_y 0
@@ -61,6 +111,9 @@ proc delay_leaf {net_name loads index} {
   [$buffer findITerm Y] connect $out
   $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
   $buffer setPlacementStatus PLACED
+  if {$count > 1} {
+    delay_driver [$buffer findITerm A] [expr {$count - 1}]
+  }
 }
 
 # Move a late group's driver one buffer level up the tree. Never past a clock
@@ -113,7 +166,7 @@ proc flop_target {groups} {
     }
   }
   set arrivals [lsort -real $arrivals]
-  return [lindex $arrivals [expr {int(0.97 * [llength $arrivals])}]]
+  return [lindex $arrivals [expr {int(0.99 * [llength $arrivals])}]]
 }
 
 proc report_spread {label groups} {
@@ -149,6 +202,7 @@ set inserted 0
 set hoisted {}
 for {set round 0} {$round < $balance_rounds} {incr round} {
   set changed 0
+  set delayed {}
   dict for {key members} $groups {
     lassign $key kind net
     set goal [expr {$kind eq "sram" ? $target - $sram_lead : $target}]
@@ -163,12 +217,21 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     if {$mean > $goal - $balance_tolerance} {
       continue
     }
-    set loads {}
-    foreach member $members {
-      lappend loads [lindex $member 0]
+    set count [expr {max(1, int(($goal - $mean) / $buffer_delay))}]
+    set input [leaf_driver $net]
+    if {$input eq "NULL"} {
+      set loads {}
+      foreach member $members {
+        lappend loads [lindex $member 0]
+      }
+      delay_sinks $net $loads $count
+    } elseif {![dict exists $delayed [$input getInst]]} {
+      dict set delayed [$input getInst] 1
+      delay_driver $input $count
+    } else {
+      continue
     }
-    incr inserted
-    delay_leaf $net $loads $inserted
+    incr inserted $count
     incr changed
   }
   utl::info FLW 922 "Balancing round $round: $changed leaf nets moved."

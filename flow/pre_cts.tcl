@@ -39,8 +39,15 @@ foreach inst [$block getInsts] {
     $iterm disconnect
     $iterm connect $gated_net
 
-    # The SRAM pins sit on the west edge of the macro, so the copy goes just west of it.
-    set x [expr {[[$inst getBBox] xMin] - [ord::microns_to_dbu 2.0]}]
+    # The copy goes 2 um outside the macro's pin edge, which is west for R0 and east
+    # for MY.
+    set pin_box [$iterm getBBox]
+    set box [$inst getBBox]
+    if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+      set x [expr {[$box xMin] - [ord::microns_to_dbu 2.0] - [[$copy getMaster] getWidth]}]
+    } else {
+      set x [expr {[$box xMax] + [ord::microns_to_dbu 2.0]}]
+    }
     set y [[$iterm getBBox] yMin]
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
