@@ -522,8 +522,11 @@ and ``shift`` (both 1).
   first beat after an idle cycle is captured) ORed with a flop computed a cycle
   ahead that covers a non-empty pipeline, staged writes, the statistics sweep,
   the reset exit and any open crossing handshake.
-  Each domain's synchronized reset is ORed into every gate enable. Every enable
-  comes from flops, through at most a three-input AND or OR, because a gate sees
+  Each domain's synchronized reset is ORed into every gate enable. In the
+  front end, classify, rd_search and the FIFOs each gate ORs in its own kept copy
+  of the unit's reset flop, loaded from the same synchronizer output in the same
+  cycle, because one reset flop fanned out to every gate of a unit missed the
+  gates' early clock by up to 232 ps. Every enable comes from flops, through at most a three-input AND or OR, because a gate sees
   the clock one branch ahead of the flops that compute its enable. The
   synchronizers, the reset synchronizers, the link input registers and each
   unit's activity flops stay ungated. Each statistics bank has its own gate on its ``rclk`` and ``wclk``,
@@ -577,7 +580,9 @@ and ``shift`` (both 1).
 11.2 Common rules
   Internal streams use valid and ready; a beat moves when both are high, and
   valid and the payload hold until it moves. Every unit takes ``clk``, ``rst``
-  (synchronous, active high, from ``u_core_reset``) and ``test_mode``. The
+  (synchronous, active high, from ``u_core_reset``) and ``test_mode``. Units whose
+  gates keep reset copies (10.4) also take ``rst_next``, the synchronizer output
+  from which their ``rst`` is loaded. The
   settings of a picture travel as ``cfg_t`` (package) with its data.
 
 11.3 Wrappers
@@ -622,6 +627,9 @@ and ``shift`` (both 1).
 
   The input links are closed (``links_open`` low) from a core reset until the
   statistics sweep has ended and the first configuration has been taken.
+  The root gate of ``region_control`` wakes on a flop registered from the rec
+  link's pin stage (``rec_pin_valid`` of ``link_in``), so it opens a cycle
+  before the word reaches the core stage and never later than before.
 
   ``filter_window`` ports (every write lands one edge after its enable, because
   the window registers the index and word first, so the filter starts only
@@ -706,7 +714,7 @@ and ``shift`` (both 1).
   Large register groups (window rows, output window rows, FIFO entries, offset
   files, ring stores, register file) sit behind ``clock_gate`` instances whose
   enables are their registered write enables ANDed with the unit's registered
-  activity and ORed with ``rst`` (10.4). Where a write enable could not be known
+  activity and ORed with ``rst`` or a kept copy of it (10.4). Where a write enable could not be known
   a cycle ahead, the write request and its data are registered and the write
   lands one cycle later, after a check that no read of the group falls in that
   cycle. The window's strip and top writes and the register bank's accesses are
@@ -741,9 +749,20 @@ and ``shift`` (both 1).
   77,200 um2, so the core is 361.58 x 225.99 um at 1.6:1, in a 363.744 x
   228.15 um die, with the long edges north and south. Macros, pins and the power
   grid are placed by the scripts in ``flow/`` from the data flow: pre-filter SRAMs
-  along the south edge in pin-facing pairs, deblocked-row SRAMs at the north edge,
-  statistics SRAMs in two east columns with their loops in the channel, the search
-  and parameter output north-east, the register bank south-east.
+  along the south edge in pin-facing pairs, deblocked-row SRAMs at the north edge
+  just east of where the pre-filter row ends, statistics SRAMs in two columns
+  flush with the north-east corner with their loops in the channel, the search
+  and parameter output west of those columns, the register bank south-east, and
+  the dbk pins on the east edge below the columns.
+
+  The SRAMs close M1 to M4, so over them only M6 runs east-west, and the
+  block's traffic runs east-west along its long axis. The first arrangement
+  stacked the deblocked rows above the east end of the pre-filter row, which
+  left a 58 um band for M2 and M4 there, and put the statistics columns at 63% of
+  the width, across dbk_out's buses. Global routing of that placement overflowed
+  by 231,210 tracks; with no two SRAM rows overlapping in x and the columns at
+  the edge it overflowed by 97,848, and by 24,464 once the router keeps 10%
+  instead of 25% of M4 and M6 in reserve (runs 09 and 10).
 
 12.5 Power grid
   VDD and VSS run on M1 and M2 rails, M5 and M6 straps (M5 also over the SRAMs to

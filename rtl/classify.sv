@@ -8,6 +8,7 @@ module classify
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  rst_next,
   input  logic                  test_mode,
 
   input  logic                  org_s_valid,
@@ -76,6 +77,7 @@ module classify
   sync_fifo #(.WIDTH(40), .ADDR_BITS(1)) u_org_buffer (
     .clk(clk),
     .rst(rst),
+    .rst_next(rst_next),
     .test_mode(test_mode),
     .in_valid(org_s_valid),
     .in_ready(org_s_ready),
@@ -88,6 +90,7 @@ module classify
   sync_fifo #(.WIDTH($bits(area_desc_t)), .ADDR_BITS(1)) u_desc_buffer (
     .clk(clk),
     .rst(rst),
+    .rst_next(rst_next),
     .test_mode(test_mode),
     .in_valid(area_desc_valid),
     .in_ready(area_desc_ready),
@@ -100,6 +103,7 @@ module classify
   sync_fifo #(.WIDTH(133), .ADDR_BITS(1)) u_pair_buffer (
     .clk(clk),
     .rst(rst),
+    .rst_next(rst_next),
     .test_mode(test_mode),
     .in_valid(lp_valid),
     .in_ready(lp_ready),
@@ -112,6 +116,7 @@ module classify
   sync_fifo #(.WIDTH(101), .ADDR_BITS(1)) u_chroma_buffer (
     .clk(clk),
     .rst(rst),
+    .rst_next(rst_next),
     .test_mode(test_mode),
     .in_valid(cp_valid),
     .in_ready(cp_ready),
@@ -158,10 +163,16 @@ module classify
 
   assign chroma_samples_last = row_end ? chroma_tail_last : 2'd3;
 
+  (* keep *) logic split_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    split_rst <= rst_next;
+  end
+
   // The splitter moves only on a descriptor or an org word at the buffer heads.
   clock_gate u_split_gate (
     .clk_in(clk),
-    .enable(desc_valid | org_valid | rst),
+    .enable(desc_valid | org_valid | split_rst),
     .test_enable(test_mode),
     .clk_out(split_clk)
   );
@@ -218,6 +229,7 @@ module classify
   sync_fifo #(.WIDTH(40), .ADDR_BITS(6)) u_luma_store (
     .clk(clk),
     .rst(rst),
+    .rst_next(rst_next),
     .test_mode(test_mode),
     .in_valid(luma_push),
     .in_ready(luma_store_ready),
@@ -230,6 +242,7 @@ module classify
   sync_fifo #(.WIDTH(42), .ADDR_BITS(4)) u_chroma_store (
     .clk(clk),
     .rst(rst),
+    .rst_next(rst_next),
     .test_mode(test_mode),
     .in_valid(chroma_push),
     .in_ready(chroma_store_ready),
@@ -271,10 +284,16 @@ module classify
     end
   end
 
+  (* keep *) logic luma_stage_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    luma_stage_rst <= rst_next;
+  end
+
   // luma stage, clocked while a pair waits or the stage is full
   clock_gate u_luma_stage_gate (
     .clk_in(clk),
-    .enable(pair_valid | luma_stage_valid | rst),
+    .enable(pair_valid | luma_stage_valid | luma_stage_rst),
     .test_enable(test_mode),
     .clk_out(luma_stage_clk)
   );
@@ -340,9 +359,15 @@ module classify
     assign chroma_hood_next[n] = item_outside[ROW][COLUMN] ? item_patch[1][1] : item_patch[ROW][COLUMN];
   end
 
+  (* keep *) logic chroma_stage_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    chroma_stage_rst <= rst_next;
+  end
+
   clock_gate u_chroma_stage_gate (
     .clk_in(clk),
-    .enable(chroma_valid | chroma_stage_valid | rst),
+    .enable(chroma_valid | chroma_stage_valid | chroma_stage_rst),
     .test_enable(test_mode),
     .clk_out(chroma_stage_clk)
   );
@@ -395,9 +420,15 @@ module classify
   for (genvar l = 0; l < 3; l++) begin : g_lane
     logic lane_clk;
 
+    (* keep *) logic lane_rst;
+
+    (* keep *) always_ff @(posedge clk) begin
+      lane_rst <= rst_next;
+    end
+
     clock_gate u_lane_gate (
       .clk_in(clk),
-      .enable(stage_full[l] | lane_valid[l] | rst),
+      .enable(stage_full[l] | lane_valid[l] | lane_rst),
       .test_enable(test_mode),
       .clk_out(lane_clk)
     );

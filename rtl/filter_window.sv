@@ -10,6 +10,7 @@
 module filter_window (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        rst_next,
   input  logic                        test_mode,
 
   // region loading
@@ -50,9 +51,15 @@ module filter_window (
   logic        rec_hit_clock;
   logic        rec_clock;
 
+  (* keep *) logic rec_hit_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    rec_hit_rst <= rst_next;
+  end
+
   clock_gate u_rec_hit_gate (
     .clk_in      (clk),
-    .enable      (rec_we | rec_pending | rst),
+    .enable      (rec_we | rec_pending | rec_hit_rst),
     .test_enable (test_mode),
     .clk_out     (rec_hit_clock)
   );
@@ -76,9 +83,15 @@ module filter_window (
     end
   end
 
+  (* keep *) logic rec_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    rec_rst <= rst_next;
+  end
+
   clock_gate u_rec_gate (
     .clk_in      (clk),
-    .enable      (rec_we | rst),
+    .enable      (rec_we | rec_rst),
     .test_enable (test_mode),
     .clk_out     (rec_clock)
   );
@@ -92,14 +105,19 @@ module filter_window (
   // last strip word is in before the filter reads the window.
   logic         strip_pending;
   logic [9:0]   strip_hit;
-  logic [9:0]   strip_gate_hit;
   logic [119:0] strip_sample;
   logic         strip_hit_clock;
   logic         strip_clock;
 
+  (* keep *) logic strip_hit_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    strip_hit_rst <= rst_next;
+  end
+
   clock_gate u_strip_hit_gate (
     .clk_in      (clk),
-    .enable      (strip_we | strip_pending | rst),
+    .enable      (strip_we | strip_pending | strip_hit_rst),
     .test_enable (test_mode),
     .clk_out     (strip_hit_clock)
   );
@@ -116,18 +134,15 @@ module filter_window (
     end
   end
 
-  // copy for the row gates, away from the sample selects
-  (* keep *) always_ff @(posedge strip_hit_clock) begin
-    if (rst)
-      strip_gate_hit <= '0;
-    else
-      for (int w = 0; w < 10; w++)
-        strip_gate_hit[w] <= strip_we && strip_index == 4'(w);
+  (* keep *) logic strip_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    strip_rst <= rst_next;
   end
 
   clock_gate u_strip_gate (
     .clk_in      (clk),
-    .enable      (strip_we | rst),
+    .enable      (strip_we | strip_rst),
     .test_enable (test_mode),
     .clk_out     (strip_clock)
   );
@@ -144,9 +159,15 @@ module filter_window (
   logic         top_hit_clock;
   logic         top_clock;
 
+  (* keep *) logic top_hit_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    top_hit_rst <= rst_next;
+  end
+
   clock_gate u_top_hit_gate (
     .clk_in      (clk),
-    .enable      (top_we | top_pending | rst),
+    .enable      (top_we | top_pending | top_hit_rst),
     .test_enable (test_mode),
     .clk_out     (top_hit_clock)
   );
@@ -167,9 +188,15 @@ module filter_window (
     end
   end
 
+  (* keep *) logic top_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    top_rst <= rst_next;
+  end
+
   clock_gate u_top_gate (
     .clk_in      (clk),
-    .enable      (top_we | rst),
+    .enable      (top_we | top_rst),
     .test_enable (test_mode),
     .clk_out     (top_clock)
   );
@@ -182,9 +209,15 @@ module filter_window (
   // all zero by its last busy cycle.
   logic window_clock;
 
+  (* keep *) logic window_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    window_rst <= rst_next;
+  end
+
   clock_gate u_window_gate (
     .clk_in      (clk),
-    .enable      (filter_busy | rst),
+    .enable      (filter_busy | window_rst),
     .test_enable (test_mode),
     .clk_out     (window_clock)
   );
@@ -252,9 +285,15 @@ module filter_window (
     end
 
     if (r < 4) begin : g_top_gate
+      (* keep *) logic row_rst;
+
+      (* keep *) always_ff @(posedge clk) begin
+        row_rst <= rst_next;
+      end
+
       clock_gate u_row_gate (
         .clk_in      (clk),
-        .enable      (top_luma_hit[r] | row_filter | rst),
+        .enable      (top_luma_hit[r] | row_filter | row_rst),
         .test_enable (test_mode),
         .clk_out     (row_clock)
       );
@@ -262,16 +301,39 @@ module filter_window (
       assign strip_row_clock = row_clock;
     end
     else begin : g_region_gate
+      (* keep *) logic row_rst;
+
+      (* keep *) always_ff @(posedge clk) begin
+        row_rst <= rst_next;
+      end
+
       clock_gate u_row_gate (
         .clk_in      (clk),
-        .enable      (rec_luma_row[r - 4] | row_filter | rst),
+        .enable      (rec_luma_row[r - 4] | row_filter | row_rst),
         .test_enable (test_mode),
         .clk_out     (row_clock)
       );
 
+      // Each strip row gate decodes its own copy of the strip hit, kept next to it and
+      // away from the sample selects.
+      (* keep *) logic strip_row_hit;
+
+      (* keep *) always_ff @(posedge strip_hit_clock) begin
+        if (rst)
+          strip_row_hit <= 1'b0;
+        else
+          strip_row_hit <= strip_we && strip_index == 4'((r - 4) / 3);
+      end
+
+      (* keep *) logic strip_row_rst;
+
+      (* keep *) always_ff @(posedge clk) begin
+        strip_row_rst <= rst_next;
+      end
+
       clock_gate u_strip_row_gate (
         .clk_in      (clk),
-        .enable      (strip_gate_hit[(r - 4) / 3] | row_filter | rst),
+        .enable      (strip_row_hit | row_filter | strip_row_rst),
         .test_enable (test_mode),
         .clk_out     (strip_row_clock)
       );
@@ -364,9 +426,15 @@ module filter_window (
       end
 
       if (r < 3) begin : g_top_gate
+        (* keep *) logic row_rst;
+
+        (* keep *) always_ff @(posedge clk) begin
+          row_rst <= rst_next;
+        end
+
         clock_gate u_row_gate (
           .clk_in      (clk),
-          .enable      (top_chroma_hit[k][r] | row_filter | rst),
+          .enable      (top_chroma_hit[k][r] | row_filter | row_rst),
           .test_enable (test_mode),
           .clk_out     (row_clock)
         );
@@ -374,16 +442,39 @@ module filter_window (
         assign strip_row_clock = row_clock;
       end
       else begin : g_region_gate
+        (* keep *) logic row_rst;
+
+        (* keep *) always_ff @(posedge clk) begin
+          row_rst <= rst_next;
+        end
+
         clock_gate u_row_gate (
           .clk_in      (clk),
-          .enable      (rec_chroma_row[k][r - 3] | row_filter | rst),
+          .enable      (rec_chroma_row[k][r - 3] | row_filter | row_rst),
           .test_enable (test_mode),
           .clk_out     (row_clock)
         );
 
+        // Each strip row gate decodes its own copy of the strip hit, kept next to it and
+        // away from the sample selects.
+        (* keep *) logic strip_row_hit;
+
+        (* keep *) always_ff @(posedge strip_hit_clock) begin
+          if (rst)
+            strip_row_hit <= 1'b0;
+          else
+            strip_row_hit <= strip_we && strip_index == 4'(6 + 2 * k + (r - 3) / 4);
+        end
+
+        (* keep *) logic strip_row_rst;
+
+        (* keep *) always_ff @(posedge clk) begin
+          strip_row_rst <= rst_next;
+        end
+
         clock_gate u_strip_row_gate (
           .clk_in      (clk),
-          .enable      (strip_gate_hit[6 + 2 * k + (r - 3) / 4] | row_filter | rst),
+          .enable      (strip_row_hit | row_filter | strip_row_rst),
           .test_enable (test_mode),
           .clk_out     (strip_row_clock)
         );

@@ -62,7 +62,10 @@ module hacksaw_dbf
   // flop placed among its own registers. The keep attribute stops synthesis from merging
   // the copies back into one flop. link_in, dbk_out and param_out take the synchronizer
   // output itself, because their port registers must be in reset from the third edge
-  // with rst_n low, and a copy would make them one edge late.
+  // with rst_n low, and a copy would make them one edge late. Units with gates spread
+  // across the die also take rst as rst_next and load a kept copy of it next to each
+  // gate, so that a gate enable sees its reset from a nearby flop in the same cycle as
+  // the unit's copy.
   logic rst_q_config_shadow;
   logic rst_q_region_control;
   logic rst_q_row_store;
@@ -109,6 +112,7 @@ module hacksaw_dbf
   logic        rec_s_valid;
   logic [39:0] rec_s_data;
   logic        rec_s_ready;
+  logic        rec_pin_valid;
   logic        side_s_valid;
   logic [31:0] side_s_data;
   logic        side_s_ready;
@@ -133,6 +137,7 @@ module hacksaw_dbf
     .rec_s_valid  (rec_s_valid),
     .rec_s_data   (rec_s_data),
     .rec_s_ready  (rec_s_ready),
+    .rec_pin_valid (rec_pin_valid),
     .side_s_valid (side_s_valid),
     .side_s_data  (side_s_data),
     .side_s_ready (side_s_ready),
@@ -230,10 +235,12 @@ module hacksaw_dbf
   region_control u_region_control (
     .clk             (clk),
     .rst             (rst_q_region_control),
+    .rst_next        (rst),
     .test_mode       (test_mode),
     .rec_s_valid     (rec_s_valid),
     .rec_s_data      (rec_s_data),
     .rec_s_ready     (rec_s_ready),
+    .rec_pin_valid   (rec_pin_valid),
     .side_s_valid    (side_s_valid),
     .side_s_data     (side_s_data),
     .side_s_ready    (side_s_ready),
@@ -314,6 +321,7 @@ module hacksaw_dbf
   filter_window u_filter_window (
     .clk               (clk),
     .rst               (rst_q_filter_window),
+    .rst_next          (rst),
     .test_mode         (test_mode),
     .rec_we            (window_rec_we),
     .rec_index         (window_rec_index),
@@ -428,6 +436,7 @@ module hacksaw_dbf
   classify u_classify (
     .clk             (clk),
     .rst             (rst_q_classify),
+    .rst_next        (rst),
     .test_mode       (test_mode),
     .org_s_valid     (org_s_valid),
     .org_s_data      (org_s_data),
@@ -466,6 +475,7 @@ module hacksaw_dbf
   stat_accumulate u_stat_accumulate (
     .clk            (clk),
     .rst            (rst_q_stat_accumulate),
+    .rst_next       (rst),
     .test_mode      (test_mode),
     .lane_valid     (lane_valid),
     .lane_class     (lane_class),
@@ -494,6 +504,7 @@ module hacksaw_dbf
   ) u_rd_search (
     .clk            (clk),
     .rst            (rst_q_rd_search),
+    .rst_next       (rst),
     .test_mode      (test_mode),
     .ctu_desc_valid (ctu_desc_valid),
     .ctu_desc       (ctu_desc),

@@ -21,6 +21,7 @@ module link_in (
   output logic        rec_s_valid,
   output logic [39:0] rec_s_data,
   input  logic        rec_s_ready,
+  output logic        rec_pin_valid,
   output logic        side_s_valid,
   output logic [31:0] side_s_data,
   input  logic        side_s_ready,
@@ -30,7 +31,6 @@ module link_in (
 );
 
   // pin stage to core stage
-  logic        rec_pin_valid;
   logic [39:0] rec_pin_data;
   logic        rec_pin_ready;
   logic        org_pin_valid;

@@ -7,6 +7,7 @@
 module prefilter_packer (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   rst_next,
   input  logic                   test_mode,
 
   // window rows 16..19 and chroma rows 8..10
@@ -17,11 +18,13 @@ module prefilter_packer (
   // row 0..9 and word of the row, one-hot, and the column alignment
   // keep_hot marks the row whose last word is being packed, so that its kept samples
   // are replaced.
-  // The row select comes in three equal copies: row_hot for the kept samples and the
-  // word selects, and one for each half of the row mux, to split its fanout.
+  // The row select comes in four equal copies, to split its fanout: row_hot for the
+  // kept samples, one for each half of the row mux, and row_select_hot for the word
+  // selects and the spare byte.
   input  logic [9:0]             row_hot,
   input  logic [9:0]             row_low_hot,
   input  logic [9:0]             row_high_hot,
+  input  logic [9:0]             row_select_hot,
   input  logic [2:0]             word_hot,
   input  logic [3:0]             luma_offset,
   input  logic [3:0]             chroma_offset,
@@ -48,8 +51,8 @@ module prefilter_packer (
   logic       row_luma;
   logic       row_chroma;
 
-  assign row_luma = |row_hot[3:0];
-  assign row_chroma = |row_hot[9:4];
+  assign row_luma = |row_select_hot[3:0];
+  assign row_chroma = |row_select_hot[9:4];
 
   assign luma_align[0] = luma_offset == 4'd0;
   assign luma_align[1] = luma_offset == 4'd4;
@@ -75,9 +78,15 @@ module prefilter_packer (
     logic        keep_clock;
     logic [79:0] kept;
 
+    (* keep *) logic keep_rst;
+
+    (* keep *) always_ff @(posedge clk) begin
+      keep_rst <= rst_next;
+    end
+
     clock_gate u_keep_gate (
       .clk_in      (clk),
-      .enable      (keep_hot[r] | rst),
+      .enable      (keep_hot[r] | keep_rst),
       .test_enable (test_mode),
       .clk_out     (keep_clock)
     );
@@ -96,9 +105,15 @@ module prefilter_packer (
 
     assign window_row = (m < 3) ? cb_rows[m % 3] : cr_rows[m % 3];
 
+    (* keep *) logic keep_rst;
+
+    (* keep *) always_ff @(posedge clk) begin
+      keep_rst <= rst_next;
+    end
+
     clock_gate u_keep_gate (
       .clk_in      (clk),
-      .enable      (keep_hot[m + 4] | rst),
+      .enable      (keep_hot[m + 4] | keep_rst),
       .test_enable (test_mode),
       .clk_out     (keep_clock)
     );
@@ -147,8 +162,8 @@ module prefilter_packer (
         for (int r = 0; r < 3; r++)
           if (1 + p + 3 * k + r < 6)
             block = block | (side_flat[16 * (1 + p + 3 * k + r) +: 16]
-                             & {16{chroma_hot[3 * k + p] && (row_hot[4 + r] || row_hot[7 + r])}});
-    spare = (|row_hot[9:7]) ? block[15:8] : block[7:0];
+                             & {16{chroma_hot[3 * k + p] && (row_select_hot[4 + r] || row_select_hot[7 + r])}});
+    spare = (|row_select_hot[9:7]) ? block[15:8] : block[7:0];
   end
 
   // Selected row, kept samples and word selects. Only one of the row and strip
@@ -160,9 +175,15 @@ module prefilter_packer (
   logic [5:0]       chroma_hot_q;
   logic [7:0]       spare_q;
 
+  (* keep *) logic row_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    row_rst <= rst_next;
+  end
+
   clock_gate u_row_gate (
     .clk_in      (clk),
-    .enable      (capture | rst),
+    .enable      (capture | row_rst),
     .test_enable (test_mode),
     .clk_out     (packer_clock)
   );

@@ -11,6 +11,7 @@ module rd_search
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_next,
   input  logic        test_mode,
 
   input  logic        ctu_desc_valid,
@@ -117,6 +118,7 @@ module rd_search
   sync_fifo #(.WIDTH($bits(ctu_desc_t)), .ADDR_BITS(2)) u_desc_fifo (
     .clk(clk),
     .rst(rst),
+    .rst_next(rst_next),
     .test_mode(test_mode),
     .in_valid(ctu_desc_valid),
     .in_ready(ctu_desc_ready),
@@ -150,14 +152,45 @@ module rd_search
     end
   end
 
-  // lambda * (m + 1) for m = 1..7, fixed for the CTU
+  // Rate costs lambda * (m + 1) for m = 1..7, fixed for the CTU. The products take lambda
+  // from a kept copy loaded together with the descriptor register, and they are loaded
+  // in START by rate_load, which is high exactly in START (the only way in is a take,
+  // and START lasts one cycle). Each product is one add or subtract.
+  (* keep *) logic [15:0] rate_lambda;
+  logic             rate_load;
+  logic [19:0]      lambda_1;
+  logic [19:0]      lambda_2;
+  logic [19:0]      lambda_4;
+  logic [19:0]      lambda_8;
   logic [6:0][19:0] rate_cost;
 
+  (* keep *) always_ff @(posedge unit_clk) begin
+    if (ctu_open) begin
+      rate_lambda <= desc_head.cfg.lambda;
+    end
+  end
+
   always_ff @(posedge unit_clk) begin
-    if (state == START) begin
-      for (int m = 1; m < 8; m++) begin
-        rate_cost[m - 1] <= 20'(ctu.cfg.lambda) * 20'(m + 1);
-      end
+    if (rst)
+      rate_load <= 1'b0;
+    else
+      rate_load <= take;
+  end
+
+  assign lambda_1 = 20'(rate_lambda);
+  assign lambda_2 = lambda_1 << 1;
+  assign lambda_4 = lambda_1 << 2;
+  assign lambda_8 = lambda_1 << 3;
+
+  always_ff @(posedge unit_clk) begin
+    if (rate_load) begin
+      rate_cost[0] <= lambda_2;
+      rate_cost[1] <= lambda_2 + lambda_1;
+      rate_cost[2] <= lambda_4;
+      rate_cost[3] <= lambda_4 + lambda_1;
+      rate_cost[4] <= lambda_4 + lambda_2;
+      rate_cost[5] <= lambda_8 - lambda_1;
+      rate_cost[6] <= lambda_8;
     end
   end
 
@@ -272,9 +305,15 @@ module rd_search
     assign take_word = word_write & (write_file == f[0]);
     assign file_step[f] = take_word | ((left_file == f[0]) & left_turn) | ((write_file == f[0]) & send_turn);
 
+    (* keep *) logic file_rst;
+
+    (* keep *) always_ff @(posedge clk) begin
+      file_rst <= rst_next;
+    end
+
     clock_gate u_gate (
       .clk_in(clk),
-      .enable(rst | file_step[f]),
+      .enable(file_rst | file_step[f]),
       .test_enable(test_mode),
       .clk_out(file_clk)
     );
@@ -762,9 +801,15 @@ module rd_search
                    | above_wait;
   end
 
+  (* keep *) logic unit_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    unit_rst <= rst_next;
+  end
+
   clock_gate u_unit_gate (
     .clk_in(clk),
-    .enable(search_active | bank_valid | rst),
+    .enable(search_active | bank_valid | unit_rst),
     .test_enable(test_mode),
     .clk_out(unit_clk)
   );

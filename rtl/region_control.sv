@@ -8,12 +8,14 @@ module region_control
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    rst_next,
   input  logic                    test_mode,
 
   // input streams
   input  logic                    rec_s_valid,
   input  logic [39:0]             rec_s_data,
   output logic                    rec_s_ready,
+  input  logic                    rec_pin_valid,
   input  logic                    side_s_valid,
   input  logic [31:0]             side_s_data,
   output logic                    side_s_ready,
@@ -128,6 +130,7 @@ module region_control
   logic [9:0]  b_row_hot;
   logic [9:0]  b_row_low_hot;
   logic [9:0]  b_row_high_hot;
+  logic [9:0]  b_row_select_hot;
   logic [9:0]  b_keep_hot;
   logic [6:0]  b_corner_hot;
   logic        b_capture;
@@ -176,10 +179,14 @@ module region_control
 
   // Root gate. The activity of each cycle is registered and keeps the gate open in
   // the next one. Idle state does not change when clocked, so activity can only start
-  // from a rec word on the link (a picture boundary), which opens the gate at once.
-  // Between two regions of a picture the next start is pending, which counts as
-  // activity, so the gate never closes with a start due.
+  // from a rec word on the link (a picture boundary). A rec word reaches the core stage
+  // of the link at the earliest one cycle after it is held in the pin stage, so
+  // root_wake, registered from the pin stage, opens the gate for the first word without
+  // a path from the link into the gate enable. Between two regions of a picture the
+  // next start is pending, which counts as activity, so the gate never closes with a
+  // start due.
   logic root_active;
+  logic root_wake;
   logic root_enable;
   logic root_clock;
   logic pipe_busy;
@@ -194,9 +201,16 @@ module region_control
 
   always_ff @(posedge clk) begin
     root_active <= rst | unit_busy;
+    root_wake <= rec_pin_valid;
   end
 
-  assign root_enable = root_active | rec_s_valid | rst;
+  (* keep *) logic root_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    root_rst <= rst_next;
+  end
+
+  assign root_enable = root_active | root_wake | root_rst;
 
   clock_gate u_root_gate (
     .clk_in      (clk),
@@ -352,9 +366,15 @@ module region_control
   logic desc_clock;
   logic load_idle;
 
+  (* keep *) logic desc_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    desc_rst <= rst_next;
+  end
+
   clock_gate u_desc_gate (
     .clk_in      (clk),
-    .enable      ((root_active & load_idle) | rst),
+    .enable      ((root_active & load_idle) | desc_rst),
     .test_enable (test_mode),
     .clk_out     (desc_clock)
   );
@@ -438,9 +458,15 @@ module region_control
 
   logic rec_clock;
 
+  (* keep *) logic rec_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    rec_rst <= rst_next;
+  end
+
   clock_gate u_rec_gate (
     .clk_in      (clk),
-    .enable      ((rec_s_valid & rec_s_ready) | rst),
+    .enable      ((rec_s_valid & rec_s_ready) | rec_rst),
     .test_enable (test_mode),
     .clk_out     (rec_clock)
   );
@@ -457,6 +483,7 @@ module region_control
   side_store u_side_store (
     .clk              (clk),
     .rst              (rst),
+    .rst_next         (rst_next),
     .test_mode        (test_mode),
     .side_take        (side_take),
     .side_index       (side_count[1:0]),
@@ -529,9 +556,15 @@ module region_control
 
   logic work_clock;
 
+  (* keep *) logic work_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    work_rst <= rst_next;
+  end
+
   clock_gate u_work_gate (
     .clk_in      (clk),
-    .enable      (fire_armed | rst),
+    .enable      (fire_armed | work_rst),
     .test_enable (test_mode),
     .clk_out     (work_clock)
   );
@@ -781,7 +814,7 @@ module region_control
       a_row_hot[i] = a_row_select && a_index == 4'(i);
   end
 
-  // The row select feeds about 300 packer inputs per bit, so it is kept in three
+  // The row select feeds about 300 packer inputs per bit, so it is kept in four
   // copies. Each copy sits in its own kept block to stop synthesis from merging them.
   (* keep *) always_ff @(posedge root_clock) begin
     if (rst)
@@ -802,6 +835,13 @@ module region_control
       b_row_high_hot <= '0;
     else
       b_row_high_hot <= a_row_hot;
+  end
+
+  (* keep *) always_ff @(posedge root_clock) begin
+    if (rst)
+      b_row_select_hot <= '0;
+    else
+      b_row_select_hot <= a_row_hot;
   end
 
   always_ff @(posedge root_clock) begin
@@ -926,6 +966,7 @@ module region_control
   prefilter_packer u_packer (
     .clk           (clk),
     .rst           (rst),
+    .rst_next      (rst_next),
     .test_mode     (test_mode),
     .luma_rows     (luma[19:16]),
     .cb_rows       (cb[10:8]),
@@ -933,6 +974,7 @@ module region_control
     .row_hot       (b_row_hot),
     .row_low_hot   (b_row_low_hot),
     .row_high_hot  (b_row_high_hot),
+    .row_select_hot (b_row_select_hot),
     .word_hot      (b_word_hot),
     .luma_offset   (work_luma_offset),
     .chroma_offset (work_chroma_offset),
@@ -993,9 +1035,15 @@ module region_control
 
   assign issue = w_valid && w_access;
 
+  (* keep *) logic wd_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    wd_rst <= rst_next;
+  end
+
   clock_gate u_wd_gate (
     .clk_in      (clk),
-    .enable      (w_store | rst),
+    .enable      (w_store | wd_rst),
     .test_enable (test_mode),
     .clk_out     (wd_clock)
   );
@@ -1069,9 +1117,15 @@ module region_control
 
   logic read_clock;
 
+  (* keep *) logic read_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    read_rst <= rst_next;
+  end
+
   clock_gate u_read_gate (
     .clk_in      (clk),
-    .enable      (m_read | rst),
+    .enable      (m_read | read_rst),
     .test_enable (test_mode),
     .clk_out     (read_clock)
   );
@@ -1110,9 +1164,15 @@ module region_control
   // word, because the first row copy that needs it is only four cycles behind it.
   logic corner_clock;
 
+  (* keep *) logic corner_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    corner_rst <= rst_next;
+  end
+
   clock_gate u_corner_gate (
     .clk_in      (clk),
-    .enable      (m_corner | rst),
+    .enable      (m_corner | corner_rst),
     .test_enable (test_mode),
     .clk_out     (corner_clock)
   );
@@ -1253,9 +1313,15 @@ module region_control
 
   logic top_clock;
 
+  (* keep *) logic top_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    top_rst <= rst_next;
+  end
+
   clock_gate u_top_gate (
     .clk_in      (clk),
-    .enable      (w_copy_gate | r_place | rst),
+    .enable      (w_copy_gate | r_place | top_rst),
     .test_enable (test_mode),
     .clk_out     (top_clock)
   );

@@ -9,6 +9,7 @@ module side_store
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               rst_next,
   input  logic               test_mode,
 
   // side words of the loading region
@@ -38,9 +39,15 @@ module side_store
   side_block_t [3:0] current;
   logic              current_clock;
 
+  (* keep *) logic current_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    current_rst <= rst_next;
+  end
+
   clock_gate u_current_gate (
     .clk_in      (clk),
-    .enable      (side_take | rst),
+    .enable      (side_take | current_rst),
     .test_enable (test_mode),
     .clk_out     (current_clock)
   );
@@ -57,9 +64,15 @@ module side_store
   side_block_t [1:0] read_above;
   logic              read_clock;
 
+  (* keep *) logic read_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    read_rst <= rst_next;
+  end
+
   clock_gate u_read_gate (
     .clk_in      (clk),
-    .enable      (above_open | rst),
+    .enable      (above_open | read_rst),
     .test_enable (test_mode),
     .clk_out     (read_clock)
   );
@@ -115,9 +128,15 @@ module side_store
   // commit can come, and the registers hold unless it does.
   logic store_clock;
 
+  (* keep *) logic store_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    store_rst <= rst_next;
+  end
+
   clock_gate u_store_gate (
     .clk_in      (clk),
-    .enable      (commit_armed | rst),
+    .enable      (commit_armed | store_rst),
     .test_enable (test_mode),
     .clk_out     (store_clock)
   );

@@ -7,6 +7,7 @@
 module stat_accumulate (
   input  logic             clk,
   input  logic             rst,
+  input  logic             rst_next,
   input  logic             test_mode,
 
   input  logic [2:0]       lane_valid,
@@ -53,6 +54,7 @@ module stat_accumulate (
     sync_fifo #(.WIDTH(20), .ADDR_BITS(1)) u_buffer (
       .clk(clk),
       .rst(rst),
+      .rst_next(rst_next),
       .test_mode(test_mode),
       .in_valid(lane_valid[l]),
       .in_ready(lane_ready[l]),

@@ -5,6 +5,7 @@ module sync_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             rst_next,
   input  logic             test_mode,
   input  logic             in_valid,
   output logic             in_ready,
@@ -42,10 +43,17 @@ module sync_fifo #(
   // Pointers and flags change only on a push or a pop, so their gate follows the two
   // valids. After a reset the ready rises in the cycle after the first offered word.
   logic control_clk;
+  (* keep *) logic control_rst;
+
+  // Each gate takes its own copy of the reset, loaded in step with rst, so the reset
+  // tree does not reach the gate enables.
+  (* keep *) always_ff @(posedge clk) begin
+    control_rst <= rst_next;
+  end
 
   clock_gate u_control_gate (
     .clk_in(clk),
-    .enable(in_valid | out_valid | rst),
+    .enable(in_valid | out_valid | control_rst),
     .test_enable(test_mode),
     .clk_out(control_clk)
   );
@@ -78,10 +86,15 @@ module sync_fifo #(
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] value;
+    (* keep *) logic entry_rst;
+
+    (* keep *) always_ff @(posedge clk) begin
+      entry_rst <= rst_next;
+    end
 
     clock_gate u_gate (
       .clk_in(clk),
-      .enable((in_valid & slot_open[i]) | rst),
+      .enable((in_valid & slot_open[i]) | entry_rst),
       .test_enable(test_mode),
       .clk_out(entry_clk)
     );

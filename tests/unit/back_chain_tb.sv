@@ -12,7 +12,12 @@ module back_chain_tb #(
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic rst_next = 1'b1;
   logic test_mode = 1'b0;
+
+  always @(posedge clk) begin
+    rst <= rst_next;
+  end
 
   always #0.5 clk = ~clk;
 
@@ -196,7 +201,7 @@ module back_chain_tb #(
 
   initial begin
     repeat (8) @(posedge clk);
-    rst <= 1'b0;
+    rst_next <= 1'b0;
     fork
       begin
         wait (word_index == counts[5]);

@@ -8,7 +8,12 @@ module classify_tb;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic rst_next = 1'b1;
   logic test_mode = 1'b0;
+
+  always @(posedge clk) begin
+    rst <= rst_next;
+  end
 
   always #0.5 clk = ~clk;
 
@@ -202,7 +207,7 @@ module classify_tb;
 
   initial begin
     repeat (8) @(posedge clk);
-    rst <= 1'b0;
+    rst_next <= 1'b0;
     fork
       begin
         wait (lane_count[0] == counts[2] & lane_count[1] == counts[2] & lane_count[2] == counts[3]);

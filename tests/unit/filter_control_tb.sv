@@ -6,8 +6,13 @@ module filter_control_tb;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic rst_next = 1'b1;
 
   always #0.4545 clk = !clk;
+
+  always @(posedge clk) begin
+    rst <= rst_next;
+  end
 
   // vectors
   logic [207:0] cases [CASES];
@@ -52,6 +57,7 @@ module filter_control_tb;
   filter_window u_window (
     .clk               (clk),
     .rst               (rst),
+    .rst_next          (rst_next),
     .test_mode         (1'b0),
     .rec_we            (rec_we),
     .rec_index         (rec_index),
@@ -213,7 +219,7 @@ module filter_control_tb;
     filter_cfg = '0;
     filter_side = '0;
     repeat (6) @(negedge clk);
-    rst = 1'b0;
+    rst_next = 1'b0;
     repeat (2) @(negedge clk);
 
     for (int n = 0; n < CASES; n++) begin

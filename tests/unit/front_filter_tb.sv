@@ -11,7 +11,12 @@ module front_filter_tb;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic rst_next = 1'b1;
   logic test_mode = 1'b0;
+
+  always @(posedge clk) begin
+    rst <= rst_next;
+  end
 
   always #0.5 clk = !clk;
 
@@ -34,6 +39,7 @@ module front_filter_tb;
 
   // DUT ports
   logic                   rec_s_valid = 1'b0;
+  logic                   rec_pending = 1'b0;
   logic [39:0]            rec_s_data = '0;
   logic                   rec_s_ready;
   logic                   side_s_valid = 1'b0;
@@ -85,7 +91,8 @@ module front_filter_tb;
   logic [1:0][3:0][9:0]   chroma_line_data;
 
   region_control u_region_control (
-    .clk (clk), .rst (rst), .test_mode (test_mode),
+    .clk (clk), .rst (rst), .rst_next (rst_next), .test_mode (test_mode),
+    .rec_pin_valid (rec_pending),
     .rec_s_valid (rec_s_valid), .rec_s_data (rec_s_data), .rec_s_ready (rec_s_ready),
     .side_s_valid (side_s_valid), .side_s_data (side_s_data), .side_s_ready (side_s_ready),
     .links_open (links_open), .sweep_busy (1'b0),
@@ -109,7 +116,7 @@ module front_filter_tb;
   );
 
   filter_window u_filter_window (
-    .clk (clk), .rst (rst), .test_mode (test_mode),
+    .clk (clk), .rst (rst), .rst_next (rst_next), .test_mode (test_mode),
     .rec_we (rec_we), .rec_index (rec_index), .rec_data (rec_data),
     .strip_we (strip_we), .strip_index (strip_index), .strip_data (strip_data),
     .top_we (top_we), .top_plane (top_plane), .top_row (top_row), .top_data (top_data),
@@ -172,9 +179,10 @@ module front_filter_tb;
     end
   end
 
-  // sources
+  // sources, with the link's pin stage modelled as busy for the whole rec stream
   initial begin
     wait (!rst && links_open);
+    rec_pending = 1'b1;
     for (int w = 0; w < 96 * region_total; w++) begin
       if (gaps != 0 && ($urandom % 5) == 0) begin
         @(negedge clk);
@@ -188,6 +196,7 @@ module front_filter_tb;
     end
     @(negedge clk);
     rec_s_valid = 1'b0;
+    rec_pending = 1'b0;
   end
 
   initial begin
@@ -283,7 +292,7 @@ module front_filter_tb;
 
     repeat (8) @(posedge clk);
     @(negedge clk);
-    rst = 1'b0;
+    rst_next = 1'b0;
 
     fork
       wait (copied == region_total);

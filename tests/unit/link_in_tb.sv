@@ -35,6 +35,7 @@ module link_in_tb;
     .rec_s_valid  (out_valid[0]),
     .rec_s_data   (out_data[0]),
     .rec_s_ready  (out_ready[0]),
+    .rec_pin_valid (rec_pin_valid),
     .side_s_valid (out_valid[2]),
     .side_s_data  (side_out),
     .side_s_ready (out_ready[2]),
@@ -44,6 +45,20 @@ module link_in_tb;
   );
 
   assign out_data[2] = {8'd0, side_out};
+
+  // The rec core stage fills only from a word held in the pin stage the cycle before,
+  // which region_control relies on to open its root gate a cycle ahead.
+  logic rec_pin_valid;
+  logic rec_pin_before = 1'b0;
+  logic rec_core_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (out_valid[0] && !rec_core_before && !rec_pin_before) begin
+      fail("rec word in the core stage with no word in the pin stage the cycle before");
+    end
+    rec_pin_before <= rec_pin_valid;
+    rec_core_before <= out_valid[0];
+  end
 
   int errors = 0;
   int sent [3];

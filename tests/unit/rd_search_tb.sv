@@ -10,7 +10,12 @@ module rd_search_tb #(
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic rst_next = 1'b1;
   logic test_mode = 1'b0;
+
+  always @(posedge clk) begin
+    rst <= rst_next;
+  end
 
   always #0.5 clk = ~clk;
 
@@ -256,7 +261,7 @@ module rd_search_tb #(
 
   initial begin
     repeat (8) @(posedge clk);
-    rst <= 1'b0;
+    rst_next <= 1'b0;
     fork
       begin
         wait ((word_index == counts[1]) & (signature_index == counts[0]));

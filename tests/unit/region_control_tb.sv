@@ -14,7 +14,12 @@ module region_control_tb;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic rst_next = 1'b1;
   logic test_mode = 1'b0;
+
+  always @(posedge clk) begin
+    rst <= rst_next;
+  end
 
   always #0.5 clk = !clk;
 
@@ -40,6 +45,7 @@ module region_control_tb;
 
   // DUT ports
   logic                   rec_s_valid = 1'b0;
+  logic                   rec_pending = 1'b0;
   logic [39:0]            rec_s_data = '0;
   logic                   rec_s_ready;
   logic                   side_s_valid = 1'b0;
@@ -88,7 +94,8 @@ module region_control_tb;
   logic [2:0][127:0]      dbk_row_rd;
 
   region_control dut (
-    .clk (clk), .rst (rst), .test_mode (test_mode),
+    .clk (clk), .rst (rst), .rst_next (rst_next), .test_mode (test_mode),
+    .rec_pin_valid (rec_pending),
     .rec_s_valid (rec_s_valid), .rec_s_data (rec_s_data), .rec_s_ready (rec_s_ready),
     .side_s_valid (side_s_valid), .side_s_data (side_s_data), .side_s_ready (side_s_ready),
     .links_open (links_open), .sweep_busy (sweep_busy),
@@ -327,7 +334,8 @@ module region_control_tb;
       fail("links open before the sweep ended and the settings came");
   end
 
-  // rec and side sources
+  // rec and side sources. The link's pin stage is modelled as busy for the whole rec
+  // stream, which opens the root gate ahead of every word as the real link does.
   logic rec_first_word = 1'b0;
   int   first_offers = 0;
   task automatic random_gap();
@@ -343,6 +351,7 @@ module region_control_tb;
 
   initial begin
     @(posedge links_open);
+    rec_pending = 1'b1;
     for (int n = 0; n < region_total; n++) begin
       int p;
       int x;
@@ -372,6 +381,7 @@ module region_control_tb;
     end
     @(negedge clk);
     rec_s_valid = 1'b0;
+    rec_pending = 1'b0;
   end
 
   int side_words_sent = 0;
@@ -817,7 +827,7 @@ module region_control_tb;
 
     repeat (8) @(posedge clk);
     @(negedge clk);
-    rst = 1'b0;
+    rst_next = 1'b0;
 
     fork
       begin

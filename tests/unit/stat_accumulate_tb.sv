@@ -6,7 +6,12 @@ module stat_accumulate_tb;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic rst_next = 1'b1;
   logic test_mode = 1'b0;
+
+  always @(posedge clk) begin
+    rst <= rst_next;
+  end
 
   always #0.5 clk = ~clk;
 
@@ -173,16 +178,16 @@ module stat_accumulate_tb;
   end
 
   task automatic apply_reset();
-    rst <= 1'b1;
+    rst_next <= 1'b1;
     repeat (8) @(posedge clk);
-    rst <= 1'b0;
+    rst_next <= 1'b0;
   endtask
 
   initial begin
     int timeout;
     timeout = slow ? 200000 : 100000;
     repeat (8) @(posedge clk);
-    rst <= 1'b0;
+    rst_next <= 1'b0;
     fork
       begin
         if (reset_mid) begin
