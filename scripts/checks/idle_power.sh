@@ -37,34 +37,71 @@ module power_top;
 endmodule
 TOP
 
-  verilator --binary --timing --trace-saif --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --top-module power_top --x-assign unique --x-initial unique -j 4 -CFLAGS -O1 \
+  # The power analysis reads back the pins of the cells only, so the netlist's wires and the
+  # wires inside the cell models stay out of the dump.
+  {
+    echo '`verilator_config'
+    grep -n '^ *wire ' "$NETLIST" | cut -d: -f1 | line_ranges "$NETLIST"
+    for model in $MODELS; do
+      grep -n '^ *wire _[0-9]*_;' "$model" | cut -d: -f1 | line_ranges "$model"
+    done
+  } >"$out/trace.vlt"
+
+  # At this size the DFG optimizer takes a third of the Verilator run and optimized C++ doubles the
+  # compile, while the model itself runs for minutes only, so both are left out. Most instances
+  # of the netlist are named with a leading underscore, which Verilator leaves out of the dump
+  # unless told, and their pins would then get estimated rather than simulated activity.
+  start=$SECONDS
+  timeout "${BUILD_LIMIT:-40m}" verilator --cc --exe --main --timing --trace-saif --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style --top-module power_top --x-assign unique --x-initial unique -fno-dfg --trace-underscore \
     --output-split 20000 --output-split-cfuncs 1000 \
-    --Mdir "$out/obj" -o power_sim "$out/power_top.sv" tb/hacksaw_dbf_tb.sv "$NETLIST" $MODELS \
-    >"$out/build.log" 2>&1 || fail "the simulation did not build, see $out/build.log"
+    --Mdir "$out/obj" -o power_sim "$out/trace.vlt" "$out/power_top.sv" tb/hacksaw_dbf_tb.sv "$NETLIST" $MODELS \
+    >"$out/build.log" 2>&1 || fail "the simulation did not verilate, see $out/build.log"
+  echo "verilated in $((SECONDS - start)) s"
+  start=$SECONDS
+  timeout "${BUILD_LIMIT:-40m}" make -C "$out/obj" -f Vpower_top.mk -j 4 OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 \
+    OBJCACHE= >>"$out/build.log" 2>&1 || fail "the simulation did not compile, see $out/build.log"
+  echo "compiled in $((SECONDS - start)) s"
 
   # A whole run first, for the bench's verdict and the window figures
-  "$out/obj/power_sim" +test=workload +verilator+seed+1 >"$out/run.log" 2>&1
+  start=$SECONDS
+  timeout "${RUN_LIMIT:-20m}" "$out/obj/power_sim" +test=workload +verilator+seed+1 >"$out/run.log" 2>&1
   grep -q '^BENCH PASS' "$out/run.log" || fail "the workload fails on the netlist, see $out/run.log"
   workload_start=$(figure workload_start_ns)
   workload_end=$(figure workload_end_ns)
   idle_start=$(figure idle_start_ns)
   idle_end=$(figure idle_end_ns)
   [ -n "$idle_end" ] && [ -n "$workload_end" ] || fail "the run printed no window figures"
-  echo "workload $workload_start to $workload_end ns, idle $idle_start to $idle_end ns"
+  echo "workload $workload_start to $workload_end ns, idle $idle_start to $idle_end ns, run in $((SECONDS - start)) s"
 
   # Verilator counts toggles from the start of a run, so each window is the difference
   # of two runs stopped at its ends.
+  start=$SECONDS
+  rm -f "$out"/to_*.saif
+  pids=()
   for stop in $workload_start $workload_end $idle_start $idle_end; do
-    "$out/obj/power_sim" +test=workload +verilator+seed+1 +stop_ps=$((stop * 1000)) +saif="$out/to_$stop.saif" \
-      >"$out/to_$stop.log" 2>&1 &
+    timeout "${RUN_LIMIT:-20m}" "$out/obj/power_sim" +test=workload +verilator+seed+1 +stop_ps=$((stop * 1000)) \
+      +saif="$out/to_$stop.saif" >"$out/to_$stop.log" 2>&1 &
+    pids+=($!)
   done
-  wait
+  for pid in "${pids[@]}"; do
+    wait "$pid" || fail "a run that dumps activity failed, see $out/to_*.log"
+  done
+  echo "activity dumped in $((SECONDS - start)) s"
   python3 "$here/saif_window.py" "$out/to_$workload_start.saif" "$out/to_$workload_end.saif" "$out/workload.saif" ||
     fail "no workload window"
   python3 "$here/saif_window.py" "$out/to_$idle_start.saif" "$out/to_$idle_end.saif" "$out/idle.saif" ||
     fail "no idle window"
   rm -f "$out"/to_*.saif
+}
+
+# tracing_off lines for a file, from its line numbers in rising order
+line_ranges() {
+  awk -v file="*$(basename "$1")" '
+    function print_range() { printf "tracing_off -file \"%s\" -lines %d-%d\n", file, first, last }
+    $1 != last + 1 { if (first) print_range(); first = $1 }
+    { last = $1 }
+    END { if (first) print_range() }'
 }
 
 figure() {
@@ -79,11 +116,13 @@ else
   simulate
 fi
 
+start=$SECONDS
 for window in workload idle; do
   WINDOW=$window SAIF="$out/$window.saif" SCOPE=power_top/bench/dut \
-    openroad -no_init -threads 2 -exit "$here/idle_power.tcl" >"$out/$window.log" 2>&1 &
+    timeout "${RUN_LIMIT:-20m}" openroad -no_init -threads 2 -exit "$here/idle_power.tcl" >"$out/$window.log" 2>&1 &
 done
 wait
+echo "power reported in $((SECONDS - start)) s"
 workload=$(awk '$1 == "POWER" && $2 == "workload" {print $3}' "$out/workload.log")
 idle=$(awk '$1 == "POWER" && $2 == "idle" {print $3}' "$out/idle.log")
 [ -n "$workload" ] && [ -n "$idle" ] || fail "no power figure, see $out/workload.log and $out/idle.log"
