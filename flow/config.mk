@@ -69,6 +69,7 @@ export HOLD_SLACK_MARGIN = 10
 export CONSTRAINTS_SDC = $(SDC_FILE)
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt.tcl
 # Repair at global route takes hours at this size while setup is far off, so
 # the routed database carries the repair of the tree stage.
 export SKIP_INCREMENTAL_REPAIR = 1
