@@ -81,13 +81,14 @@ foreach {west east} $row_names {
 }
 set row_end $x
 
-# Deblocked rows along the north edge, east of where the pre-filter row ends, the pair
-# facing each other and the third facing east towards the classifier. Where the two
-# SRAM rows overlapped in x (run 09), horizontal routes had only a 58 um band with
-# M2 and M4, and global routing overflowed all along it.
+# Deblocked rows along the north edge, east of where the pre-filter row ends. The
+# first faces west, where dbk_out writes it, the second faces it across a channel,
+# and the third faces east towards the search. Where the two SRAM rows overlapped
+# in x (run 09), horizontal routes had only a 58 um band with M2 and M4; with the
+# first row facing east into the channel (run 10), its write data crossed it on M6.
 set top [expr {$core_top - $row_height}]
 set left [expr {$row_end + 12.0}]
-sram u_row_store.u_dbk_row_0 fakeram_256x128 $left $top MY
+sram u_row_store.u_dbk_row_0 fakeram_256x128 $left $top R0
 set mouth [expr {$left + $row_width}]
 sram u_row_store.u_dbk_row_1 fakeram_256x128 [expr {$mouth + $row_channel}] $top R0
 sram u_row_store.u_dbk_row_2 fakeram_256x128 [expr {$mouth + $row_channel + $row_width}] $top MY
