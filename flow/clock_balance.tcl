@@ -55,6 +55,11 @@ proc leaf_driver {net_name} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
+      # Buffers in front of a clock gate would toggle while the gate is shut, so a
+      # gated leaf is delayed behind its gate instead.
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        return NULL
+      }
       foreach pin {CLK A} {
         set input [$driver findITerm $pin]
         if {$input ne "NULL"} {
@@ -85,9 +90,9 @@ proc delay_driver {input count} {
   }
 }
 
-# A leaf net that also feeds further tree cells is split: the group's sinks move
-# to a buffer of their own, sized by their number, with the rest of the delay in
-# front of it.
+# A leaf net that is driven by a clock gate or also feeds further tree cells is
+# split: the group's sinks move to a buffer of their own, sized by their number,
+# with the rest of the delay in front of it.
 proc delay_sinks {net_name loads count} {
   set block [ord::get_db_block]
   set net [sta::sta_to_db_net [get_nets $net_name]]
