@@ -96,7 +96,15 @@ proc delay_driver {input count} {
 proc delay_sinks {net_name loads count} {
   set block [ord::get_db_block]
   set net [sta::sta_to_db_net [get_nets $net_name]]
+  # An SRAM clock pin loads a buffer like fifty flops (25 fF): a BUFx2 there
+  # overshot by up to 150 ps in run 11.
   set size [expr {[llength $loads] <= 4 ? 2 : [llength $loads] <= 12 ? 4 : 8}]
+  foreach load $loads {
+    if {[string match fake* [get_property [get_cells -of_objects [get_pins $load]] ref_name]]} {
+      set size 8
+      set count [expr {$count - 1}]
+    }
+  }
   set master [[ord::get_db] findMaster [expr {$size == 2 ? "BUFx2_ASAP7_75t_L" : $size == 4 ? "BUFx4_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]]
   incr ::balance_index
   set buffer [odb::dbInst_create $block $master "clock_balance_$::balance_index"]
