@@ -678,6 +678,9 @@ and ``shift`` (both 1).
   - writes the bottom areas' row 15 (chroma row 7) to the deblocked-row store;
   - serves ``rd_search``'s signature reads and writes on ``u_dbk_row_2``.
 
+  The registered luma row select is kept in three copies, one for each group of
+  seven columns of the row port, because one copy drove 210 multiplexer bits.
+
   The output window is free again when the dbk link, both classifier streams and
   the store writes have taken all they need from it.
 
@@ -687,7 +690,9 @@ and ``shift`` (both 1).
   and forms class and residual for lanes 0 and 1 (the two samples of a luma pair)
   and lane 2 (chroma, address ``{comp, class[5:0]}``). The FIFOs are deep enough
   that the luma lanes never wait for the chroma originals of the same area, which
-  follow the luma originals on the link.
+  follow the luma originals on the link. The two original FIFOs (64 and 16
+  entries) read through a one-hot pointer beside the binary one, so their read
+  is an AND-OR of the entries rather than a binary multiplexer.
 
   ``stat_accumulate`` keeps two banks; after reset it sweeps all ten SRAMs to zero
   (``sweep_busy``). Each lane issues its read in cycle ``t``, adds in cycle

@@ -527,7 +527,6 @@ module dbk_out
   logic [4:0]       luma_stream_index;
   logic             luma_link_request;
   logic [4:0]       luma_link_index;
-  logic [20:1]      luma_select;
   logic             luma_fetch;
   logic [20:0][9:0] luma_port_row;
   logic             chroma_stream_request;
@@ -542,14 +541,6 @@ module dbk_out
   logic [11:0][9:0] chroma_port_row;
 
   always_ff @(posedge control_clk) begin
-    if (luma_stream_request | luma_link_request) begin
-      for (int r = 1; r <= 20; r++) begin
-        if (luma_stream_request)
-          luma_select[r] <= luma_stream_index == 5'(r);
-        else
-          luma_select[r] <= luma_link_index == 5'(r);
-      end
-    end
     if (chroma_stream_request | chroma_link_request) begin
       for (int r = 1; r <= 11; r++) begin
         if (chroma_stream_request) begin
@@ -598,12 +589,37 @@ module dbk_out
   logic [1:0][20:0][9:0] luma_half_next;
   logic [1:0][11:0][9:0] chroma_half_next;
 
-  always_comb begin
-    luma_half_next = '0;
-    for (int r = 1; r <= 10; r++) begin
-      luma_half_next[0] = luma_half_next[0] | ({210{luma_select[r]}} & luma_ext[r]);
-      luma_half_next[1] = luma_half_next[1] | ({210{luma_select[r + 10]}} & luma_ext[r + 10]);
+  // A luma row select reaches 210 multiplexer bits, so every group of seven columns
+  // takes its own copy of the selects.
+  for (genvar g = 0; g < 3; g++) begin : g_luma_port
+    logic [20:1]          select;
+    logic [1:0][6:0][9:0] half_next;
+
+    (* keep *)
+    always_ff @(posedge control_clk) begin
+      if (luma_stream_request | luma_link_request) begin
+        for (int r = 1; r <= 20; r++) begin
+          if (luma_stream_request)
+            select[r] <= luma_stream_index == 5'(r);
+          else
+            select[r] <= luma_link_index == 5'(r);
+        end
+      end
     end
+
+    always_comb begin
+      half_next = '0;
+      for (int r = 1; r <= 10; r++) begin
+        half_next[0] = half_next[0] | ({70{select[r]}} & luma_ext[r][7 * g +: 7]);
+        half_next[1] = half_next[1] | ({70{select[r + 10]}} & luma_ext[r + 10][7 * g +: 7]);
+      end
+    end
+
+    assign luma_half_next[0][7 * g +: 7] = half_next[0];
+    assign luma_half_next[1][7 * g +: 7] = half_next[1];
+  end
+
+  always_comb begin
     chroma_half_next = '0;
     for (int r = 1; r <= 11; r++) begin
       chroma_half_next[0] = chroma_half_next[0] | ({120{cb_select[r]}} & cb_ext[r]);

@@ -17,9 +17,13 @@ module sync_fifo #(
 
   localparam int DEPTH = 2 ** ADDR_BITS;
 
+  // A binary read pointer drives the whole read mux from a few flops. Deeper than four entries
+  // we read through a one-hot pointer instead, so each select bit drives one entry and only an
+  // OR tree sits between the pointer and out_data.
+  localparam bit ONE_HOT_READ = ADDR_BITS > 2;
+
   logic [ADDR_BITS-1:0] write_ptr;
   logic [ADDR_BITS-1:0] write_ptr_next;
-  logic [ADDR_BITS-1:0] read_ptr;
   logic [ADDR_BITS:0]   count;
   logic [ADDR_BITS:0]   count_next;
   logic                 push;
@@ -63,16 +67,12 @@ module sync_fifo #(
   always_ff @(posedge control_clk) begin
     if (rst) begin
       write_ptr <= '0;
-      read_ptr <= '0;
       count <= '0;
       in_ready <= 1'b0;
       out_valid <= 1'b0;
       slot_open <= '0;
     end else begin
       write_ptr <= write_ptr_next;
-      if (pop) begin
-        read_ptr <= read_ptr + 1'b1;
-      end
       count <= count_next;
       in_ready <= count_next != DEPTH[ADDR_BITS:0];
       out_valid <= count_next != '0;
@@ -106,6 +106,36 @@ module sync_fifo #(
     assign entries[i] = value;
   end
 
-  assign out_data = entries[read_ptr];
+  // read port
+  if (ONE_HOT_READ) begin : g_one_hot_read
+    logic [DEPTH-1:0] read_select;
+
+    always_ff @(posedge control_clk) begin
+      if (rst) begin
+        read_select <= DEPTH'(1);
+      end else if (pop) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
+    end
+
+    always_comb begin
+      out_data = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        out_data = out_data | ({WIDTH{read_select[i]}} & entries[i]);
+      end
+    end
+  end else begin : g_binary_read
+    logic [ADDR_BITS-1:0] read_ptr;
+
+    always_ff @(posedge control_clk) begin
+      if (rst) begin
+        read_ptr <= '0;
+      end else if (pop) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+    end
+
+    assign out_data = entries[read_ptr];
+  end
 
 endmodule
