@@ -1,5 +1,5 @@
-Floorplan and global routing congestion (runs 09 and 10)
-========================================================
+Floorplan and global routing congestion (runs 09 to 11)
+=======================================================
 
 Run 08 never finished global routing, with the overflow in a band west of the
 statistics columns. Runs 09 and 10 look for the cause at global routing of the
@@ -88,4 +88,54 @@ The SRAM pins now sit at their target (663.5 ps, 44 ps ahead of the flops'
 707.5 ps), and all core sinks span 104 ps, against 80. The flops later than the
 target were late before balancing and are left as built.
 
-Not run here: detailed routing, and the probe's full 30 iterations.
+Run 11: RTL of 8d444d4, timing-driven placement
+-----------------------------------------------
+
+Run 11 is the flow of commit ebadd30 (first deblocked row facing west, 10% reserve
+on M4 and M6 at global routing) on the RTL of commit 8d444d4 (kept reset copies
+at the gates, the rate-cost and root-gate fixes), placed timing-driven.
+Synthesis gave 149,416 cells with 36,444 flops, placed at 54.7% of the core.
+
+Setup at SS with ideal clocks, before repair::
+
+  wns max -264.11
+  tns max -8961.64
+  u_classify -> u_classify             n=  24 wns= -264.1  u_luma_store.read_ptr[0] -> luma_original[0]
+  u_dbk_out -> u_dbk_out               n=  26 wns= -103.1  luma_select[11] -> luma_half[404]
+  u_region_control -> u_region_control n= 100 wns=  -92.7  copy_pending -> u_side_store.bottom_side[83]
+
+The reset fan-out paths of run 09 are gone. The worst path is the 64-entry FIFO
+read of classify's luma originals (a 6-bit pointer fanned out to a 64:1
+multiplexer of 40 bits), and the second the row port's luma select, which drove
+210 multiplexer bits a bit; commit c17449f changes both after this run.
+
+The tree balanced the flops to 663 to 693 ps (1% to 99%; 627 to 742 ps min to
+max) with 11,711 buffers, but the SRAM gate copies that got a BUFx2 of their own
+behind the gate overshot to 794 ps against a target of 627 ps, since an SRAM
+clock pin loads 25 fF. All core sinks span 172 ps at SS with placement
+parasitics. Commit 5d42a9b (``flow/clock_balance.tcl``) now gives those a
+BUFx8; not yet run. Setup repair stopped at its bound at -134.1 ps (149
+endpoints); hold repair inserted 30,882 buffers (+4.7% area) and left -105.8 ps
+at a scan input of the luma FIFO entries. Afterwards, with propagated clocks::
+
+  wns max -122.04
+  tns max -7951.26
+  u_org_buffer.out_valid -> u_luma_store.g_entry[27].u_gate.u_icg/ENA   -122.0
+  rst_q_filter_control -> u_filter_control.u_control_gate.u_icg/ENA      -107.3
+
+Both are gate enables: the FIFO entry gates decode the input valid in the same
+cycle, and filter_control's gate still takes its unit's single reset flop.
+
+Global routing of the placement (probe, three iterations) read 8,949 tracks
+over, 7,200 of them at x 200 to 240 um under the deblocked rows: turning the
+first row to face west did not lower it (run 10 timing-driven: 6,078). The nets
+there are flat (no unit names) and run from x 160 to 240 um; they were not
+traced further.
+
+Global routing of the tree database (with 11,711 balancing and 30,882 hold
+buffers) did not finish. The probe still overflowed after its three iterations and went on to drop the clock nets'
+non-default rules (GRT-0273) and iterate again, and the flow's own global
+routing stage was in its seventh extra iteration, about five minutes each, when
+both were stopped. No overflow figure was printed for the tree database.
+
+Not run here: detailed routing.

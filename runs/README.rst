@@ -17,13 +17,17 @@ without taps and fill; logic cells leave out buffers and inverters.
    "06", "clock tree trials on run 05's placement, before repair", "a7760fe", "n/a", "n/a", "not measured", "n/a", "not run", "153,981 + 6,453 balancing buffers", "not recorded"
    "07", "make final, stopped in setup repair after the tree", "61938a0", "-311 placed; -235 after the tree, repair stopped", "-116.6 placed; -57.1", "not reached", "not reached", "not run", "145,261 synthesized; 170,114 instances placed", "46,300 (cells + SRAMs), 57% of the core"
    "08", "make final from the CI placement, global routing not converging", "5be90bc", "-524 placed; -165 after the tree", "-40.4 placed; -31.5", "-134.7 before hold repair; -100.9 after 25,043 hold buffers", "39,174 tracks in 10,701 gcells after 5 extra iterations", "not run", "36,119 flops; 6,549 balancing and 25,043 hold buffers", "55.7% of the core placed"
+   "09", "make cts, statistics columns at the east edge, not timing-driven", "4e5f3b7 RTL, 2eaef06 columns", "-430 placed; -209 after the tree", "-85.0 placed; -17.8", "-127.8 after 28,666 hold buffers", "231,210 tracks (placement, 3 iterations)", "not run", "148,417 synthesized; 11,075 balancing buffers", "56.6% of the core placed"
+   "10", "placement, deblocked rows clear of the pre-filter row", "2eaef06", "-423 (not timing-driven); -371 (timing-driven)", "-234.8; -7.6", "not measured", "97,848 tracks; 24,464 with 10% reserve on M4, M6; 6,078 timing-driven", "not run", "148,417 synthesized", "56.3% of the core placed"
+   "11", "make cts and global routing, timing-driven placement", "ebadd30 flow, 8d444d4 RTL", "-264 placed; -122 after the tree and repair", "-9.0 placed; -8.0", "-105.8 after 30,882 hold buffers", "8,949 tracks (placement, 3 iterations); the tree database did not finish", "not run", "149,416 synthesized; 36,444 flops; 11,711 balancing buffers", "54.7% of the core placed"
 
 Records: ``01_first_synthesis.rst``, ``02_outline.rst`` (runs 02 and 03),
 ``03_rtl_timing.rst`` (runs 04 and 05), ``04_clock_tree.rst`` (run 06),
-``05_first_full_run.rst`` (run 07), ``06_gated_tree.rst`` (run 08). Run 07's timing after the tree is with
+``05_first_full_run.rst`` (run 07), ``06_gated_tree.rst`` (run 08),
+``07_floorplan_congestion.rst`` (runs 09 to 11). Run 07's timing after the tree is with
 propagated clocks.
 
-The picture of run 08 after the tree is ``cts_08.png`` and that of run 05 is
+The pictures after the tree are ``cts_11.png`` (run 11) and ``cts_08.png`` (run 08), and that of run 05 is
 ``placed_05.png`` (cells coloured by unit: window blue, filter control cyan,
 region control green, dbk_out red, classify orange, statistics brown, search
 purple, parameter output pink, links olive, SRAMs grey).
