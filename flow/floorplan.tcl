@@ -81,18 +81,19 @@ foreach {west east} $row_names {
 }
 set row_end $x
 
-# Deblocked rows along the north edge, east of where the pre-filter row ends. The
-# first faces west, where dbk_out writes it, the second faces it across a channel,
-# and the third faces east towards the search. Where the two SRAM rows overlapped
-# in x (run 09), horizontal routes had only a 58 um band with M2 and M4; with the
-# first row facing east into the channel (run 10), its write data crossed it on M6.
-set top [expr {$core_top - $row_height}]
-set left [expr {$row_end + 12.0}]
-sram u_row_store.u_dbk_row_0 fakeram_256x128 $left $top R0
-set mouth [expr {$left + $row_width}]
-sram u_row_store.u_dbk_row_1 fakeram_256x128 [expr {$mouth + $row_channel}] $top R0
-sram u_row_store.u_dbk_row_2 fakeram_256x128 [expr {$mouth + $row_channel + $row_width}] $top MY
-soft_blockage $mouth [expr {$top - 4.0}] [expr {$mouth + $row_channel}] [expr {$top + 8.0}]
+# Deblocked rows continue the pre-filter row along the south edge. The first faces the
+# last pre-filter SRAM across a channel, the second stands back to back with it, and the
+# third faces the second. Standing in the north band (runs 09 to 11), they left only M6
+# for the east-west traffic over them, and global routing overflowed there.
+set left [expr {$row_end + $row_channel}]
+sram u_row_store.u_dbk_row_0 fakeram_256x128 $left $core_bottom R0
+soft_blockage $row_end [expr {$core_bottom + $row_height - 8.0}] \
+  $left [expr {$core_bottom + $row_height + 4.0}]
+set mouth [expr {$left + 2 * $row_width}]
+sram u_row_store.u_dbk_row_1 fakeram_256x128 [expr {$left + $row_width}] $core_bottom MY
+sram u_row_store.u_dbk_row_2 fakeram_256x128 [expr {$mouth + $row_channel}] $core_bottom R0
+soft_blockage $mouth [expr {$core_bottom + $row_height - 8.0}] \
+  [expr {$mouth + $row_channel}] [expr {$core_bottom + $row_height + 4.0}]
 
 # Statistics in two columns of five flush with the north-east corner of the core, lane 0
 # west and lane 1 east of the loop channel, chroma at the bottom. At the east edge no

@@ -54,8 +54,8 @@ spread {rst_n clk} north [expr {0.5 * $die_width - 0.48}] [expr {0.5 * $die_widt
 set par [concat par_valid [bus par_data 64] par_ready]
 spread $par north [expr {$die_width - 92.0}] [expr {$die_width - 42.0}]
 
-# South edge, east of the pre-filter SRAM row: test ports, then the register port
+# South edge, east of the row SRAMs: test ports, then the register port
 set test [concat test_mode scan_en [bus scan_in 16] [bus scan_out 16]]
-spread $test south [expr {0.70 * $die_width}] [expr {0.76 * $die_width}]
+spread $test south [expr {0.735 * $die_width}] [expr {0.77 * $die_width}]
 set register [concat reg_clk reg_rst_n reg_req reg_write [bus reg_addr 8] [bus reg_wdata 32] reg_ack [bus reg_rdata 32]]
 spread $register south [expr {0.78 * $die_width}] [expr {$die_width - 6.0}]

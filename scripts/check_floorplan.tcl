@@ -113,29 +113,24 @@ set complete [expr {[dict get $kinds fakeram_256x128] == 12 && [dict get $kinds 
 result macros [expr {$legal && $complete}] \
   [expr {$legal && $complete ? "12 row and 10 statistics SRAMs, fixed, R0 or MY, on grid, inside the core, no overlap" : [join [concat [list "[dict get $kinds fakeram_256x128] row and [dict get $kinds fakeregfile_128x64] statistics SRAMs"] $notes] "; "]}]
 
-# Macro arrangement: pre-filter row flush south, deblocked rows flush north around the
-# middle and clear of the pre-filter row in x, statistics east of the middle, and every
-# pin edge facing at least 8 um of room. Two SRAM rows that overlap in x leave
-# horizontal routes only the band between them, which overflowed in global routing.
+# Macro arrangement: every row SRAM flush south, the deblocked rows east of the
+# pre-filter row, statistics east of the middle, and every pin edge facing at least
+# 8 um of room. SRAMs standing in the north band (or two rows overlapping in x) leave
+# east-west routes only M6 over them, which overflowed in global routing.
 set edge_tolerance 0.3
 set wrong {}
 set pre_right 0.0
 set dbk_left 1e9
-set dbk_centres {}
 foreach inst $macros {
   set name [$inst getName]
   if {[string match u_row_store.u_pre_* $name]} {
     set pre_right [expr {max($pre_right, [um [[$inst getBBox] xMax]])}]
   } elseif {[string match u_row_store.u_dbk_row_* $name]} {
     set dbk_left [expr {min($dbk_left, [um [[$inst getBBox] xMin]])}]
-    lappend dbk_centres [expr {([um [[$inst getBBox] xMin]] + [um [[$inst getBBox] xMax]]) / 2.0}]
   }
 }
-if {$dbk_left < $pre_right + 8.0} {
-  lappend wrong "the deblocked rows start at x $dbk_left um, within 8 um of the pre-filter row's end at $pre_right um"
-}
-if {[llength $dbk_centres] && abs([tcl::mathop::+ {*}$dbk_centres] / [llength $dbk_centres] - $core_middle) > 0.2 * $core_width} {
-  lappend wrong "the deblocked rows are not centred near the middle"
+if {$dbk_left < $pre_right} {
+  lappend wrong "the deblocked rows start at x $dbk_left um, west of the pre-filter row's end at $pre_right um"
 }
 foreach inst $macros {
   set name [$inst getName]
@@ -147,8 +142,8 @@ foreach inst $macros {
   if {[string match u_row_store.u_pre_* $name] && $bottom - $core_bottom > $edge_tolerance} {
     lappend wrong "$name is not on the south edge"
   }
-  if {[string match u_row_store.u_dbk_row_* $name] && $core_top - $top > $edge_tolerance} {
-    lappend wrong "$name is not on the north edge"
+  if {[string match u_row_store.u_dbk_row_* $name] && $bottom - $core_bottom > $edge_tolerance} {
+    lappend wrong "$name is not on the south edge"
   }
   if {[string match u_stat_accumulate.* $name] && $left < $core_middle} {
     lappend wrong "$name is not in the eastern half"
@@ -171,7 +166,7 @@ foreach inst $macros {
   }
 }
 result arrangement [expr {[llength $wrong] == 0}] \
-  [expr {[llength $wrong] ? [join $wrong "; "] : "rows south and north, apart in x, statistics east, every pin edge facing a channel"}]
+  [expr {[llength $wrong] ? [join $wrong "; "] : "row SRAMs south, deblocked rows east of the pre-filter row, statistics east, every pin edge facing a channel"}]
 
 # Keep-outs: no cell within the row halo of a macro, and a soft blockage at the mouth of
 # every channel between facing pin edges
