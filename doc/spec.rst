@@ -523,10 +523,15 @@ and ``shift`` (both 1).
   ahead that covers a non-empty pipeline, staged writes, the statistics sweep,
   the reset exit and any open crossing handshake.
   Each domain's synchronized reset is ORed into every gate enable. In the
-  front end, classify, rd_search and the FIFOs each gate ORs in its own kept copy
+  front end (filter_control included), classify, rd_search and the FIFOs each gate ORs in its own kept copy
   of the unit's reset flop, loaded from the same synchronizer output in the same
   cycle, because one reset flop fanned out to every gate of a unit missed the
-  gates' early clock by up to 232 ps. Every enable comes from flops, through at most a three-input AND or OR, because a gate sees
+  gates' early clock by up to 232 ps. In a FIFO deeper than four entries the
+  entry gates take kept copies of the write valid, each serving at most eight
+  gates, loaded a cycle ahead from the producer's next-state logic (the org
+  buffer's next valid and the splitter's next mode in classify), because the
+  valid itself fanned out to 64 gates missed their clock by 122 ps after the
+  tree. Every enable comes from flops, through at most a three-input AND or OR, because a gate sees
   the clock one branch ahead of the flops that compute its enable. The
   synchronizers, the reset synchronizers, the link input registers and each
   unit's activity flops stay ungated. Each statistics bank has its own gate on its ``rclk`` and ``wclk``,
@@ -754,8 +759,8 @@ and ``shift`` (both 1).
   77,200 um2, so the core is 361.58 x 225.99 um at 1.6:1, in a 363.744 x
   228.15 um die, with the long edges north and south. Macros, pins and the power
   grid are placed by the scripts in ``flow/`` from the data flow: pre-filter SRAMs
-  along the south edge in pin-facing pairs, deblocked-row SRAMs at the north edge
-  just east of where the pre-filter row ends, statistics SRAMs in two columns
+  along the south edge in pin-facing pairs, the deblocked-row SRAMs continuing
+  that row eastwards in the same pairing, statistics SRAMs in two columns
   flush with the north-east corner with their loops in the channel, the search
   and parameter output west of those columns, the register bank south-east, and
   the dbk pins on the east edge below the columns.
@@ -767,7 +772,12 @@ and ``shift`` (both 1).
   the width, across dbk_out's buses. Global routing of that placement overflowed
   by 231,210 tracks; with no two SRAM rows overlapping in x and the columns at
   the edge it overflowed by 97,848, and by 24,464 once the router keeps 10%
-  instead of 25% of M4 and M6 in reserve (runs 09 and 10).
+  instead of 25% of M4 and M6 in reserve (runs 09 and 10). At the north edge the
+  deblocked rows still stood across the north band, and dbk_out spread to both
+  sides of them: 1,158 nets crossed them on M6 and global routing overflowed by
+  8,949 tracks there (run 11). The plan put these SRAMs at the north edge; they
+  now continue the pre-filter row along the south edge, so that no SRAM stands
+  in the way of the east-west traffic, and the test pins move east of them.
 
 12.5 Power grid
   VDD and VSS run on M1 and M2 rails, M5 and M6 straps (M5 also over the SRAMs to

@@ -62,6 +62,7 @@ module classify
 
   // input buffers
   logic             org_valid;
+  logic             org_valid_next;
   logic [39:0]      org_word;
   logic             org_pop;
   logic             desc_valid;
@@ -83,6 +84,7 @@ module classify
     .in_ready(org_s_ready),
     .in_data(org_s_data),
     .out_valid(org_valid),
+    .out_valid_next(org_valid_next),
     .out_ready(org_pop),
     .out_data(org_word)
   );
@@ -96,6 +98,7 @@ module classify
     .in_ready(area_desc_ready),
     .in_data(area_desc),
     .out_valid(desc_valid),
+    .out_valid_next(),
     .out_ready(desc_pop),
     .out_data(desc_head)
   );
@@ -109,6 +112,7 @@ module classify
     .in_ready(lp_ready),
     .in_data({lp_ctu_last, lp_outside, lp_patch}),
     .out_valid(pair_valid),
+    .out_valid_next(),
     .out_ready(pair_pop),
     .out_data(pair_entry)
   );
@@ -122,6 +126,7 @@ module classify
     .in_ready(cp_ready),
     .in_data({cp_ctu_last, cp_comp, cp_outside, cp_patch}),
     .out_valid(chroma_valid),
+    .out_valid_next(),
     .out_ready(chroma_pop),
     .out_data(chroma_entry)
   );
@@ -144,6 +149,10 @@ module classify
   logic             area_end;
   logic [1:0]       chroma_samples_last;
   logic [3:0]       chroma_width_sum;
+  logic             luma_mode_next;
+  logic             chroma_mode_next;
+  logic             luma_push_next;
+  logic             chroma_push_next;
 
   assign chroma_width_sum = desc_head.chroma_width + 4'd3;
   assign desc_pop = desc_valid & ~split_active;
@@ -213,6 +222,23 @@ module classify
     end
   end
 
+  // Pushes into the stores one cycle ahead, for the stores' entry gates. They follow the
+  // splitter registers and the org buffer's valid, and must be kept in step with both.
+  always_comb begin
+    luma_mode_next = split_active & ~split_chroma;
+    chroma_mode_next = split_active & split_chroma;
+    if (desc_pop) begin
+      luma_mode_next = 1'b1;
+      chroma_mode_next = 1'b0;
+    end else if (org_pop & area_end) begin
+      luma_mode_next = 1'b0;
+      chroma_mode_next = ~split_chroma;
+    end
+  end
+
+  assign luma_push_next = luma_mode_next & org_valid_next;
+  assign chroma_push_next = chroma_mode_next & org_valid_next;
+
   // Original stores. The chroma lane needs the first chroma original of an area in the cycle that the
   // area starts, and on the link it sits behind all 64 luma words of a normal area, of which the luma
   // lanes have used none yet, so the luma store holds 64 words. The chroma store holds 16 words: the
@@ -232,9 +258,11 @@ module classify
     .rst_next(rst_next),
     .test_mode(test_mode),
     .in_valid(luma_push),
+    .in_valid_next(luma_push_next),
     .in_ready(luma_store_ready),
     .in_data(org_word),
     .out_valid(luma_org_valid),
+    .out_valid_next(),
     .out_ready(luma_org_pop),
     .out_data(luma_org_word)
   );
@@ -245,9 +273,11 @@ module classify
     .rst_next(rst_next),
     .test_mode(test_mode),
     .in_valid(chroma_push),
+    .in_valid_next(chroma_push_next),
     .in_ready(chroma_store_ready),
     .in_data({chroma_samples_last, org_word}),
     .out_valid(chroma_org_valid),
+    .out_valid_next(),
     .out_ready(chroma_org_pop),
     .out_data(chroma_org_entry)
   );

@@ -10,6 +10,7 @@ module filter_control
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   rst_next,
   input  logic                   test_mode,
 
   // region handshake
@@ -54,7 +55,13 @@ module filter_control
   logic control_enable;
   logic control_clock;
 
-  assign control_enable = filter_start | control_active | rst;
+  (* keep *) logic control_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    control_rst <= rst_next;
+  end
+
+  assign control_enable = filter_start | control_active | control_rst;
 
   clock_gate u_control_gate (
     .clk_in      (clk),
@@ -180,9 +187,15 @@ module filter_control
     logic [7:0] chroma_alpha_q;
     logic [4:0] chroma_beta_q;
 
+    (* keep *) logic entry_rst;
+
+    (* keep *) always_ff @(posedge clk) begin
+      entry_rst <= rst_next;
+    end
+
     clock_gate u_entry_gate (
       .clk_in      (clk),
-      .enable      (segment_write[j] | rst),
+      .enable      (segment_write[j] | entry_rst),
       .test_enable (test_mode),
       .clk_out     (entry_clock)
     );

@@ -349,6 +349,7 @@ module hacksaw_dbf
   filter_control u_filter_control (
     .clk               (clk),
     .rst               (rst_q_filter_control),
+    .rst_next          (rst),
     .test_mode         (test_mode),
     .filter_start      (filter_start),
     .filter_region     (filter_region),

@@ -124,6 +124,7 @@ module rd_search
     .in_ready(ctu_desc_ready),
     .in_data(ctu_desc),
     .out_valid(desc_valid),
+    .out_valid_next(),
     .out_ready(desc_pop),
     .out_data(desc_head)
   );

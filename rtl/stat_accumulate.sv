@@ -60,6 +60,7 @@ module stat_accumulate (
       .in_ready(lane_ready[l]),
       .in_data({lane_ctu_last[l], lane_resid[l], lane_class[l]}),
       .out_valid(head_valid[l]),
+      .out_valid_next(),
       .out_ready(head_pop[l]),
       .out_data(head_entry[l])
     );

@@ -8,9 +8,11 @@ module sync_fifo #(
   input  logic             rst_next,
   input  logic             test_mode,
   input  logic             in_valid,
+  input  logic             in_valid_next = 1'b0,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
+  output logic             out_valid_next,
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data
 );
@@ -21,6 +23,12 @@ module sync_fifo #(
   // we read through a one-hot pointer instead, so each select bit drives one entry and only an
   // OR tree sits between the pointer and out_data.
   localparam bit ONE_HOT_READ = ADDR_BITS > 2;
+
+  // In the same deep FIFOs the entry gates take kept copies of in_valid, each serving
+  // eight entries, instead of in_valid itself. The producer must then drive in_valid_next
+  // with the value that in_valid will have in the next cycle.
+  localparam bit EARLY_VALID = ADDR_BITS > 2;
+  localparam int GATES_PER_COPY = 8;
 
   logic [ADDR_BITS-1:0] write_ptr;
   logic [ADDR_BITS-1:0] write_ptr_next;
@@ -34,6 +42,7 @@ module sync_fifo #(
   assign push = in_valid & in_ready;
   assign pop = out_valid & out_ready;
   assign write_ptr_next = write_ptr + ADDR_BITS'(push);
+  assign out_valid_next = ~rst & (count_next != '0);
 
   always_comb begin
     count_next = count;
@@ -42,6 +51,26 @@ module sync_fifo #(
     end else if (pop & ~push) begin
       count_next = count - 1'b1;
     end
+  end
+
+  // in_valid for the gates, the top copy for the control gate
+  localparam int COPIES = EARLY_VALID ? DEPTH / GATES_PER_COPY : 1;
+
+  logic [COPIES-1:0] entry_valid;
+  logic              control_valid;
+
+  if (EARLY_VALID) begin : g_valid_copies
+    (* keep *) logic [COPIES:0] copies;
+
+    (* keep *) always_ff @(posedge clk) begin
+      copies <= {(COPIES + 1){in_valid_next}};
+    end
+
+    assign entry_valid = copies[COPIES-1:0];
+    assign control_valid = copies[COPIES];
+  end else begin : g_valid_direct
+    assign entry_valid = in_valid;
+    assign control_valid = in_valid;
   end
 
   // Pointers and flags change only on a push or a pop, so their gate follows the two
@@ -57,7 +86,7 @@ module sync_fifo #(
 
   clock_gate u_control_gate (
     .clk_in(clk),
-    .enable(in_valid | out_valid | control_rst),
+    .enable(control_valid | out_valid | control_rst),
     .test_enable(test_mode),
     .clk_out(control_clk)
   );
@@ -94,7 +123,7 @@ module sync_fifo #(
 
     clock_gate u_gate (
       .clk_in(clk),
-      .enable((in_valid & slot_open[i]) | entry_rst),
+      .enable((entry_valid[i / GATES_PER_COPY] & slot_open[i]) | entry_rst),
       .test_enable(test_mode),
       .clk_out(entry_clk)
     );

@@ -85,6 +85,7 @@ module filter_control_tb;
   filter_control u_control (
     .clk               (clk),
     .rst               (rst),
+    .rst_next          (rst_next),
     .test_mode         (1'b0),
     .filter_start      (filter_start),
     .filter_region     (filter_region),

@@ -128,7 +128,7 @@ module front_filter_tb;
   );
 
   filter_control u_filter_control (
-    .clk (clk), .rst (rst), .test_mode (test_mode),
+    .clk (clk), .rst (rst), .rst_next (rst_next), .test_mode (test_mode),
     .filter_start (filter_start), .filter_region (filter_region), .filter_cfg (filter_cfg),
     .filter_side (filter_side), .filter_done (filter_done),
     .luma (luma), .cb (cb), .cr (cr),
