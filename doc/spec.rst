@@ -526,12 +526,13 @@ and ``shift`` (both 1).
   front end (filter_control included), classify, rd_search and the FIFOs each gate ORs in its own kept copy
   of the unit's reset flop, loaded from the same synchronizer output in the same
   cycle, because one reset flop fanned out to every gate of a unit missed the
-  gates' early clock by up to 232 ps. In a FIFO deeper than four entries the
-  entry gates take kept copies of the write valid, each serving at most eight
-  gates, loaded a cycle ahead from the producer's next-state logic (the org
-  buffer's next valid and the splitter's next mode in classify), because the
-  valid itself fanned out to 64 gates missed their clock by 122 ps after the
-  tree. Every enable comes from flops, through at most a three-input AND or OR, because a gate sees
+  gates' early clock by up to 232 ps. In a FIFO deeper than four entries each
+  entry gate ANDs its own bit of a one-hot write pointer with a kept copy of the
+  push, each copy serving at most eight gates and loaded a cycle ahead from the
+  producer's next valid (the org buffer's next valid and the splitter's next mode
+  in classify) and the FIFO's next ready. The valid fanned out to 64 gates missed
+  their clock by 122 ps after the tree (run 11), and a ready decoded into every
+  entry missed setup by 117 ps (run 12). Every enable comes from flops, through at most a three-input AND or OR, because a gate sees
   the clock one branch ahead of the flops that compute its enable. The
   synchronizers, the reset synchronizers, the link input registers and each
   unit's activity flops stay ungated. Each statistics bank has its own gate on its ``rclk`` and ``wclk``,
@@ -696,8 +697,8 @@ and ``shift`` (both 1).
   and lane 2 (chroma, address ``{comp, class[5:0]}``). The FIFOs are deep enough
   that the luma lanes never wait for the chroma originals of the same area, which
   follow the luma originals on the link. The two original FIFOs (64 and 16
-  entries) read through a one-hot pointer beside the binary one, so their read
-  is an AND-OR of the entries rather than a binary multiplexer.
+  entries) write and read through one-hot pointers, so their read is an AND-OR
+  of the entries rather than a binary multiplexer.
 
   ``stat_accumulate`` keeps two banks; after reset it sweeps all ten SRAMs to zero
   (``sweep_busy``). Each lane issues its read in cycle ``t``, adds in cycle

@@ -337,12 +337,20 @@ module rd_search
   logic [2:0] left_magnitude;
   logic       left_negative;
 
+  // The class select is decoded a stage early, so the offset read is an AND-OR of the
+  // file head rather than a compare per offset.
+  logic [15:0] left_select;
+
+  always_ff @(posedge unit_clk) begin
+    for (int i = 0; i < 16; i++) begin
+      left_select[i] <= token_class[2][3:0] == 4'(i);
+    end
+  end
+
   always_comb begin
     left_offset = '0;
     for (int i = 0; i < 16; i++) begin
-      if (token_class[3][3:0] == 4'(i)) begin
-        left_offset = left_head[i * 4 +: 4];
-      end
+      left_offset = left_offset | ({4{left_select[i]}} & left_head[i * 4 +: 4]);
     end
   end
 

@@ -24,24 +24,22 @@ module sync_fifo #(
   // OR tree sits between the pointer and out_data.
   localparam bit ONE_HOT_READ = ADDR_BITS > 2;
 
-  // In the same deep FIFOs the entry gates take kept copies of in_valid, each serving
-  // eight entries, instead of in_valid itself. The producer must then drive in_valid_next
-  // with the value that in_valid will have in the next cycle.
+  // In the same deep FIFOs the entry gates take kept copies of push, each serving eight
+  // entries, and a one-hot write pointer. The producer must then drive in_valid_next with
+  // the value that in_valid will have in the next cycle.
   localparam bit EARLY_VALID = ADDR_BITS > 2;
   localparam int GATES_PER_COPY = 8;
 
-  logic [ADDR_BITS-1:0] write_ptr;
-  logic [ADDR_BITS-1:0] write_ptr_next;
-  logic [ADDR_BITS:0]   count;
-  logic [ADDR_BITS:0]   count_next;
-  logic                 push;
-  logic                 pop;
-  logic [DEPTH-1:0]     slot_open;
+  logic [ADDR_BITS:0] count;
+  logic [ADDR_BITS:0] count_next;
+  logic               push;
+  logic               pop;
+  logic               ready_next;
+  logic [DEPTH-1:0]   write_open;
   logic [DEPTH-1:0][WIDTH-1:0] entries;
 
   assign push = in_valid & in_ready;
   assign pop = out_valid & out_ready;
-  assign write_ptr_next = write_ptr + ADDR_BITS'(push);
   assign out_valid_next = ~rst & (count_next != '0);
 
   always_comb begin
@@ -53,29 +51,11 @@ module sync_fifo #(
     end
   end
 
-  // in_valid for the gates, the top copy for the control gate
-  localparam int COPIES = EARLY_VALID ? DEPTH / GATES_PER_COPY : 1;
-
-  logic [COPIES-1:0] entry_valid;
-  logic              control_valid;
-
-  if (EARLY_VALID) begin : g_valid_copies
-    (* keep *) logic [COPIES:0] copies;
-
-    (* keep *) always_ff @(posedge clk) begin
-      copies <= {(COPIES + 1){in_valid_next}};
-    end
-
-    assign entry_valid = copies[COPIES-1:0];
-    assign control_valid = copies[COPIES];
-  end else begin : g_valid_direct
-    assign entry_valid = in_valid;
-    assign control_valid = in_valid;
-  end
-
   // Pointers and flags change only on a push or a pop, so their gate follows the two
   // valids. After a reset the ready rises in the cycle after the first offered word.
   logic control_clk;
+  logic control_enable;
+  logic control_valid;
   (* keep *) logic control_rst;
 
   // Each gate takes its own copy of the reset, loaded in step with rst, so the reset
@@ -84,31 +64,77 @@ module sync_fifo #(
     control_rst <= rst_next;
   end
 
+  assign control_enable = control_valid | out_valid | control_rst;
+
   clock_gate u_control_gate (
     .clk_in(clk),
-    .enable(control_valid | out_valid | control_rst),
+    .enable(control_enable),
     .test_enable(test_mode),
     .clk_out(control_clk)
   );
 
-  // slot_open[i] is in_ready with the write pointer at i, so an entry gate needs only
-  // in_valid beside it.
   always_ff @(posedge control_clk) begin
     if (rst) begin
-      write_ptr <= '0;
       count <= '0;
       in_ready <= 1'b0;
       out_valid <= 1'b0;
-      slot_open <= '0;
     end else begin
-      write_ptr <= write_ptr_next;
       count <= count_next;
       in_ready <= count_next != DEPTH[ADDR_BITS:0];
       out_valid <= count_next != '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        slot_open[i] <= (count_next != DEPTH[ADDR_BITS:0]) & (write_ptr_next == i[ADDR_BITS-1:0]);
+    end
+  end
+
+  // in_ready as it will be in the next cycle
+  assign ready_next = control_enable ? ~control_rst & (count_next != DEPTH[ADDR_BITS:0]) : in_ready;
+
+  // write select
+  if (EARLY_VALID) begin : g_one_hot_write
+    localparam int COPIES = DEPTH / GATES_PER_COPY;
+
+    // The kept copies carry push a cycle ahead, with the ready already in them, so the pop
+    // path ends at these few flops instead of at a select flop for every entry.
+    (* keep *) logic [COPIES-1:0] push_copies;
+    logic [DEPTH-1:0] write_select;
+
+    (* keep *) always_ff @(posedge clk) begin
+      push_copies <= {COPIES{in_valid_next & ready_next}};
+      control_valid <= in_valid_next;
+    end
+
+    always_ff @(posedge control_clk) begin
+      if (rst) begin
+        write_select <= DEPTH'(1);
+      end else if (push) begin
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
     end
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_open
+      assign write_open[i] = push_copies[i / GATES_PER_COPY] & write_select[i];
+    end
+  end else begin : g_binary_write
+    logic [ADDR_BITS-1:0] write_ptr;
+    logic [ADDR_BITS-1:0] write_ptr_next;
+    logic [DEPTH-1:0]     slot_open;
+
+    assign control_valid = in_valid;
+    assign write_ptr_next = write_ptr + ADDR_BITS'(push);
+
+    // slot_open[i] is in_ready with the write pointer at i
+    always_ff @(posedge control_clk) begin
+      if (rst) begin
+        write_ptr <= '0;
+        slot_open <= '0;
+      end else begin
+        write_ptr <= write_ptr_next;
+        for (int i = 0; i < DEPTH; i++) begin
+          slot_open[i] <= (count_next != DEPTH[ADDR_BITS:0]) & (write_ptr_next == i[ADDR_BITS-1:0]);
+        end
+      end
+    end
+
+    assign write_open = {DEPTH{in_valid}} & slot_open;
   end
 
   // storage
@@ -123,7 +149,7 @@ module sync_fifo #(
 
     clock_gate u_gate (
       .clk_in(clk),
-      .enable((entry_valid[i / GATES_PER_COPY] & slot_open[i]) | entry_rst),
+      .enable(write_open[i] | entry_rst),
       .test_enable(test_mode),
       .clk_out(entry_clk)
     );
