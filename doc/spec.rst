@@ -532,7 +532,10 @@ and ``shift`` (both 1).
   producer's next valid (the org buffer's next valid and the splitter's next mode
   in classify) and the FIFO's next ready. The valid fanned out to 64 gates missed
   their clock by 122 ps after the tree (run 11), and a ready decoded into every
-  entry missed setup by 117 ps (run 12). Every enable comes from flops, through at most a three-input AND or OR, because a gate sees
+  entry missed setup by 117 ps (run 12). Where one flop enables many, as
+  region_control's load_valid (about 150 work registers) and the five flops
+  behind its walker's start, kept copies loaded with the flop's exact next value
+  share the load, each serving about 30 flops. Every enable comes from flops, through at most a three-input AND or OR, because a gate sees
   the clock one branch ahead of the flops that compute its enable. The
   synchronizers, the reset synchronizers, the link input registers and each
   unit's activity flops stay ungated. Each statistics bank has its own gate on its ``rclk`` and ``wclk``,

@@ -294,6 +294,7 @@ module region_control
 
   // region start and picture settings
   logic start_fire;
+  logic walk_start;
   logic take_fire;
   logic filter_fire;
   logic copy_fire;
@@ -333,7 +334,7 @@ module region_control
       walk_luma_offset <= 4'd8;
       walk_chroma_word <= '1;
       walk_chroma_offset <= 4'd9;
-    end else if (start_fire) begin
+    end else if (walk_start) begin
       next_first <= 1'b0;
       if (!walk_ctu_bottom) begin
         walk_y <= walk_y + 9'd1;
@@ -433,6 +434,34 @@ module region_control
   assign load_valid_next = start_fire | (load_valid & !filter_fire);
   assign window_free_next = !(filter_fire | (filtering & !filter_done)) & !(filter_done | (copy_pending & !copy_fire));
 
+  // The walker forms its own start from kept copies of the five flops behind
+  // start_fire, each loaded with its flop's next value, because start_fire also
+  // selects the descriptor registers.
+  (* keep *) logic walk_load_valid;
+  (* keep *) logic walk_area_valid;
+  (* keep *) logic walk_ctu_valid;
+  (* keep *) logic walk_next_first;
+  (* keep *) logic walk_take_done;
+
+  (* keep *) always_ff @(posedge root_clock) begin
+    if (rst) begin
+      walk_load_valid <= 1'b0;
+      walk_area_valid <= 1'b0;
+      walk_ctu_valid <= 1'b0;
+      walk_next_first <= 1'b1;
+      walk_take_done <= 1'b0;
+    end else begin
+      walk_load_valid <= load_valid_next;
+      walk_area_valid <= start_fire | (area_desc_valid & !area_desc_ready);
+      walk_ctu_valid <= start_fire ? walk_region.ctu_first : ctu_desc_valid & !ctu_desc_ready;
+      walk_next_first <= start_fire ? walk_ctu_bottom & walk_last_col & walk_last_row : next_first;
+      walk_take_done <= (take_ack & take_wait) | (take_done & !start_fire);
+    end
+  end
+
+  assign walk_start = !walk_load_valid && !walk_area_valid && !walk_ctu_valid &&
+                      (!walk_next_first || walk_take_done);
+
   // The store of the filtered region starts on filter_done and never waits, so it
   // reads the strip and rows 16..19 out of the window before the next region's rec
   // words reach them. Strip word k is read 4 + k cycles after filter_done and rec word
@@ -504,12 +533,14 @@ module region_control
 
   // filter start, filter done and the copy to dbk_out
   logic load_finished;
+  logic fire_ready;
 
   assign load_finished = !load_req && !load_busy && !pipe_busy;
   // The window writes a rec word one edge after rec_we, so the start waits for rec_we
   // to drop and the filter never reads a sample before its last rec word is in.
-  assign filter_fire = load_valid && rec_count == 7'd96 && side_count == 3'd4 && load_finished &&
-                       !rec_we && !filtering && !copy_pending && !store_req && !store_busy;
+  assign fire_ready = rec_count == 7'd96 && side_count == 3'd4 && load_finished && !rec_we &&
+                      !filtering && !copy_pending && !store_req && !store_busy;
+  assign filter_fire = load_valid && fire_ready;
   assign copy_fire = copy_pending && area_ready;
 
   // fire_armed is set once the loading region has all its words, a cycle ahead of any
@@ -569,23 +600,44 @@ module region_control
     .clk_out     (work_clock)
   );
 
-  always_ff @(posedge work_clock) begin
-    if (rst) begin
-      filter_region <= '0;
-      filter_cfg <= '0;
-      work_luma_word <= '0;
-      work_luma_offset <= '0;
-      work_chroma_word <= '0;
-      work_chroma_offset <= '0;
-    end else if (filter_fire) begin
-      filter_region <= load_region;
-      filter_cfg <= load_cfg;
-      work_luma_word <= load_luma_word;
-      work_luma_offset <= load_luma_offset;
-      work_chroma_word <= load_chroma_word;
-      work_chroma_offset <= load_chroma_offset;
+  // The work registers load on filter_fire, which takes load_valid into some 150
+  // multiplexer selects. Each of five slices gets its own kept copy of load_valid,
+  // loaded with the same next value, and forms its own fire from it.
+  localparam int WORK_BITS = $bits(region_t) + $bits(cfg_t) + 27;
+  localparam int WORK_SLICES = 5;
+
+  logic [WORK_BITS-1:0] work_next;
+  logic [WORK_BITS-1:0] work_q;
+
+  assign work_next = {load_region, load_cfg, load_luma_word, load_luma_offset, load_chroma_word,
+                      load_chroma_offset};
+
+  for (genvar k = 0; k < WORK_SLICES; k++) begin : g_work_slice
+    localparam int LOW = k * WORK_BITS / WORK_SLICES;
+    localparam int WIDTH = (k + 1) * WORK_BITS / WORK_SLICES - LOW;
+
+    (* keep *) logic  slice_valid;
+    logic [WIDTH-1:0] slice_q;
+
+    (* keep *) always_ff @(posedge root_clock) begin
+      if (rst)
+        slice_valid <= 1'b0;
+      else
+        slice_valid <= load_valid_next;
     end
+
+    always_ff @(posedge work_clock) begin
+      if (rst)
+        slice_q <= '0;
+      else if (slice_valid && fire_ready)
+        slice_q <= work_next[LOW +: WIDTH];
+    end
+
+    assign work_q[LOW +: WIDTH] = slice_q;
   end
+
+  assign {filter_region, filter_cfg, work_luma_word, work_luma_offset, work_chroma_word,
+          work_chroma_offset} = work_q;
 
   // the copy happens before the next filter_start, so the filter's copies serve it
   assign area_region = filter_region;
