@@ -84,6 +84,18 @@ clock buffers above the gates among them. Run 08 read 22.0%; the 10,860
 balancing buffers of the ungated branches and the tree above the gates toggle in
 idle too.
 
+The other own checks on run 12's tree database (``make check-slvt check-gating
+check-utilization check-skew check-clock_slew``, placement parasitics)::
+
+  CHECK slvt PASS 4.91 25
+  CHECK gating PASS 98.12 90
+  CHECK utilization FAIL 59.73 53+-3.0
+  CHECK skew FAIL 166.9 80        (143.1 ps at FF)
+  CHECK clock_slew PASS 280.8 320.0
+
+Utilization rises from 54.3% placed to 59.7% with the 10,860 balancing and
+28,852 hold buffers.
+
 Runs 13 and 14: placement of the later RTL
 ------------------------------------------
 
