@@ -77,6 +77,22 @@ clock port, so no pessimism is removed.
 Global routing of the tree database converged: no overflow after the extra
 iterations, 2,900,311 um of wire, 27 minutes in the router and 50 in the stage.
 
+Detailed routing at 12 threads did not finish. Pin access took about 20 minutes,
+and the first iteration then grew to 49 GB on this 48 GB machine, where the
+kernel's out-of-memory killer stopped it 52 minutes in, at 60% of the first
+iteration with 69,683 violations counted so far::
+
+  Completing 10% with 0 violations.        memory = 23357.55 (MB)
+  Completing 20% with 32742 violations.    memory = 39881.16 (MB)
+  Completing 50% with 66549 violations.    memory = 44167.33 (MB)
+  Completing 60% with 69683 violations.    memory = 46480.53 (MB)
+  Command terminated by signal 9
+  Peak memory: 48980596KB
+
+The router's memory grows with its thread count, so the next attempt runs with
+fewer threads; a run at 7 threads was started to read its memory at the same
+points.
+
 The idle power check (``make check-idle_power``) on run 12's tree netlist, with
 placement parasitics, read 25.25% against 15: 25.8 mW of standard-cell power in
 the workload and 6.5 mW idle, of which 5.5 mW is in combinational cells, the

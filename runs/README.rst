@@ -20,7 +20,7 @@ without taps and fill; logic cells leave out buffers and inverters.
    "09", "make cts, statistics columns at the east edge, not timing-driven", "4e5f3b7 RTL, 2eaef06 columns", "-430 placed; -209 after the tree", "-85.0 placed; -17.8", "-127.8 after 28,666 hold buffers", "231,210 tracks (placement, 3 iterations)", "not run", "148,417 synthesized; 11,075 balancing buffers", "56.6% of the core placed"
    "10", "placement, deblocked rows clear of the pre-filter row", "2eaef06", "-423 (not timing-driven); -371 (timing-driven)", "-234.8; -7.6", "not measured", "97,848 tracks; 24,464 with 10% reserve on M4, M6; 6,078 timing-driven", "not run", "148,417 synthesized", "56.3% of the core placed"
    "11", "make cts and global routing, timing-driven placement", "ebadd30 flow, 8d444d4 RTL", "-264 placed; -122 after the tree and repair", "-9.0 placed; -8.0", "-105.8 after 30,882 hold buffers", "8,949 tracks (placement, 3 iterations); the tree database did not finish", "not run", "149,416 synthesized; 36,444 flops; 11,711 balancing buffers", "54.7% of the core placed"
-   "12", "make cts, global routing converged, detailed routing started", "5a74a7d (RTL of c17449f)", "-117 placed; -106.5 after the tree and repair", "-14.4 placed; -17.1", "-64.6 after 28,852 hold buffers (flow); -140.5 at FF alone", "144 tracks (placement, 3 iterations); 0 on the tree database", "not run", "144,560 synthesized; 36,554 flops; 10,860 balancing buffers", "54.3% of the core placed"
+   "12", "make cts and global routing (converged); detailed routing stopped out of memory at 60% of its first iteration", "5a74a7d (RTL of c17449f)", "-117 placed; -106.5 after the tree and repair", "-14.4 placed; -17.1", "-64.6 after 28,852 hold buffers (flow); -140.5 at FF alone", "144 tracks (placement, 3 iterations); 0 on the tree database", "not run", "144,560 synthesized; 36,554 flops; 10,860 balancing buffers", "54.3% of the core placed"
    "13", "placement", "5a74a7d flow, b5baaf1 RTL", "-249.5", "-16.9", "not measured", "not measured", "not run", "not recorded", "not recorded"
    "14", "placement", "5a74a7d flow, 65a613d RTL", "-341.1", "-28.5", "not measured", "not measured", "not run", "not recorded", "not recorded"
 
