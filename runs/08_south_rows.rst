@@ -98,7 +98,21 @@ placement parasitics, read 25.25% against 15: 25.8 mW of standard-cell power in
 the workload and 6.5 mW idle, of which 5.5 mW is in combinational cells, the
 clock buffers above the gates among them. Run 08 read 22.0%; the 10,860
 balancing buffers of the ungated branches and the tree above the gates toggle in
-idle too.
+idle too. Splitting the idle window's power by cell (same activity file, TT)::
+
+  tree buffers on ungated nets   3,057 cells   4.409 mW
+  flops                         36,554 cells   1.021 mW
+  balancing buffers             10,855 cells   0.651 mW
+  logic                        122,553 cells   0.213 mW
+  clock gates                      350 cells   0.132 mW
+  tree buffers behind gates      4,786 cells   0.091 mW
+  hold buffers                  28,852 cells   0.004 mW
+
+Two thirds of the idle power is the BUFx12 tree that carries the clock to the 350
+gates and the ungated flops (synchronizers, link registers, activity flops and the
+kept reset copies), spread over the whole die. The ratio needs that part cut by
+more than half: smaller buffers above the gates, and fewer ungated sinks spread
+across the die.
 
 The other own checks on run 12's tree database (``make check-slvt check-gating
 check-utilization check-skew check-clock_slew``, placement parasitics)::
