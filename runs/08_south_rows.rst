@@ -2,7 +2,7 @@ Runs 12 to 14: every row SRAM on the south edge
 ================================================
 
 Run 11 overflowed in global routing by 8,949 tracks, 7,200 of them over the
-first deblocked row. Counting the nets in run 11's placement whose pins all lie
+first deblocked row. Counting the nets in run 11's placement (``scripts/probes/crossing_nets.tcl``) whose pins all lie
 north of the deblocked rows' bottom edge and on both sides of x = 212 um gave
 1,158 nets across the rows, and their named pins were mostly dbk_out's own (436
 west, 106 east) and the SRAMs of the second and third row (154). dbk_out had
@@ -98,7 +98,7 @@ placement parasitics, read 25.25% against 15: 25.8 mW of standard-cell power in
 the workload and 6.5 mW idle, of which 5.5 mW is in combinational cells, the
 clock buffers above the gates among them. Run 08 read 22.0%; the 10,860
 balancing buffers of the ungated branches and the tree above the gates toggle in
-idle too. Splitting the idle window's power by cell (same activity file, TT)::
+idle too. Splitting the idle window's power by cell (``scripts/probes/power_split.tcl``, same activity file, TT)::
 
   tree buffers on ungated nets   3,057 cells   4.409 mW
   flops                         36,554 cells   1.021 mW
