@@ -89,9 +89,11 @@ iteration with 69,683 violations counted so far::
   Command terminated by signal 9
   Peak memory: 48980596KB
 
-The router's memory grows with its thread count, so the next attempt runs with
-fewer threads; a run at 7 threads was started to read its memory at the same
-points.
+A second run at 7 threads read 22.2 GB at 10% of the first iteration (23.4 GB
+at 12 threads) and passed 39 GB nine and a half minutes in, before 20%, where
+it was stopped. The memory follows the routing, not the thread count: it jumps
+once violations appear, so fewer threads will not fit this database on the
+machine. Where the violations gather was not read.
 
 The idle power check (``make check-idle_power``) on run 12's tree netlist, with
 placement parasitics, read 25.25% against 15: 25.8 mW of standard-cell power in
