@@ -1,4 +1,4 @@
-Runs 12 to 14: every row SRAM on the south edge
+Runs 12 to 15: every row SRAM on the south edge
 ================================================
 
 Run 11 overflowed in global routing by 8,949 tracks, 7,200 of them over the
@@ -147,4 +147,35 @@ is small; they follow where the placer puts each unit, which changes from run to
 run as the netlist changes. The placed figure of the specification (-45 ps) is
 not met by any of the three.
 
-Not run here: detailed routing of runs 13 and 14, and the tree of run 14.
+Run 15: tree of the RTL of 3fed8b4
+----------------------------------
+
+Run 15 takes the RTL of commit 3fed8b4 (kept copies at the FIFO entry gates,
+filter_control's gates and region_control's load and walker start, one-hot
+FIFO write pointers) through the same flow to the tree. Synthesis gave 144,233
+cells. Placed at SS with ideal clocks::
+
+  wns max -162.93
+  tns max -5588.76
+  u_classify.u_chroma_store.out_valid -> u_classify.u_chroma_store.count[2]/D   -162.9 (64 endpoints)
+  u_dbk_out.region[8] -> u_dbk_out.u_luma_stream.buffer[213]/D                  -78.5
+  u_region_control.r_index[1] -> u_region_control.top_data[0]/D                 -75.3
+
+Balancing set the flops to 720.3 to 752.7 ps (1% to 99%) with 12,567 buffers,
+and the SRAM pins to 676.6 to 823.2 ps, again with late pre-filter SRAMs. Setup
+repair ended at -16.3 ps by its own measure, and hold repair inserted 29,014
+buffers and stopped at -73.5 ps. Read at SS alone with propagated clocks::
+
+  wns max -115.63
+  tns max -5228.66
+  par_ready -> u_param_out.busy_q/D                                             -115.6
+  u_region_control.r_index[2] -> u_region_control.top_data[0]/D                 -70.1
+  dbk_ready -> u_dbk_out.u_link.dbk_data[28]/D                                  -61.3 (41 endpoints)
+  org_valid -> u_link_in.u_org.out_data[35]/D                                   -50.9 (59 endpoints)
+  u_classify.u_luma_store.out_valid -> u_classify.luma_original[12]/D           -26.8
+
+Against run 12, TNS after the tree falls from -17.1 to -5.2 ns and the gate
+enable paths are gone. The worst paths now start at ready and valid inputs that
+enable many flops at once, and at region_control's top-row index.
+
+Not run here: detailed routing of runs 13 to 15, and the tree of runs 13 and 14.

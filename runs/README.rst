@@ -23,11 +23,12 @@ without taps and fill; logic cells leave out buffers and inverters.
    "12", "make cts and global routing (converged); detailed routing stopped out of memory at 60% of its first iteration", "5a74a7d (RTL of c17449f)", "-117 placed; -106.5 after the tree and repair", "-14.4 placed; -17.1", "-64.6 after 28,852 hold buffers (flow); -140.5 at FF alone", "144 tracks (placement, 3 iterations); 0 on the tree database", "not run", "144,560 synthesized; 36,554 flops; 10,860 balancing buffers", "54.3% of the core placed"
    "13", "placement", "5a74a7d flow, b5baaf1 RTL", "-249.5", "-16.9", "not measured", "not measured", "not run", "not recorded", "not recorded"
    "14", "placement", "5a74a7d flow, 65a613d RTL", "-341.1", "-28.5", "not measured", "not measured", "not run", "not recorded", "not recorded"
+   "15", "make cts", "5a74a7d flow, 3fed8b4 RTL", "-162.9 placed; -115.6 after the tree and repair", "-5.6 placed; -5.2", "-73.5 after 29,014 hold buffers (flow)", "not measured", "not run", "144,233 synthesized; 12,567 balancing buffers", "not recorded"
 
 Records: ``01_first_synthesis.rst``, ``02_outline.rst`` (runs 02 and 03),
 ``03_rtl_timing.rst`` (runs 04 and 05), ``04_clock_tree.rst`` (run 06),
 ``05_first_full_run.rst`` (run 07), ``06_gated_tree.rst`` (run 08),
-``07_floorplan_congestion.rst`` (runs 09 to 11), ``08_south_rows.rst`` (runs 12 to 14). Run 07's timing after the tree is with
+``07_floorplan_congestion.rst`` (runs 09 to 11), ``08_south_rows.rst`` (runs 12 to 15). Run 07's timing after the tree is with
 propagated clocks.
 
 The pictures after the tree are ``cts_12.png`` (run 12), ``cts_11.png`` (run 11) and ``cts_08.png`` (run 08), and that of run 05 is
