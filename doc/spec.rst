@@ -535,10 +535,14 @@ and ``shift`` (both 1).
   entry missed setup by 117 ps (run 12). Where one flop enables many, as
   region_control's load_valid (about 150 work registers) and the five flops
   behind its walker's start, kept copies loaded with the flop's exact next value
-  share the load, each serving about 30 flops. Every enable comes from flops, through at most a three-input AND or OR, because a gate sees
+  share the load, each serving about 30 flops. Each kept copy is a flop in its
+  own generate block, because synthesis merges equal bits of a kept vector (in
+  run 15 one push copy drove all 64 entry gates of a FIFO). Every enable comes from flops, through at most a three-input AND or OR, because a gate sees
   the clock one branch ahead of the flops that compute its enable. The
   synchronizers, the reset synchronizers, the link input registers and each
-  unit's activity flops stay ungated. Each statistics bank has its own gate on its ``rclk`` and ``wclk``,
+  unit's activity flops stay ungated, as do region_control's copies of the
+  last column and row, because the first settings after a reset can arrive
+  while its root gate is closed. Each statistics bank has its own gate on its ``rclk`` and ``wclk``,
   enabled by the bank's current user, and each row SRAM has its own gate on its
   chip enable.
 
@@ -593,6 +597,13 @@ and ``shift`` (both 1).
   gates keep reset copies (10.4) also take ``rst_next``, the synchronizer output
   from which their ``rst`` is loaded. The
   settings of a picture travel as ``cfg_t`` (package) with its data.
+
+  At the ports, an input pin reaches only a flop or one 2:1 level in front of
+  the flops that it loads. ``link_in``'s pin stage writes its two entries in
+  turn, and its ready counts a word in every cycle that ready was high, so
+  that ready never waits for the valid pin and the link still moves a word in
+  every cycle. ``par_ready`` reaches each flop of ``param_out`` through one gate
+  and at most one 2:1 multiplexer.
 
 11.3 Wrappers
   ``clock_gate (clk_in, enable, test_enable, clk_out)``: ``clk_out`` follows
@@ -689,6 +700,10 @@ and ``shift`` (both 1).
 
   The registered luma row select is kept in three copies, one for each group of
   seven columns of the row port, because one copy drove 210 multiplexer bits.
+  For the same reason ``first_row``, which selects the start rows, is kept in
+  15 copies, one for each seven luma columns of a row and one for each chroma
+  row. The dbk link's ready only chooses between two next states worked out
+  from flops, for its valid, its skid entry, the line load and the data flops.
 
   The output window is free again when the dbk link, both classifier streams and
   the store writes have taken all they need from it.
@@ -701,7 +716,11 @@ and ``shift`` (both 1).
   that the luma lanes never wait for the chroma originals of the same area, which
   follow the luma originals on the link. The two original FIFOs (64 and 16
   entries) write and read through one-hot pointers, so their read is an AND-OR
-  of the entries rather than a binary multiplexer.
+  of the entries rather than a binary multiplexer. Each reads through a
+  two-entry ring whose write toggles belong to the storage and whose read
+  toggles belong to the lane, so that no path makes a round trip between them
+  in one cycle. The ring adds a cycle of latency and passes two words in three
+  cycles, which is more than the lanes take.
 
   ``stat_accumulate`` keeps two banks; after reset it sweeps all ten SRAMs to zero
   (``sweep_busy``). Each lane issues its read in cycle ``t``, adds in cycle

@@ -173,7 +173,6 @@ module dbk_link_words (
   logic next_valid_next;
   logic line_valid_next;
   logic line_last_next;
-  logic skid_valid_next;
 
   always_comb begin
     next_valid_next = next_valid;
@@ -190,18 +189,23 @@ module dbk_link_words (
       line_valid_next = ~line_last;
       line_last_next = word + 3'd1 == last_word;
     end
-    skid_valid_next = skid_valid;
-    if (!dbk_valid || dbk_ready)
-      skid_valid_next = 1'b0;
-    else if (push)
-      skid_valid_next = 1'b1;
   end
+
+  // dbk_ready only picks between two outcomes worked out from flops: with the word taken
+  // the skid entry empties, and with it held the skid entry fills on a push.
+  logic skid_held_next;
+  logic line_load_taken;
+  logic line_load_held;
+
+  assign skid_held_next = dbk_valid & (skid_valid | push);
+  assign line_load_taken = next_valid_next & (~line_valid_next | line_last_next);
+  assign line_load_held = next_valid_next & (~line_valid_next | (~skid_held_next & line_last_next));
 
   always_ff @(posedge state_clk) begin
     if (rst)
       line_load <= 1'b0;
     else
-      line_load <= next_valid_next & (~line_valid_next | (~skid_valid_next & line_last_next));
+      line_load <= dbk_ready ? line_load_taken : line_load_held;
   end
 
   // line_last marks the line's last word. Every line has at least two words, so it is
@@ -285,11 +289,9 @@ module dbk_link_words (
     if (rst) begin
       dbk_valid <= 1'b0;
       skid_valid <= 1'b0;
-    end else if (!dbk_valid || dbk_ready) begin
-      dbk_valid <= skid_valid | push;
-      skid_valid <= 1'b0;
-    end else if (push) begin
-      skid_valid <= 1'b1;
+    end else begin
+      dbk_valid <= dbk_ready ? skid_valid | push : dbk_valid | skid_valid | push;
+      skid_valid <= dbk_ready ? 1'b0 : skid_held_next;
     end
   end
 
@@ -309,9 +311,14 @@ module dbk_link_words (
     .clk_out(output_clk)
   );
 
+  logic [39:0] fresh_data;
+  logic [39:0] held_data;
+
+  assign fresh_data = skid_valid ? skid_data : word_data;
+  assign held_data = dbk_valid ? dbk_data : fresh_data;
+
   always_ff @(posedge output_clk) begin
-    if (~dbk_valid | dbk_ready)
-      dbk_data <= skid_valid ? skid_data : word_data;
+    dbk_data <= dbk_ready ? fresh_data : held_data;
   end
 
   assign busy = load_active | fetch_issued | fetch_landing | next_valid | line_valid;

@@ -510,11 +510,37 @@ module dbk_out
   logic [2:0][11:0][9:0] cb_start_rows;
   logic [2:0][11:0][9:0] cr_start_rows;
 
+  // The row choice takes kept copies of first_row, loaded with region, one for each
+  // seven luma columns of a row and one for each chroma row, because the single flop
+  // drove 1,350 multiplexer bits. Each copy sits in a generate block of its own, since
+  // synthesis merges equal bits of a kept vector.
+  logic [2:0][2:0] luma_first_row;
+  logic [2:0]      cb_first_row;
+  logic [2:0]      cr_first_row;
+
+  for (genvar g = 0; g < 15; g++) begin : g_first_row_copy
+    (* keep *) logic first_row_copy;
+
+    (* keep *) always_ff @(posedge area_clk) begin
+      first_row_copy <= area_region.first_row;
+    end
+
+    if (g < 9) begin : g_luma
+      assign luma_first_row[g / 3][g % 3] = first_row_copy;
+    end else if (g < 12) begin : g_cb
+      assign cb_first_row[g - 9] = first_row_copy;
+    end else begin : g_cr
+      assign cr_first_row[g - 12] = first_row_copy;
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      luma_start_rows[i] = region.first_row ? luma_ext[i + 4] : luma_ext[i];
-      cb_start_rows[i] = region.first_row ? cb_ext[i + 3] : cb_ext[i];
-      cr_start_rows[i] = region.first_row ? cr_ext[i + 3] : cr_ext[i];
+      for (int c = 0; c < 21; c++) begin
+        luma_start_rows[i][c] = luma_first_row[i][c / 7] ? luma_ext[i + 4][c] : luma_ext[i][c];
+      end
+      cb_start_rows[i] = cb_first_row[i] ? cb_ext[i + 3] : cb_ext[i];
+      cr_start_rows[i] = cr_first_row[i] ? cr_ext[i + 3] : cr_ext[i];
     end
   end
 

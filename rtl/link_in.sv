@@ -2,6 +2,7 @@
 // Each link has two skid buffers in series. The first sits at the west pins and the
 // second is placed near the consumer, so that the consumer's ready only loads local
 // enables and the ready that crosses the die back to the pins comes from a register.
+// The pin stage writes its entries in turn, so the valid pin loads no wide enable.
 module link_in (
   input  logic        clk,
   input  logic        rst,
@@ -41,7 +42,7 @@ module link_in (
   logic        side_pin_ready;
 
   // rec link
-  skid_buffer #(.WIDTH(40)) u_rec (
+  skid_buffer #(.WIDTH(40), .PIN(1'b1)) u_rec (
     .clk       (clk),
     .rst       (rst),
     .test_mode (test_mode),
@@ -68,7 +69,7 @@ module link_in (
   );
 
   // org link
-  skid_buffer #(.WIDTH(40)) u_org (
+  skid_buffer #(.WIDTH(40), .PIN(1'b1)) u_org (
     .clk       (clk),
     .rst       (rst),
     .test_mode (test_mode),
@@ -95,7 +96,7 @@ module link_in (
   );
 
   // side link
-  skid_buffer #(.WIDTH(32)) u_side (
+  skid_buffer #(.WIDTH(32), .PIN(1'b1)) u_side (
     .clk       (clk),
     .rst       (rst),
     .test_mode (test_mode),

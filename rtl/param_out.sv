@@ -29,30 +29,34 @@ module param_out (
   logic              advance;
   logic              pop;
   logic [2:0]        write_ptr_next;
+  logic [2:0]        read_ptr_step;
   logic [2:0]        used_next;
-  logic [2:0]        read_ptr_next;
-  logic              par_valid_next;
   logic              busy_q;
   logic              filled_q;
+  logic              idle_load_q;
+  logic              filled_if_pop;
+  logic              filled_if_held;
   logic [DEPTH-1:0]  slot_open_q;
 
   // The pointers carry a wrap bit, so that full and empty need no counter.
   assign push = pw_valid & ready_q;
   assign empty = write_ptr_q == read_ptr_q;
   assign write_ptr_next = write_ptr_q + {2'b00, push};
+  assign read_ptr_step = read_ptr_q + 3'd1;
 
-  // par_ready reaches only the output register and the read pointer, through two gates.
+  // par_ready reaches each flop through one gate and at most one 2:1 multiplexer. Every
+  // other term of those flops is worked out from flops and pw_valid.
   assign advance = !par_valid_q | par_ready;
   assign pop = advance & !empty;
+  assign filled_if_pop = write_ptr_next != read_ptr_step;
+  assign filled_if_held = write_ptr_next != read_ptr_q;
 
   // Ready leaves out this cycle's pop, so that it does not depend on par_ready. After a
   // pop from a full FIFO it rises one cycle late.
   assign used_next = write_ptr_next - read_ptr_q;
-  assign read_ptr_next = read_ptr_q + {2'b00, pop};
-  assign par_valid_next = advance ? !empty : par_valid_q;
 
-  // The gate enables come from flops worked out a cycle ahead: busy_q (words held or
-  // on the link), filled_q (not empty) and slot_open_q (ready, write pointer at the entry).
+  // busy_q (words held or on the link) may fall a cycle late, so it is taken from the
+  // read pointer and par_valid before the pop.
   clock_gate u_unit_gate (
     .clk_in      (clk),
     .enable      (pw_valid | busy_q | rst),
@@ -69,19 +73,19 @@ module param_out (
       par_valid_q <= 1'b0;
       busy_q <= 1'b0;
       filled_q <= 1'b0;
+      idle_load_q <= 1'b0;
       slot_open_q <= '0;
     end
     else begin
       write_ptr_q <= write_ptr_next;
       if (pop) begin
-        read_ptr_q <= read_ptr_q + 3'd1;
+        read_ptr_q <= read_ptr_step;
       end
       ready_q <= used_next < 3'(DEPTH);
-      if (advance) begin
-        par_valid_q <= !empty;
-      end
-      busy_q <= (write_ptr_next != read_ptr_next) | par_valid_next;
-      filled_q <= write_ptr_next != read_ptr_next;
+      par_valid_q <= !empty | (par_valid_q & !par_ready);
+      busy_q <= filled_if_held | par_valid_q;
+      filled_q <= pop ? filled_if_pop : filled_if_held;
+      idle_load_q <= empty & push & advance;
       for (int i = 0; i < DEPTH; i++) begin
         slot_open_q[i] <= (used_next < 3'(DEPTH)) & (write_ptr_next[1:0] == 2'(i));
       end
@@ -106,10 +110,11 @@ module param_out (
     assign entry_word[i] = word_q;
   end
 
-  // output word
+  // Output word. idle_load_q is set when the next word finds the output register empty,
+  // so that par_ready only joins the enable for a word that is already on the link.
   clock_gate u_out_gate (
     .clk_in      (clk),
-    .enable      (((!par_valid_q | par_ready) & filled_q) | rst),
+    .enable      ((par_ready & filled_q) | idle_load_q | rst),
     .test_enable (test_mode),
     .clk_out     (out_clk)
   );

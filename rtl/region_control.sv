@@ -167,9 +167,6 @@ module region_control
   logic [8:0]  m_hot;
   logic        r_valid;
   seq_phase_t  r_phase;
-  logic [3:0]  r_index;
-  logic [1:0]  r_word;
-  logic [2:0]  r_word_hot;
   logic        r_place;
   logic [1:0]  r_above_capture;
   logic        r_above_open;
@@ -245,8 +242,22 @@ module region_control
   // starts filtering.
   assign width = cfg.width;
   assign height = cfg.height;
-  assign walk_last_col = walk_x == width - 8'd1;
-  assign walk_last_row = walk_y == height - 9'd1;
+
+  // The shadow settings sit by the register bank, across the die, so the walker
+  // compares with local copies of the last column and row. These follow the settings
+  // one cycle late, and the walker reads them at the earliest in the cycle after
+  // take_ack. They stay on the ungated clock because the first take after a reset can
+  // come while the root gate is closed.
+  logic [7:0] width_last;
+  logic [8:0] height_last;
+
+  always_ff @(posedge clk) begin
+    width_last <= width - 8'd1;
+    height_last <= height - 9'd1;
+  end
+
+  assign walk_last_col = walk_x == width_last;
+  assign walk_last_row = walk_y == height_last;
   assign walk_q = walk_y[1:0];
   assign walk_ctu_bottom = walk_q == 2'd3 || walk_last_row;
 
@@ -1140,9 +1151,6 @@ module region_control
       m_hot <= '0;
       r_valid <= 1'b0;
       r_phase <= SEQ_IDLE;
-      r_index <= '0;
-      r_word <= '0;
-      r_word_hot <= '0;
       r_row_last <= 1'b0;
     end else begin
       c_read <= w_valid && !w_write && w_access;
@@ -1159,10 +1167,6 @@ module region_control
       m_hot <= c_read ? pre_ce : '0;
       r_valid <= m_read;
       r_phase <= m_phase;
-      r_index <= m_index;
-      r_word <= m_word;
-      for (int k = 0; k < 3; k++)
-        r_word_hot[k] <= m_word == 2'(k);
       r_row_last <= m_row_last;
     end
   end
@@ -1260,36 +1264,28 @@ module region_control
   end
 
   // top rows from pre-filter words: sample i of the row is word k sample i + offset - 12k
-  logic         r_top;
-  logic         r_luma;
-  logic [2:0]   r_chroma_index;
-  logic         r_cr;
-  logic [1:0]   r_chroma_row;
-  logic [1:0]   r_row;
-  logic         r_patch;
-  logic [9:0]   r_corner;
-  logic         place_load;
-  logic [2:0]   r_luma_align;
-  logic [2:0]   r_chroma_align;
-  logic [199:0] place_data;
-  logic [199:0] place_mask;
+  // The row, plane, corner and placement selects of stage R are decoded from the index
+  // and word at stage M and registered, so that the top-row writes start at flops.
+  logic           r_top;
+  logic           r_luma;
+  logic           r_cr;
+  logic [1:0]     r_row;
+  logic           r_patch;
+  logic [6:0]     r_corner_hot;
+  logic [9:0]     r_corner;
+  logic [2:0][2:0] r_luma_place;
+  logic [2:0][2:0] r_chroma_place;
+  logic [2:0]     r_luma_align;
+  logic [2:0]     r_chroma_align;
+  logic [199:0]   place_data;
+  logic [199:0]   place_mask;
 
   assign r_top = r_valid && r_phase == SEQ_TOP_IN;
-  assign r_luma = r_index < 4'd4;
-  assign r_chroma_index = 3'(r_index - 4'd4);
-  assign r_cr = r_chroma_index >= 3'd3;
-  assign r_chroma_row = r_cr ? 2'(r_chroma_index - 3'd3) : r_chroma_index[1:0];
-  assign r_row = r_luma ? r_index[1:0] : r_chroma_row;
-  assign r_patch = !load_region.first_col && r_word == 2'd0 && r_row != 2'd0;
-  assign place_load = r_place;
 
   always_comb begin
-    if (r_luma)
-      r_corner = corner_word[10 * (int'(r_row) - 1) +: 10];
-    else if (!r_cr)
-      r_corner = corner_word[10 * (int'(r_row) + 2) +: 10];
-    else
-      r_corner = corner_word[10 * (int'(r_row) + 4) +: 10];
+    r_corner = '0;
+    for (int i = 0; i < 7; i++)
+      r_corner = r_corner | (corner_word[10 * i +: 10] & {10{r_corner_hot[i]}});
   end
 
   always_comb begin
@@ -1306,17 +1302,13 @@ module region_control
         for (int i = 0; i < 20; i++) begin
           if (i + 4 * p - 12 * k >= 0 && i + 4 * p - 12 * k < 12) begin
             place_data[10 * i +: 10] = place_data[10 * i +: 10]
-                                     | (read_word[10 * (i + 4 * p - 12 * k) +: 10]
-                                        & {10{r_luma && r_word_hot[k] && r_luma_align[p]}});
-            place_mask[10 * i +: 10] = place_mask[10 * i +: 10]
-                                     | {10{r_luma && r_word_hot[k] && r_luma_align[p]}};
+                                     | (read_word[10 * (i + 4 * p - 12 * k) +: 10] & {10{r_luma_place[k][p]}});
+            place_mask[10 * i +: 10] = place_mask[10 * i +: 10] | {10{r_luma_place[k][p]}};
           end
           if (i < 11 && i + 9 - 4 * p - 12 * k >= 0 && i + 9 - 4 * p - 12 * k < 12) begin
             place_data[10 * i +: 10] = place_data[10 * i +: 10]
-                                     | (read_word[10 * (i + 9 - 4 * p - 12 * k) +: 10]
-                                        & {10{!r_luma && r_word_hot[k] && r_chroma_align[p]}});
-            place_mask[10 * i +: 10] = place_mask[10 * i +: 10]
-                                     | {10{!r_luma && r_word_hot[k] && r_chroma_align[p]}};
+                                     | (read_word[10 * (i + 9 - 4 * p - 12 * k) +: 10] & {10{r_chroma_place[k][p]}});
+            place_mask[10 * i +: 10] = place_mask[10 * i +: 10] | {10{r_chroma_place[k][p]}};
           end
         end
       end
@@ -1351,15 +1343,46 @@ module region_control
                          (r_chroma_align[2] && m_above_slot == 4'd2));
   end
 
+  logic [1:0] m_row;
+  logic       m_cr;
+
+  assign m_cr = m_chroma_index >= 3'd3;
+  assign m_row = m_luma ? m_index[1:0] : m_chroma_row;
+
   always_ff @(posedge root_clock) begin
     if (rst) begin
       r_place <= 1'b0;
       r_above_capture <= '0;
       r_above_open <= 1'b0;
+      r_luma <= 1'b0;
+      r_cr <= 1'b0;
+      r_row <= '0;
+      r_patch <= 1'b0;
+      r_corner_hot <= '0;
+      r_luma_place <= '0;
+      r_chroma_place <= '0;
     end else begin
       r_place <= m_place;
       r_above_capture <= m_above_capture;
       r_above_open <= |m_above_capture;
+      r_luma <= m_luma;
+      r_cr <= m_cr;
+      r_row <= m_row;
+      r_patch <= !load_region.first_col && m_word == 2'd0 && m_row != 2'd0;
+      for (int i = 0; i < 7; i++) begin
+        if (m_luma)
+          r_corner_hot[i] <= i == int'(m_row) - 1;
+        else if (!m_cr)
+          r_corner_hot[i] <= i == int'(m_row) + 2;
+        else
+          r_corner_hot[i] <= i == int'(m_row) + 4;
+      end
+      for (int k = 0; k < 3; k++) begin
+        for (int p = 0; p < 3; p++) begin
+          r_luma_place[k][p] <= m_luma && m_word == 2'(k) && r_luma_align[p];
+          r_chroma_place[k][p] <= !m_luma && m_word == 2'(k) && r_chroma_align[p];
+        end
+      end
     end
   end
 

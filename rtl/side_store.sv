@@ -52,8 +52,10 @@ module side_store
     .clk_out     (current_clock)
   );
 
+  // Each group resets from its own kept copy, to keep the unit's reset tree off these
+  // registers.
   always_ff @(posedge current_clock) begin
-    if (rst) begin
+    if (current_rst) begin
       current <= '0;
     end else begin
       current[side_index] <= side_block;
@@ -92,7 +94,7 @@ module side_store
   end
 
   always_ff @(posedge read_clock) begin
-    if (rst)
+    if (read_rst)
       read_above <= '0;
     else
       read_above <= read_next;
@@ -141,17 +143,41 @@ module side_store
     .clk_out     (store_clock)
   );
 
+  logic [2:0] store_group_rst;
+
+  for (genvar g = 0; g < 3; g++) begin : g_store_rst
+    (* keep *) logic group_rst;
+
+    (* keep *) always_ff @(posedge clk) begin
+      group_rst <= rst_next;
+    end
+
+    assign store_group_rst[g] = group_rst;
+  end
+
   always_ff @(posedge store_clock) begin
-    if (rst) begin
+    if (store_group_rst[0]) begin
       filter_side <= '0;
+    end else if (commit) begin
+      filter_side <= composed;
+    end
+  end
+
+  always_ff @(posedge store_clock) begin
+    if (store_group_rst[1]) begin
       left_store <= '0;
+    end else if (commit) begin
+      left_store[commit_q] <= {current[3], current[1]};
+    end
+  end
+
+  always_ff @(posedge store_clock) begin
+    if (store_group_rst[2]) begin
       above_previous <= '0;
       corner_previous <= '0;
       corner_top <= '0;
       bottom_queue <= '0;
     end else if (commit) begin
-      filter_side <= composed;
-      left_store[commit_q] <= {current[3], current[1]};
       above_previous <= {current[3], current[2]};
       corner_previous <= composed.left[1];
       if (commit_q == 2'd0)

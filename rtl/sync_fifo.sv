@@ -38,9 +38,13 @@ module sync_fifo #(
   logic [DEPTH-1:0]   write_open;
   logic [DEPTH-1:0][WIDTH-1:0] entries;
 
+  // head of the storage
+  logic             store_valid;
+  logic             store_ready;
+  logic [WIDTH-1:0] store_data;
+
   assign push = in_valid & in_ready;
-  assign pop = out_valid & out_ready;
-  assign out_valid_next = ~rst & (count_next != '0);
+  assign pop = store_valid & store_ready;
 
   always_comb begin
     count_next = count;
@@ -64,7 +68,7 @@ module sync_fifo #(
     control_rst <= rst_next;
   end
 
-  assign control_enable = control_valid | out_valid | control_rst;
+  assign control_enable = control_valid | store_valid | control_rst;
 
   clock_gate u_control_gate (
     .clk_in(clk),
@@ -77,11 +81,11 @@ module sync_fifo #(
     if (rst) begin
       count <= '0;
       in_ready <= 1'b0;
-      out_valid <= 1'b0;
+      store_valid <= 1'b0;
     end else begin
       count <= count_next;
       in_ready <= count_next != DEPTH[ADDR_BITS:0];
-      out_valid <= count_next != '0;
+      store_valid <= count_next != '0;
     end
   end
 
@@ -93,12 +97,22 @@ module sync_fifo #(
     localparam int COPIES = DEPTH / GATES_PER_COPY;
 
     // The kept copies carry push a cycle ahead, with the ready already in them, so the pop
-    // path ends at these few flops instead of at a select flop for every entry.
-    (* keep *) logic [COPIES-1:0] push_copies;
+    // path ends at these few flops instead of at a select flop for every entry. Each copy
+    // sits in a generate block of its own, since synthesis merges equal bits of a kept vector.
+    logic [COPIES-1:0] push_copies;
     logic [DEPTH-1:0] write_select;
 
-    (* keep *) always_ff @(posedge clk) begin
-      push_copies <= {COPIES{in_valid_next & ready_next}};
+    for (genvar c = 0; c < COPIES; c++) begin : g_push_copy
+      (* keep *) logic push_copy;
+
+      (* keep *) always_ff @(posedge clk) begin
+        push_copy <= in_valid_next & ready_next;
+      end
+
+      assign push_copies[c] = push_copy;
+    end
+
+    always_ff @(posedge clk) begin
       control_valid <= in_valid_next;
     end
 
@@ -174,9 +188,9 @@ module sync_fifo #(
     end
 
     always_comb begin
-      out_data = '0;
+      store_data = '0;
       for (int i = 0; i < DEPTH; i++) begin
-        out_data = out_data | ({WIDTH{read_select[i]}} & entries[i]);
+        store_data = store_data | ({WIDTH{read_select[i]}} & entries[i]);
       end
     end
   end else begin : g_binary_read
@@ -190,7 +204,99 @@ module sync_fifo #(
       end
     end
 
-    assign out_data = entries[read_ptr];
+    assign store_data = entries[read_ptr];
+  end
+
+  // output
+  if (ONE_HOT_READ) begin : g_output_stage
+    // A deep FIFO reads through a two-entry ring, so that the reader's pop loads only
+    // reader flops and the storage pointers move on their own. Each entry has a write
+    // toggle and a read toggle, owned by each side, and an entry is full while they
+    // differ. Every path between the two sides then crosses once, from a flop to a flop,
+    // and the reader never waits for a round trip. The ring costs a cycle of latency and
+    // passes two words in three cycles.
+    logic             stage_clk;
+    logic             write_index;
+    logic [1:0]       write_toggle;
+    logic             room_q;
+    logic [1:0][WIDTH-1:0] slot_q;
+    logic             read_index;
+    logic [1:0]       read_toggle;
+    logic             head_valid_q;
+    logic             stage_push;
+    logic             stage_pop;
+    logic [1:0]       write_toggle_next;
+    logic [1:0]       filled_after_push;
+    logic [1:0]       read_toggle_next;
+    logic             read_index_next;
+    logic [1:0]       filled_next;
+    logic             head_valid_next;
+    (* keep *) logic stage_rst;
+
+    (* keep *) always_ff @(posedge clk) begin
+      stage_rst <= rst_next;
+    end
+
+    clock_gate u_stage_gate (
+      .clk_in(clk),
+      .enable(store_valid | head_valid_q | stage_rst),
+      .test_enable(test_mode),
+      .clk_out(stage_clk)
+    );
+
+    // write side: room counts the reads only once their toggles are in
+    assign stage_push = store_valid & room_q;
+    assign write_toggle_next = write_toggle ^ ({write_index, ~write_index} & {2{stage_push}});
+    assign filled_after_push = write_toggle_next ^ read_toggle;
+
+    always_ff @(posedge stage_clk) begin
+      if (rst) begin
+        write_index <= 1'b0;
+        write_toggle <= 2'b00;
+        room_q <= 1'b1;
+      end else begin
+        write_index <= write_index ^ stage_push;
+        write_toggle <= write_toggle_next;
+        room_q <= ~(filled_after_push[0] & filled_after_push[1]);
+      end
+    end
+
+    for (genvar i = 0; i < 2; i++) begin : g_slot
+      always_ff @(posedge stage_clk) begin
+        if (stage_push & (write_index == 1'(i))) begin
+          slot_q[i] <= store_data;
+        end
+      end
+    end
+
+    // read side
+    assign stage_pop = head_valid_q & out_ready;
+    assign read_toggle_next = read_toggle ^ ({read_index, ~read_index} & {2{stage_pop}});
+    assign read_index_next = read_index ^ stage_pop;
+    assign filled_next = write_toggle_next ^ read_toggle_next;
+    assign head_valid_next = read_index_next ? filled_next[1] : filled_next[0];
+
+    always_ff @(posedge stage_clk) begin
+      if (rst) begin
+        read_index <= 1'b0;
+        read_toggle <= 2'b00;
+        head_valid_q <= 1'b0;
+      end else begin
+        read_index <= read_index_next;
+        read_toggle <= read_toggle_next;
+        head_valid_q <= head_valid_next;
+      end
+    end
+
+    assign store_ready = room_q;
+    assign out_valid = head_valid_q;
+    assign out_valid_next = ~rst & head_valid_next;
+    assign out_data = read_index ? slot_q[1] : slot_q[0];
+  end else begin : g_direct_output
+    assign store_ready = out_ready;
+    assign out_valid = store_valid;
+    assign out_valid_next = ~rst & (count_next != '0);
+    assign out_data = store_data;
   end
 
 endmodule
