@@ -43,8 +43,30 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/pos
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/pre_grt.tcl
 	$(ORFS) do-grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed routing runs in chunks, each written to a database of its own, so that
+# a stopped run loses one chunk at most (flow/route_chunk.tcl). Each number is the
+# last iteration of one call; a chunk whose database is newer than its input is
+# kept. ROUTE_THREADS is fixed, since a run repeats exactly only at one count.
+ROUTE_CHUNKS ?= 0 4 10 30
+ROUTE_THREADS ?= 11
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/hacksaw_dbf/base
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/route_chunk.tcl
+	@mkdir -p $(FLOW_LOGS)
+	@input=$(FLOW_RESULTS)/5_1_grt.odb; \
+	for end in $(ROUTE_CHUNKS); do \
+	  output=$(FLOW_RESULTS)/5_2_route_chunk$$end.odb; \
+	  if [ ! -f $$output ] || [ $$output -ot $$input ]; then \
+	    echo "detailed routing to iteration $$end from $$input"; \
+	    ROUTE_IN_ODB=$$input ROUTE_OUT_ODB=$$output ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$$end \
+	      openroad -no_init -exit flow/route_chunk.tcl > $(FLOW_LOGS)/5_2_route_chunk$$end.log 2>&1 || exit 1; \
+	  fi; \
+	  input=$$output; \
+	done; \
+	cp $$input $@
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/pre_final.tcl
 	$(ORFS) do-finish
