@@ -10,8 +10,8 @@ export TMPDIR=${TMPDIR:-/tmp}
 
 # CI judges constraints, macros, supply and taps, not placement quality, so global
 # placement runs without its timing and routability passes (40 minutes at 160,000 cells
-# with them), and the stages skip their metric reports.
-export GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1
+# with them), the stages skip their metric reports, and placement skips its setup repair.
+export GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1 FLOW_PLACE_REPAIR=0
 
 rm -rf "$work"
 mkdir -p "$work"
