@@ -722,6 +722,12 @@ and ``shift`` (both 1).
   in one cycle. The ring adds a cycle of latency and passes two words in three
   cycles, which is more than the lanes take.
 
+  Each lane takes its originals from a one-word register slice placed beside
+  its stage, which loads the FIFO's head whenever it is empty or being emptied.
+  The stage's load then reads only the slice's valid, and the FIFO's valid
+  loads the slice's valid flop alone. The slice adds a cycle of latency and
+  keeps the lane's rate.
+
   ``stat_accumulate`` keeps two banks; after reset it sweeps all ten SRAMs to zero
   (``sweep_busy``). Each lane issues its read in cycle ``t``, adds in cycle
   ``t+1`` and writes from a register in cycle ``t+2``. An update whose

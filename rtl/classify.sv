@@ -57,7 +57,9 @@ module classify
   endfunction
 
   logic split_clk;
+  logic luma_slice_clk;
   logic luma_stage_clk;
+  logic chroma_slice_clk;
   logic chroma_stage_clk;
 
   // input buffers
@@ -244,7 +246,8 @@ module classify
   // lanes have used none yet, so the luma store holds 64 words. The chroma store holds 16 words: the
   // splitter then passes the last chroma word about 60 cycles into an area, and the link still has
   // time to bring the next area's 64 luma words before that area starts about 140 cycles in. After
-  // a taller area of the last region row the next area can wait a cycle for its first chroma original.
+  // a taller area of the last region row the next area can wait two cycles for its first chroma
+  // original, one of them in the slice at the chroma stage.
   logic             luma_org_valid;
   logic [39:0]      luma_org_word;
   logic             luma_org_pop;
@@ -287,6 +290,10 @@ module classify
   logic [2:0][3:0]      pair_outside;
   logic                 pair_last;
   logic                 pair_half;
+  logic                 luma_slice_valid;
+  logic [39:0]          luma_slice_word;
+  logic                 luma_slice_load;
+  logic                 luma_slice_pop;
   logic                 luma_stage_valid;
   logic                 luma_stage_move;
   logic                 luma_out_move;
@@ -300,9 +307,41 @@ module classify
   assign pair_last = pair_entry[132];
 
   assign luma_out_move = luma_stage_valid & (~lane_valid[0] | lane_ready[0]) & (~lane_valid[1] | lane_ready[1]);
-  assign luma_stage_move = pair_valid & luma_org_valid & (~luma_stage_valid | luma_out_move);
+  assign luma_stage_move = pair_valid & luma_slice_valid & (~luma_stage_valid | luma_out_move);
   assign pair_pop = luma_stage_move;
-  assign luma_org_pop = luma_stage_move & pair_half;
+  assign luma_slice_pop = luma_stage_move & pair_half;
+  assign luma_slice_load = ~luma_slice_valid | luma_slice_pop;
+  assign luma_org_pop = luma_slice_load;
+
+  // The stage takes its originals from a one-word slice placed beside it, so that its load no
+  // longer waits for the store's valid to come across from the store. The slice takes the store's
+  // head whenever it is empty or being emptied, which adds a cycle of latency and no bubble.
+  (* keep *) logic luma_slice_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    luma_slice_rst <= rst_next;
+  end
+
+  clock_gate u_luma_slice_gate (
+    .clk_in(clk),
+    .enable((luma_org_valid & ~luma_slice_valid) | (pair_valid & luma_slice_valid) | luma_slice_rst),
+    .test_enable(test_mode),
+    .clk_out(luma_slice_clk)
+  );
+
+  always_ff @(posedge luma_slice_clk) begin
+    if (rst) begin
+      luma_slice_valid <= 1'b0;
+    end else if (luma_slice_load) begin
+      luma_slice_valid <= luma_org_valid;
+    end
+  end
+
+  always_ff @(posedge luma_slice_clk) begin
+    if (luma_slice_load) begin
+      luma_slice_word <= luma_org_word;
+    end
+  end
 
   // Sample j of the pair sits in patch column j + 1. An outside neighbour takes the sample's own value.
   for (genvar j = 0; j < 2; j++) begin : g_pair_sample
@@ -347,8 +386,8 @@ module classify
   always_ff @(posedge luma_stage_clk) begin
     if (luma_stage_move) begin
       luma_hood <= luma_hood_next;
-      luma_original[0] <= pair_half ? luma_org_word[29:20] : luma_org_word[9:0];
-      luma_original[1] <= pair_half ? luma_org_word[39:30] : luma_org_word[19:10];
+      luma_original[0] <= pair_half ? luma_slice_word[29:20] : luma_slice_word[9:0];
+      luma_original[1] <= pair_half ? luma_slice_word[39:30] : luma_slice_word[19:10];
       luma_stage_last <= pair_last;
     end
   end
@@ -367,6 +406,10 @@ module classify
   logic [9:0]           chroma_original;
   logic                 chroma_stage_comp;
   logic                 chroma_stage_last;
+  logic                 chroma_slice_valid;
+  logic [41:0]          chroma_slice_entry;
+  logic                 chroma_slice_load;
+  logic                 chroma_slice_pop;
   logic [39:0]          chroma_org_word;
   logic [1:0]           chroma_org_last;
 
@@ -374,13 +417,43 @@ module classify
   assign item_outside = chroma_entry[98:90];
   assign item_comp = chroma_entry[99];
   assign item_last = chroma_entry[100];
-  assign chroma_org_word = chroma_org_entry[39:0];
-  assign chroma_org_last = chroma_org_entry[41:40];
+  assign chroma_org_word = chroma_slice_entry[39:0];
+  assign chroma_org_last = chroma_slice_entry[41:40];
 
   assign chroma_out_move = chroma_stage_valid & (~lane_valid[2] | lane_ready[2]);
-  assign chroma_stage_move = chroma_valid & chroma_org_valid & (~chroma_stage_valid | chroma_out_move);
+  assign chroma_stage_move = chroma_valid & chroma_slice_valid & (~chroma_stage_valid | chroma_out_move);
   assign chroma_pop = chroma_stage_move;
-  assign chroma_org_pop = chroma_stage_move & (chroma_index == chroma_org_last);
+  assign chroma_slice_pop = chroma_stage_move & (chroma_index == chroma_org_last);
+  assign chroma_slice_load = ~chroma_slice_valid | chroma_slice_pop;
+  assign chroma_org_pop = chroma_slice_load;
+
+  // chroma original slice, as for luma
+  (* keep *) logic chroma_slice_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    chroma_slice_rst <= rst_next;
+  end
+
+  clock_gate u_chroma_slice_gate (
+    .clk_in(clk),
+    .enable((chroma_org_valid & ~chroma_slice_valid) | (chroma_valid & chroma_slice_valid) | chroma_slice_rst),
+    .test_enable(test_mode),
+    .clk_out(chroma_slice_clk)
+  );
+
+  always_ff @(posedge chroma_slice_clk) begin
+    if (rst) begin
+      chroma_slice_valid <= 1'b0;
+    end else if (chroma_slice_load) begin
+      chroma_slice_valid <= chroma_org_valid;
+    end
+  end
+
+  always_ff @(posedge chroma_slice_clk) begin
+    if (chroma_slice_load) begin
+      chroma_slice_entry <= chroma_org_entry;
+    end
+  end
 
   for (genvar n = 0; n < 9; n++) begin : g_chroma_neighbour
     localparam int ROW = (n < 3) ? 1 : (((n == 3) || (n == 5) || (n == 7)) ? 0 : 2);
@@ -407,7 +480,7 @@ module classify
       chroma_index <= '0;
       chroma_stage_valid <= 1'b0;
     end else begin
-      if (chroma_org_pop) begin
+      if (chroma_slice_pop) begin
         chroma_index <= '0;
       end else if (chroma_stage_move) begin
         chroma_index <= chroma_index + 2'd1;
