@@ -130,4 +130,6 @@ synthesized cells (36,971 flops). Before the placement repair the flow read
   u_region_control.ctu_desc_valid -> u_region_control.fire_armed/D     -2.9
 
 This meets the placed figure of the specification (-45 ps). Run 18 has not
-been taken to the tree.
+been taken to the tree. Its placement is ``placed_18.png``: classify's cells
+(orange) fill the channels between the pre-filter SRAMs and the west band,
+and dbk_out (red) spreads over the middle and the south-east corner.

@@ -35,7 +35,7 @@ Records: ``01_first_synthesis.rst``, ``02_outline.rst`` (runs 02 and 03),
 ``09_routing_chunks.rst`` (routing of run 12, runs 16 and 17). Run 07's timing after the tree is with
 propagated clocks.
 
-The pictures after the tree are ``cts_12.png`` (run 12), ``cts_11.png`` (run 11) and ``cts_08.png`` (run 08), and that of run 05 is
+``placed_18.png`` is run 18 after placement and its repair. The pictures after the tree are ``cts_12.png`` (run 12), ``cts_11.png`` (run 11) and ``cts_08.png`` (run 08), and that of run 05 is
 ``placed_05.png`` (cells coloured by unit: window blue, filter control cyan,
 region control green, dbk_out red, classify orange, statistics brown, search
 purple, parameter output pink, links olive, SRAMs grey).
