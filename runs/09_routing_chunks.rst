@@ -34,9 +34,11 @@ length (763 um) and the 49 violations that it found through its first three
 iterations, and cleared them in the fourth, a guides-tiles iteration, as a
 single run did in its fourth. A resumed chunk therefore repeats the early
 iterations of the router's schedule before it gains. Chunk 0 of run 12 (the
-first iteration alone, 11 threads) was started again from the global route,
-to leave a database for the next chunk; it had not finished when this record
-was written (88,588 violations at 90% of the iteration, 2 h 12 min in).
+first iteration alone, 11 threads) then ran again from the global route and
+wrote ``5_2_route_chunk0.odb`` after 2 h 50 min (2 h 33 min in the
+iteration), 48.6 GB at its peak. It ended with the same 125,828 violations,
+type by type, as the run at 12 threads. The next chunk starts from that
+database.
 
 Run 16: placement of the RTL of 480b15e
 ---------------------------------------
