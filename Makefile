@@ -24,15 +24,18 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 # continuous integration: model tests, bench and mutants on the RTL, flow
-# through placement with its constraint, early sign-off and floorplan checks
+# through placement with its constraint, early sign-off and floorplan checks.
+# The sign-off runs and the flow go side by side, each log printed at the end.
 ci:
-	@passed=0; failed=0; \
-	for step in model ci-signoff ci-flow; do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "CI step $$step: pass"; \
-	  else failed=$$((failed+1)); echo "CI step $$step: FAIL"; fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@mkdir -p build/ci
+	@failed=""; \
+	$(MAKE) --no-print-directory model || failed="$$failed model"; \
+	$(MAKE) --no-print-directory ci-signoff > build/ci/signoff.log 2>&1 & signoff_job=$$!; \
+	$(MAKE) --no-print-directory ci-flow > build/ci/flow.log 2>&1 || failed="$$failed ci-flow"; \
+	wait $$signoff_job || failed="$$failed ci-signoff"; \
+	cat build/ci/signoff.log build/ci/flow.log; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: model, ci-signoff and ci-flow passed"
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci

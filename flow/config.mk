@@ -54,6 +54,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/input_registers.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 

@@ -112,8 +112,10 @@ set mouth [expr {$west_column + $stat_width}]
 soft_blockage $mouth [expr {$y + $stat_height - 4.0}] [expr {$mouth + $stat_channel}] [expr {$y + $stat_height + 6.0}]
 
 # Link input registers stay in a strip along the west edge beside their pins, above the
-# pre-filter row. Other cells may share the strip. Its edges lie on the site and row grid,
-# or detailed placement leaves cells straddling them.
+# pre-filter row (input_registers.tcl then takes each to its pin's row). Global
+# placement lets other cells into the strip, but detailed placement keeps them out.
+# Its edges lie on the site and row grid, or detailed placement leaves cells
+# straddling them.
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set site_height [ord::dbu_to_microns [$site getHeight]]

@@ -34,7 +34,7 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) constraints/func.sdc flow/config.mk
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN_HOOKS)
 	$(ORFS) do-floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/post_place.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/input_registers.tcl flow/scan_stitch.tcl flow/post_place.tcl
 	$(ORFS) do-place
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl constraints/func.sdc
