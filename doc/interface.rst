@@ -86,6 +86,16 @@ DEBLOCK_OFFSETS and the transfer's sequence number. The sequence number counts
 transfers opened since the register reset, including the automatic ones after a
 reset, and wraps at 256.
 
+STATUS follows the core with a bounded delay. The core advances the picture
+count, and takes the sequence number of an open transfer, when a picture starts
+(specification, sections 8.1 and 8.3). That is at least five clk cycles before the
+picture's fifth rec word is accepted. A STATUS read whose reg_req is first
+sampled high more than two clk cycles plus two reg_clk cycles after the change
+returns the new values. Software should allow one more reg_clk cycle for
+synchronizer resolution (14 ns in all at the specified clocks), and longer
+during the first 20 reg_clk cycles after either reset input rises, while the
+core sends its status again.
+
 Outcomes where requests meet
 ----------------------------
 

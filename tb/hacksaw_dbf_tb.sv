@@ -43,6 +43,13 @@ module hacksaw_dbf_tb;
   localparam longint STALL_LIMIT = 40000;
   localparam int POLL_LIMIT = 20000;
 
+  // register clock, and the STATUS delay after a picture start
+  localparam real REG_PERIOD_NS = 4.0;
+  localparam int STATUS_CORE_CYCLES = 2;
+  localparam int STATUS_REG_CYCLES = 2;
+  localparam int STATUS_START_CYCLES = 5;
+  localparam int STATUS_QUIET_CYCLES = 20;
+
   // ports
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -124,7 +131,7 @@ module hacksaw_dbf_tb;
   // The register clock starts at an odd offset so that its edges wander across the core clock's.
   initial begin
     #1.337;
-    forever #2 reg_clk = ~reg_clk;
+    forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
   end
 
   // run state
@@ -254,6 +261,18 @@ module hacksaw_dbf_tb;
   logic [7:0] last_commit_seq = '0;
   longint reg_accesses = 0;
   int reg_resets = 0;
+  real reg_request_ns = 0.0;
+
+  // picture count due in STATUS, from the latest picture with its fifth rec word in
+  int status_due_count = 0;
+  real status_due_ns = 0.0;
+  bit status_due_valid = 1'b0;
+  bit status_due_probed = 1'b1;
+  bit status_start_quiet = 1'b0;
+  real core_quiet_ns = 1.0e12;
+  real reg_quiet_ns = 1.0e12;
+  int status_probes = 0;
+  int status_checks = 0;
 
   // idle window
   bit idle_watch = 1'b0;
@@ -733,6 +752,16 @@ module hacksaw_dbf_tb;
       src_exempt[link] = 1'b1;
     end
     pic = play_pic[src_entry[link]];
+
+    // The core counts a picture at least five clk cycles before its fifth rec word can come
+    // in, and a read registered more than two clk and two reg_clk cycles later shows the count.
+    if (link == REC && src_pos[link] == 0) status_start_quiet = status_quiet();
+    if (link == REC && src_pos[link] == 4) begin
+      status_due_count = play_count[src_entry[link]];
+      status_due_ns = $realtime + (STATUS_CORE_CYCLES - STATUS_START_CYCLES) * period_ns + STATUS_REG_CYCLES * REG_PERIOD_NS;
+      status_due_valid = !status_start_quiet && !status_quiet();
+      status_due_probed = 1'b0;
+    end
     src_pos[link]++;
     if (src_pos[link] == src_region_end[link]) begin
       src_region_open[link] = 1'b0;
@@ -877,6 +906,7 @@ module hacksaw_dbf_tb;
         rst_n <= 1'b1;
         core_reset_busy = 1'b0;
         core_hold = 1'b0;
+        core_quiet_ns = $realtime + STATUS_QUIET_CYCLES * REG_PERIOD_NS;
       end
     end else if (core_reset_request) begin
       core_reset_request = 1'b0;
@@ -885,6 +915,9 @@ module hacksaw_dbf_tb;
       core_hold = 1'b1;
       core_resets = core_resets + 1;
       rst_n <= 1'b0;
+      core_quiet_ns = 1.0e12;
+      status_due_count = 0;
+      status_due_valid = 1'b0;
       for (int link = 0; link < 3; link++) begin
         restart_source(link, core_reset_restart);
         drop_valid(link);
@@ -960,6 +993,7 @@ module hacksaw_dbf_tb;
     do begin
       @(posedge reg_clk);
       waited++;
+      if (waited == 1) reg_request_ns = $realtime;
       if (waited > 200) fatal($sformatf("no reg_ack for the %s of address %h", write ? "write" : "read", addr));
     end while (!reg_ack);
     rdata = reg_rdata;
@@ -995,8 +1029,10 @@ module hacksaw_dbf_tb;
   // A request may go out in the very cycle that the register reset ends.
   task automatic reg_reset(input int length, input bit first_write, input logic [7:0] addr, input logic [31:0] data);
     reg_rst_n <= 1'b0;
+    reg_quiet_ns = 1.0e12;
     reg_cycles(length);
     reg_rst_n <= 1'b1;
+    reg_quiet_ns = $realtime + STATUS_QUIET_CYCLES * REG_PERIOD_NS;
     reg_resets++;
     seq_floor_valid = 1'b0;
     if (first_write) reg_write_word(addr, data);
@@ -1012,18 +1048,45 @@ module hacksaw_dbf_tb;
     while (core_reset_request || core_reset_busy) @(posedge reg_clk);
   endtask
 
+  // The core re-sends its status after either reset, and a change may wait behind that.
+  function automatic bit status_quiet();
+    return $realtime < core_quiet_ns || $realtime < reg_quiet_ns;
+  endfunction
+
   task automatic read_status(output logic [31:0] status);
     reg_read(ADDR_STATUS, status);
     if (status[31:27] !== 5'b0) error($sformatf("STATUS %h has unused bits set", status));
+
+    // A request registered on the bound itself may see either count, so the check starts half a picosecond later.
+    if (status_due_valid && reg_request_ns > status_due_ns + 0.0005 && reg_request_ns >= core_quiet_ns && reg_request_ns >= reg_quiet_ns) begin
+      status_checks++;
+      if (int'(status[15:0]) < status_due_count) begin
+        error($sformatf("STATUS %h in a read registered at %0.3f ns: picture count %0d was due from %0.3f ns", status, reg_request_ns, status_due_count, status_due_ns));
+      end
+    end
   endtask
 
   // A count beyond the pictures sent can be the one from before a core reset, still crossing.
+  // The first read is registered in the first reg_clk cycle after the picture's bound, and
+  // the next follow without a gap.
   task automatic wait_picture_count(input int count);
     logic [31:0] status;
     int polls;
     int stale;
+    int waited;
     polls = 0;
     stale = 0;
+    waited = 0;
+    while (status_due_count < count) begin
+      reg_cycles(1);
+      waited++;
+      if (waited > 8 * POLL_LIMIT) fatal($sformatf("the fifth rec word of the picture counted %0d does not come in", count));
+    end
+    if (!status_due_probed && status_due_valid) begin
+      while ($realtime + REG_PERIOD_NS <= status_due_ns + 0.0005) @(posedge reg_clk);
+      status_probes++;
+    end
+    status_due_probed = 1'b1;
     forever begin
       read_status(status);
       if (int'(status[15:0]) > since_reset) begin
@@ -1034,7 +1097,6 @@ module hacksaw_dbf_tb;
       end
       polls++;
       if (polls > POLL_LIMIT) fatal($sformatf("STATUS picture count stays at %0d, waiting for %0d", status[15:0], count));
-      reg_cycles(8);
     end
   endtask
 
@@ -1133,13 +1195,17 @@ module hacksaw_dbf_tb;
     if (play_len > 0) wait_entry_done(play_len - 1);
   endtask
 
-  // pictures first to last of the case, each committed once the one before has begun
+  // Pictures first to last of the case, each committed once the one before has begun. Each
+  // is released a few core cycles after a register cycle, a step more than the one before,
+  // so that pictures that start at once meet the register clock at every phase.
   task automatic play_case(input int first, input int last);
     for (int p = first; p <= last; p++) begin
       if (since_reset > 0) wait_picture_count(since_reset);
       prepare_picture(p, 1'b0);
+      repeat (play_len % 5) @(posedge clk);
       add_picture(p, 1'b1);
     end
+    wait_picture_count(since_reset);
   endtask
 
   // a pause in core cycles, in which no unexpected word may come out
@@ -1542,6 +1608,7 @@ module hacksaw_dbf_tb;
     if (!complete) error($sformatf("run ended with pictures outstanding (dbk entry %0d, par entry %0d of %0d)", dbk_entry, par_entry, play_len));
     $display("checked: dbk %0d words (%0d mismatches), par %0d words (%0d mismatches)", dbk_checked, dbk_errors, par_checked, par_errors);
     $display("sent: rec %0d, side %0d, org %0d words; %0d register accesses", src_accepted[REC], src_accepted[SIDE], src_accepted[ORG], reg_accesses);
+    $display("STATUS delay: %0d picture starts read at their bound, %0d reads checked", status_probes, status_checks);
     if (searches > 0) $display("search: %0d CTU headers, the latest %0d cycles after the CTU's last dbk word", searches, search_worst);
     if (mode == PACED) begin
       for (int link = 0; link < 3; link++) begin
