@@ -56,14 +56,19 @@ export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/input_registers.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 
 # Clock tree and repair
-# BUFx12 on M5 gives the lowest insertion; level balancing evens out the gated
-# branches, and clock_balance.tcl evens out the leaves after the tree.
+# BUFx12 on M5 gives the lowest insertion. Leaf clusters of at most 12 flops
+# within 20 um keep the leaf wires short, and the clock gates, which the tree
+# builder clusters as macros, go in groups of 8 within 40 um. clock_balance.tcl
+# evens out the leaves after the tree, so the builder's dummy loads, about 2,300
+# inverters that drive nothing, are left out.
 export FLOW_SCRIPTS_DIR = $(FLOW_SCRIPTS)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
+                  -macro_clustering_size 8 -macro_clustering_max_diameter 40 -buf_list BUFx12_ASAP7_75t_L -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

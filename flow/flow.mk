@@ -34,36 +34,23 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) constraints/func.sdc flow/config.mk
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN_HOOKS)
 	$(ORFS) do-floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/input_registers.tcl flow/scan_stitch.tcl flow/post_place.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/input_registers.tcl flow/scan_stitch.tcl flow/padding.tcl flow/post_place.tcl
 	$(ORFS) do-place
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl constraints/func.sdc
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl constraints/func.sdc
 	$(ORFS) do-cts
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/pre_grt.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/padding.tcl flow/pre_grt.tcl
 	$(ORFS) do-grt
 
-# Detailed routing runs in chunks, each written to a database of its own, so that
-# a stopped run loses one chunk at most (flow/route_chunk.tcl). Each number is the
-# last iteration of one call; a chunk whose database is newer than its input is
-# kept. ROUTE_THREADS is fixed, since a run repeats exactly only at one count.
-ROUTE_CHUNKS ?= 0 4 10 30
-ROUTE_THREADS ?= 11
-FLOW_LOGS = $(FLOW_WORK)/logs/asap7/hacksaw_dbf/base
+# Detailed routing runs in one call. A second call on a partly routed database
+# repeats the router's full first iterations and stopped on pins without access
+# points (run 12), so the stage is not split. ROUTE_THREADS is fixed, since a run
+# repeats exactly only at one thread count.
+ROUTE_THREADS ?= 10
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/route_chunk.tcl
-	@mkdir -p $(FLOW_LOGS)
-	@input=$(FLOW_RESULTS)/5_1_grt.odb; \
-	for end in $(ROUTE_CHUNKS); do \
-	  output=$(FLOW_RESULTS)/5_2_route_chunk$$end.odb; \
-	  if [ ! -f $$output ] || [ $$output -ot $$input ]; then \
-	    echo "detailed routing to iteration $$end from $$input"; \
-	    ROUTE_IN_ODB=$$input ROUTE_OUT_ODB=$$output ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$$end \
-	      openroad -no_init -exit flow/route_chunk.tcl > $(FLOW_LOGS)/5_2_route_chunk$$end.log 2>&1 || exit 1; \
-	  fi; \
-	  input=$$output; \
-	done; \
-	cp $$input $@
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -12,7 +12,10 @@ estimate_parasitics -placement
 # Setup first, bounded, so that a far miss still leaves time for hold. At 160,000
 # cells an unbounded repair of a far miss ran for over an hour at one WNS.
 repair_timing -setup -setup_margin 0 -repair_tns 50 -max_iterations 600 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
+# Hold repair may not break setup. Allowed to, it put hold buffers after the core
+# reset flop, ahead of the deblocked-output gate enables, and lost 45 ps of setup
+# there (run 19).
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 global_connect

@@ -7,3 +7,5 @@
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M6 0.10
+
+source [file join [file dirname [info script]] padding.tcl]

@@ -1,4 +1,4 @@
-# Scan stitching by location: 15 chains on clk, chain 15 on reg_clk
+# Scan stitching by clock branch and location: 15 chains on clk, chain 15 on reg_clk
 
 # Runs after global placement, so the chain follows the placed flops and the
 # resizer that comes next buffers the new SI nets. SDFH has only QN, so every
@@ -36,6 +36,26 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Clock net that a flop's gate drives, or the free clock net of an ungated flop.
+# An SI hop between flops of one branch sees almost no skew at any corner, while a
+# hop between branches sees their whole difference, up to 218 ps at FF in run 17.
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 proc location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -57,6 +77,7 @@ foreach inst [$block getInsts] {
 }
 
 set paired {}
+set tile [ord::microns_to_dbu 60.0]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -78,20 +99,117 @@ foreach inst [$block getInsts] {
   } else {
     utl::error FLW 910 "Flop $name has no clock port in its clock fan-in."
   }
-  dict lappend units $domain [concat [location $inst] [list $members]]
+  # Groups are also cut into tiles 60 um square, since the free clock net and some
+  # gate nets spread over much of the die.
+  lassign [location $inst] x y
+  set group "[clock_branch [$inst findITerm CLK]] [expr {$x / $tile}] [expr {$y / $tile}]"
+  dict lappend units $domain [list $x $y $members $group]
 }
 if {[llength $paired] != [dict size $first_stages]} {
   utl::error FLW 911 "[dict size $first_stages] synchronizer first stages, [llength $paired] paired."
 }
 
-# Serpentine order inside a vertical band: up the west half, down the east half,
-# so both chain ends lie at the south edge with the scan pins.
-proc serpentine {band} {
-  set band [lsort -integer -index 0 $band]
-  set half [expr {[llength $band] / 2}]
-  set up [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
-  set down [lsort -integer -decreasing -index 1 [lrange $band $half end]]
-  return [concat $up $down]
+# Branch groups, each a list of units, with the centroid of the group
+proc branch_groups {units} {
+  set members {}
+  foreach unit $units {
+    dict lappend members [lindex $unit 3] $unit
+  }
+  set groups {}
+  dict for {branch list} $members {
+    set sum_x 0
+    set sum_y 0
+    foreach unit $list {
+      incr sum_x [lindex $unit 0]
+      incr sum_y [lindex $unit 1]
+    }
+    set count [llength $list]
+    lappend groups [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $list]
+  }
+  return $groups
+}
+
+# A group in strips 5 um high, the strips taken upward or downward and each strip
+# swept in x, alternating, starting from the end nearer the previous flop.
+proc order_group {group upward previous_x} {
+  set strip [ord::microns_to_dbu 5.0]
+  set rows {}
+  foreach unit [lindex $group 2] {
+    dict lappend rows [expr {[lindex $unit 1] / $strip}] $unit
+  }
+  set keys [lsort -integer [dict keys $rows]]
+  if {!$upward} {
+    set keys [lreverse $keys]
+  }
+  set order {}
+  set x $previous_x
+  foreach key $keys {
+    set row [lsort -integer -index 0 [dict get $rows $key]]
+    if {abs([lindex $row 0 0] - $x) > abs([lindex $row end 0] - $x)} {
+      set row [lreverse $row]
+    }
+    lappend order {*}$row
+    set x [lindex $row end 0]
+  }
+  return $order
+}
+
+# Serpentine order of the groups inside a vertical band: up the west half, down the
+# east half, so both chain ends lie at the south edge with the scan pins.
+proc serpentine {groups} {
+  set groups [lsort -integer -index 0 $groups]
+  set half [expr {[llength $groups] / 2}]
+  set up [lsort -integer -index 1 [lrange $groups 0 [expr {$half - 1}]]]
+  set down [lsort -integer -decreasing -index 1 [lrange $groups $half end]]
+  set order {}
+  set x [expr {[llength $groups] ? [lindex $groups 0 0] : 0}]
+  foreach group $up {
+    lappend order {*}[order_group $group 1 $x]
+    set x [lindex $order end 0]
+  }
+  foreach group $down {
+    lappend order {*}[order_group $group 0 $x]
+    set x [lindex $order end 0]
+  }
+  return $order
+}
+
+# Cut the groups, ordered by centroid x, into bands of equal flop counts. A group
+# on a band edge is split by x.
+proc bands {groups count} {
+  set groups [lsort -integer -index 0 $groups]
+  set total 0
+  foreach group $groups {
+    incr total [llength [lindex $group 2]]
+  }
+  set bands {}
+  set band {}
+  set filled 0
+  set index 0
+  foreach group $groups {
+    set list [lsort -integer -index 0 [lindex $group 2]]
+    while {[llength $list] > 0} {
+      set size [expr {($index + 1) * $total / $count - $filled}]
+      if {$index == $count - 1 || [llength $list] <= $size} {
+        lappend band [lreplace $group 2 2 $list]
+        incr filled [llength $list]
+        set list {}
+      } else {
+        if {$size > 0} {
+          lappend band [lreplace $group 2 2 [lrange $list 0 [expr {$size - 1}]]]
+          incr filled $size
+        }
+        set list [lrange $list $size end]
+      }
+      if {$index < $count - 1 && $filled == ($index + 1) * $total / $count} {
+        lappend bands $band
+        set band {}
+        incr index
+      }
+    }
+  }
+  lappend bands $band
+  return $bands
 }
 
 # Timing-driven global placement can leave a scan port without a net, since its
@@ -154,14 +272,36 @@ proc stitch {index order} {
   return $length
 }
 
-# Core chains by equal shares of vertical bands, west to east
-set core_units [lsort -integer -index 0 [dict get $units core]]
-set total [llength $core_units]
+# Each chain ends on the core flop nearest its scan_out pin, so that the port path
+# is short. Those flops leave their groups.
+set core_units [dict get $units core]
+set tails {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set from [expr {$chain * $total / $core_chains}]
-  set to [expr {($chain + 1) * $total / $core_chains - 1}]
-  set length [stitch $chain [serpentine [lrange $core_units $from $to]]]
-  utl::info FLW 912 "Scan chain $chain on clk: $length flops."
+  set box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best -1
+  set best_distance 0
+  for {set i 0} {$i < [llength $core_units]} {incr i} {
+    set unit [lindex $core_units $i]
+    set distance [expr {abs([lindex $unit 0] - $pin_x) + abs([lindex $unit 1] - $pin_y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $i
+      set best_distance $distance
+    }
+  }
+  lappend tails [lindex $core_units $best]
+  set core_units [lreplace $core_units $best $best]
 }
-set length [stitch $reg_chain [serpentine [dict get $units reg_clk]]]
+
+# Core chains by equal shares of vertical bands, west to east
+set chain 0
+foreach band [bands [branch_groups $core_units] $core_chains] {
+  set order [serpentine $band]
+  lappend order [lindex $tails $chain]
+  set length [stitch $chain $order]
+  utl::info FLW 912 "Scan chain $chain on clk: $length flops in [llength $band] branch groups."
+  incr chain
+}
+set length [stitch $reg_chain [serpentine [branch_groups [dict get $units reg_clk]]]]
 utl::info FLW 912 "Scan chain $reg_chain on reg_clk: $length flops."
