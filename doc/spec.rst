@@ -546,6 +546,32 @@ and ``shift`` (both 1).
   enabled by the bank's current user, and each row SRAM has its own gate on its
   chip enable.
 
+10.5 Scan
+  Every flop is a scan flop (SDFHx1, whose only output is inverted, so each
+  stage inverts). Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``,
+  15 on ``clk`` and chain 15 on ``reg_clk``, shifted with ``scan_en`` and
+  ``test_mode`` high at 100 MHz. Chains are stitched after global placement.
+  The flops behind one clock gate within one 60 um tile stay together along a
+  chain, so that a shift hop almost never joins two branches of the tree, and the
+  groups follow each other in a serpentine through 15 vertical bands of equal
+  flop count. A synchronizer's two stages are stitched together, first stage
+  first, so no chain ends on a first stage.
+
+10.6 Clock tree
+  Each gate drives the flops of one register group, and its tree is built below
+  it. Before the tree is built, every gate is copied once for each 60 um tile
+  that its flops occupy, each copy placed at the centroid of its flops, and every
+  SRAM clock pin gets its own copy of its gate beside the pin. A gate whose flops
+  spread over the die had up to eight buffer levels and 170 ps of spread behind
+  it, and leaf wire delay does not scale between the corners as buffer delay
+  does, so a spread that is balanced at SS reopens at FF. Leaves hold at most 12
+  flops within 20 um. After the tree, each early leaf is delayed by buffers
+  behind its gate until its arrival is as close as possible to the target at
+  both SS and FF. The target is the latest flop, or the 99th percentile when the
+  last percent spans more than 15 ps. The SRAM clock pins are set 25 ps ahead of
+  that at FF (44 ps at SS), so that read data leaves the macro early enough for
+  the flops behind it.
+
 11. Microarchitecture
 ---------------------
 
@@ -784,9 +810,10 @@ and ``shift`` (both 1).
   under the ceiling of 1.5 x 100,000 synthesized logic cells.
 
 12.4 Outline
-  At 53% utilization of cells and SRAMs, (21,247 + 19,663) / 0.53 gives about
-  77,200 um2, so the core is 361.58 x 225.99 um at 1.6:1, in a 363.744 x
-  228.15 um die, with the long edges north and south. Macros, pins and the power
+  The RTL frozen at commit df7056f synthesizes to 21,229 um2 of cells and 19,663
+  um2 of SRAMs, and the scan flops add about 2,700 um2. At 53% utilization that
+  gives 82,200 um2, and the core of 361.58 x 225.99 um (81,713 um2, set from the
+  first synthesis) holds it at 53.3%, 1.6:1, in a 363.744 x 228.15 um die, with the long edges north and south. Macros, pins and the power
   grid are placed by the scripts in ``flow/`` from the data flow: pre-filter SRAMs
   along the south edge in pin-facing pairs, the deblocked-row SRAMs continuing
   that row eastwards in the same pairing, statistics SRAMs in two columns

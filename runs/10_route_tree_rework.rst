@@ -16,7 +16,7 @@ access points under the wires of the first chunk::
 A resumed call repeats the full first iterations of the router's schedule on
 a design of this size, so chunks would not shorten the route even where they
 ran, and they can stop on pin access. The flow therefore routes in one call of
-the flow's own detailed-route stage again (commit after 765d199, ``ROUTE_THREADS``
+the flow's own detailed-route stage again (commit 85f4d2b, ``ROUTE_THREADS``
 = 10), with its antenna repair, and ``flow/route_chunk.tcl`` is gone. Run 12 was
 routed again from its global route in one call to measure how the router
 converges past its first iteration (see below).
@@ -49,3 +49,71 @@ pins take more M2 tracks than the row offers. ``flow/padding.tcl`` gives each of
 these masters one free site on either side in every legalization (detailed
 placement, the tree stage and global routing), about 2,000 um2 of spacing or
 2.5% of the core. It has not been through detailed routing yet.
+
+Run 12 in one call
+------------------
+
+Routed again from its global route in one call (10 threads, alongside other
+work), run 12 passed 90% of its first iteration after 2 h 16 min at 44 GB, with
+the same counts as before at each tenth (88,588 at 90%). We stopped it there,
+since its netlist is older than main and the next iterations would have taken
+the machine for the rest of the sitting; how fast the router converges after
+its first iteration on this design is still unmeasured.
+
+Run 19: the tree rebuilt on run 18's placement
+----------------------------------------------
+
+Run 17 had shown what the tree did wrong (``09_routing_chunks.rst``): flops
+on buffered branches came early at FF and flops behind gates with long leaf
+wires came late, and scan chains, stitched by location alone, joined such
+branches in 25,036 of their 36,885 hops. The placer had also left each gate on
+average 66 um from its flops, and 250 of the 356 gates had flops spread over
+more than 50 um (one drives 2,788 flops over 327 x 224 um, with eight tree
+levels and 169 ps of spread behind it). Four trees (B to E) were built on run
+18's placement, each with all the fixes that the last one's arrivals and hold
+paths called for. E is the flow of commit 85f4d2b without the padding:
+
+- scan chains keep each gate's flops per 60 um tile together (1,421 hops
+  between gates);
+- every gate is copied once per 60 um tile of its flops, at their centroid
+  (1,302 gates), and the new enable loads are buffered before the tree; spread
+  behind a gate falls from about 20 to 3 ps, insertion at SS from about 670 to
+  530 ps before balancing;
+- leaves of at most 12 flops within 20 um, gates clustered 8 within 40 um, no
+  level balancing (reported obsolete by this OpenROAD, CTS-0132) and no dummy
+  loads (about 2,300 inverters that drove nothing);
+- balancing reads arrivals at SS and FF and gives each early leaf the buffer
+  count that minimises the larger of its two errors, and no longer hoists late
+  leaves, which had made some 110 to 120 ps later; clock wires over 40 um are
+  buffered before arrivals are read, for the clock slew limit;
+- hold repair may not break setup (in C it put buffers behind the core reset
+  flop and cost 45 ps on the gate enables).
+
+Placement parasitics, each corner loaded alone; skew without derates, as the
+skew check reads it:
+
+.. csv-table::
+   :header: "", "Run 17", "Run 19 D", "Run 19 E"
+
+   "Setup at SS after repair, WNS / TNS", "-62.4 ps / -2.06 ns", "-25.7 / -0.12", "-31.9 / -0.31"
+   "Hold at FF before repair, endpoints / worst", "20,472 / -202.9 ps", "1,517 / -123.3", "1,353 / -84.4"
+   "Hold at FF and SS after repair", "10,412 / -189.0 ps at FF", "none", "none"
+   "Hold buffers / balancing buffers", "29,402 / 9,157", "8,550 / 14,069", "8,163 / 20,100"
+   "Utilization after the tree", "59.93%", "59.07%", "59.61%"
+   "Skew SS / FF", "193.8 / 218.0 ps", "120.7 / 114.1", "116.6 / 71.6"
+   "Clock slew check", "not run", "fails at FF, 328.0 ps", "passes, 197.2 ps"
+   "SLVT / gated flops", "4.25% / 97.98%", "4.44% / 97.98%", "4.59% / 97.98%"
+
+The worst setup paths of E are an SRAM read enable that the SRAM lead leaves
+31.9 ps short (``u_stat_accumulate.bank_state[2]`` to ``u_stat_l1_b0_lo``
+``ren_in``), classify's slice valid into its chroma originals (-31.6),
+``par_ready`` into ``u_param_out.filled_q`` (-18.4) and the core reset flop into
+the dbk_out gate copies (-18.2), a net that now reaches four times as many gates.
+
+Skew at SS is 116.6 ps against 80: the flops alone span 25 ps between their
+1st and 99th percentiles, and the rest is about nine late leaves behind the
+luma store's gates (704 to 727 ps against a 99th percentile of 674) and the
+SRAM lead. Utilization misses because the tree and its repairs add about
+3,800 um2 (tree buffers 1,500, balancing 1,470, hold 600, gate copies 263),
+where 56% would allow 1,060. Idle power, routing and timing on extracted
+parasitics were not measured on E.

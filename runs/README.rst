@@ -20,19 +20,21 @@ without taps and fill; logic cells leave out buffers and inverters.
    "09", "make cts, statistics columns at the east edge, not timing-driven", "4e5f3b7 RTL, 2eaef06 columns", "-430 placed; -209 after the tree", "-85.0 placed; -17.8", "-127.8 after 28,666 hold buffers", "231,210 tracks (placement, 3 iterations)", "not run", "148,417 synthesized; 11,075 balancing buffers", "56.6% of the core placed"
    "10", "placement, deblocked rows clear of the pre-filter row", "2eaef06", "-423 (not timing-driven); -371 (timing-driven)", "-234.8; -7.6", "not measured", "97,848 tracks; 24,464 with 10% reserve on M4, M6; 6,078 timing-driven", "not run", "148,417 synthesized", "56.3% of the core placed"
    "11", "make cts and global routing, timing-driven placement", "ebadd30 flow, 8d444d4 RTL", "-264 placed; -122 after the tree and repair", "-9.0 placed; -8.0", "-105.8 after 30,882 hold buffers", "8,949 tracks (placement, 3 iterations); the tree database did not finish", "not run", "149,416 synthesized; 36,444 flops; 11,711 balancing buffers", "54.7% of the core placed"
-   "12", "make cts and global routing (converged); detailed routing: first iteration done with a swap file, 125,828 violations", "5a74a7d (RTL of c17449f)", "-117 placed; -106.5 after the tree and repair", "-14.4 placed; -17.1", "-64.6 after 28,852 hold buffers (flow); -140.5 at FF alone", "144 tracks (placement, 3 iterations); 0 on the tree database", "not run", "144,560 synthesized; 36,554 flops; 10,860 balancing buffers", "54.3% of the core placed"
+   "12", "make cts and global routing (converged); detailed routing: first iteration done with a swap file, 125,828 violations; a resumed second chunk stopped on DRT-1231, a one-call route stopped at 90% of its first iteration", "5a74a7d (RTL of c17449f)", "-117 placed; -106.5 after the tree and repair", "-14.4 placed; -17.1", "-64.6 after 28,852 hold buffers (flow); -140.5 at FF alone", "144 tracks (placement, 3 iterations); 0 on the tree database", "not run", "144,560 synthesized; 36,554 flops; 10,860 balancing buffers", "54.3% of the core placed"
    "13", "placement", "5a74a7d flow, b5baaf1 RTL", "-249.5", "-16.9", "not measured", "not measured", "not run", "not recorded", "not recorded"
    "14", "placement", "5a74a7d flow, 65a613d RTL", "-341.1", "-28.5", "not measured", "not measured", "not run", "not recorded", "not recorded"
    "15", "make cts", "5a74a7d flow, 3fed8b4 RTL", "-162.9 placed; -115.6 after the tree and repair", "-5.6 placed; -5.2", "-73.5 after 29,014 hold buffers (flow)", "not measured", "not run", "144,233 synthesized; 12,567 balancing buffers", "not recorded"
    "16", "placement, then setup repair as a probe", "5a74a7d flow, 480b15e RTL", "-235.0 placed; -38.5 after the probe's repair (SS alone)", "-3.97; -0.14", "not measured", "not measured", "not run", "145,471 synthesized", "55% of the core after the probe"
    "17", "make cts, with setup repair after placement", "3c69ed3 (RTL of 480b15e)", "-235.0 before the placement repair; -60.4 after", "-3.97; -0.35", "-87.8 after 29,402 hold buffers (flow); -189.0 at FF alone", "not measured", "not run", "145,471 synthesized; 9,157 balancing buffers", "59.93% of the core after the tree"
    "18", "placement, with setup repair after placement", "3c69ed3 flow, df7056f RTL", "-92.5 before the placement repair; -3.6 after", "-1.07; -0.01", "not measured", "not measured", "not run", "146,210 synthesized; 36,971 flops", "not recorded"
+   "19", "four trees (B to E) on run 18's placement; E is the tree of 85f4d2b without padding", "85f4d2b flow, df7056f RTL", "-31.9 after the tree and repair (E)", "-0.31", "none at SS or FF after 8,163 hold buffers; 1,353 FF misses before repair", "not measured", "not run", "20,100 balancing buffers, 1,302 clock gates", "59.61% of the core after the tree"
 
 Records: ``01_first_synthesis.rst``, ``02_outline.rst`` (runs 02 and 03),
 ``03_rtl_timing.rst`` (runs 04 and 05), ``04_clock_tree.rst`` (run 06),
 ``05_first_full_run.rst`` (run 07), ``06_gated_tree.rst`` (run 08),
 ``07_floorplan_congestion.rst`` (runs 09 to 11), ``08_south_rows.rst`` (runs 12 to 15),
-``09_routing_chunks.rst`` (routing of run 12, runs 16 and 17). Run 07's timing after the tree is with
+``09_routing_chunks.rst`` (routing of run 12, runs 16 and 17),
+``10_route_tree_rework.rst`` (routing of run 12 again, DRC hot spots, run 19). Run 07's timing after the tree is with
 propagated clocks.
 
 ``placed_18.png`` is run 18 after placement and its repair. The pictures after the tree are ``cts_12.png`` (run 12), ``cts_11.png`` (run 11) and ``cts_08.png`` (run 08), and that of run 05 is
