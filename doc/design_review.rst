@@ -86,7 +86,9 @@ Findings of the first review
      - moderate
      - The lead is 25 ps at FF (about 44 ps at SS), flops within 30 ps at SS, and
        the remaining hold cells are in the cell budget.
-     - clock-tree stage: skew script at every corner, hold slack at FF (not run yet)
+     - clock-tree stage: balancing reads both corners (specification 10.6); run 19
+       E met hold at SS and FF after repair, skew 116.6 ps at SS and 71.6 at FF
+       with placement parasitics; not yet run on a routed database
    * - R11
      - The size target counts placed cells, the sizing rule counted synthesized
        ones.
@@ -178,10 +180,12 @@ requirements, the specification and ``runs/04_clock_tree.rst``, without the RTL.
        flops up to 76 ps late, so with the SRAM lead the skew is about 120 ps
        even with every SRAM pin on target.
      - serious
-     - Open: target the latest leaf, shorten the late tail by splitting the
-       largest gated groups, and set the lead last from what the skew leaves.
-     - the project's skew script at SS and FF (``scripts/checks/``); not yet run
-       on a routed database
+     - The target is the latest flop unless the last percent spans more than
+       15 ps, and every gate is copied per 60 um tile of its flops
+       (specification 10.6). Still open: in run 19 E about nine late leaves
+       behind classify's luma store gates leave 116.6 ps at SS.
+     - the project's skew script at SS and FF (``scripts/checks/``) on run 19 E's
+       tree with placement parasitics; not yet run on a routed database
    * - G4
      - With typical-only SRAM views (50 ps hold), register-driven SRAM inputs
        are 12 to 19 ps short of hold at FF even with the 25 ps lead, about

@@ -57,6 +57,9 @@ export GPL_ROUTABILITY_DRIVEN ?= 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/input_registers.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+# The detailed placement optimizer ignores the padding: on run 20's placement it
+# left 12 padded cells against their neighbours and the stage's check failed.
+export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 
 # Clock tree and repair
