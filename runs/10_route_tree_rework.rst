@@ -117,3 +117,28 @@ SRAM lead. Utilization misses because the tree and its repairs add about
 3,800 um2 (tree buffers 1,500, balancing 1,470, hold 600, gate copies 263),
 where 56% would allow 1,060. Idle power, routing and timing on extracted
 parasitics were not measured on E.
+
+Idle power of run 19 E
+----------------------
+
+The idle power check on E's netlist (placement parasitics at TT, the bench of
+765d199) reads 33.46% against 15%: 29.69 mW in the workload window and 9.94 mW
+idle, against 25.25% in run 12. Walking the tree from the clk port (the probe
+of run 12 sorted cells by net name and put many buffers behind gates among the
+free-running ones)::
+
+  free-running tree buffers (560 BUFx12)    688 cells   7.26 mW
+  balancing buffers on free nets            488 cells   0.80 mW
+  flops on the free clock (414 in link_in)  717 cells   0.99 mW
+  clock gates                             1,295 cells   0.49 mW
+  buffers and flops behind gates         61,640 cells   0.17 mW
+  hold buffers and logic (leakage)      132,949 cells   0.19 mW
+
+The free nets carry 6.5 pF, 2.8 pF of it the clock pins of the 1,295 gates,
+and 692 of the gate copies drive 16 flops or fewer; the copies cost about
+3.4 mW against run 12. Estimates from the same data: BUFx4 in place of the
+free-running BUFx12 saves up to 3.3 mW (measured by swapping, before any slew
+or skew repair), copying a gate only for tiles of more than 16 flops about
+2.1 mW, and gating the ungated flops (link_in above all, 1.8 mW) about 3.1 mW.
+Two of the three together reach 15 to 19%; all three about 9%. None of them is
+in the flow yet.
