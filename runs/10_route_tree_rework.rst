@@ -142,3 +142,41 @@ or skew repair), copying a gate only for tiles of more than 16 flops about
 2.1 mW, and gating the ungated flops (link_in above all, 1.8 mW) about 3.1 mW.
 Two of the three together reach 15 to 19%; all three about 9%. None of them is
 in the flow yet.
+
+Run 20: the flow of main from run 18's floorplan
+------------------------------------------------
+
+Run 20 takes run 18's floorplan (same RTL and floorplan hooks) through the
+placement and tree stages of commit 5bb148a: link input registers at their
+pins, scan chains by clock branch, padding of the pin-dense cells without the
+placement optimizer, and the tree of run 19 E. The padding first stopped the
+placement stage: ``improve_placement`` left 12 padded flops against their
+neighbours and the stage's check failed (DPL-0033), while ``detailed_placement``
+alone passed it, so the optimizer is now off. Placement repair ended at -18.2 ps
+(two corners loaded). After the tree, placement parasitics, each corner alone::
+
+  setup at SS    wns -26.32 ps   tns -644.5 ps
+  hold           none at SS or FF, after 5,842 hold buffers (RSZ-0032)
+  skew           83.1 ps at SS, 69.3 ps at FF (CHECK skew FAIL 83.1 80)
+  balancing      18,796 buffers
+  CHECK utilization FAIL 59.41 53+-3.0
+  CHECK slvt PASS 4.63 25
+  CHECK gating PASS 97.98 90
+  CHECK clock_slew PASS 197.2 320.0
+
+The worst setup paths now all start at the core reset flop and end on the
+enables of dbk_out's gate copies (-19 to -26 ps), whose number the copies per
+tile multiplied; classify's slice valid follows at -17.6 ps. The spread at SS
+falls from 116.6 ps in E to 83.1, with the flops from 682.8 to 701.4 ps (1% to
+99%) and the SRAM pins 640.3 to 662.7 ps. ``cts_20.png`` is run 20 after the
+tree.
+
+A second tree on the same placement balanced with HB4xp67 delay cells
+(about 52 ps at SS for the area of a BUFx4) as well as BUFx2, and freed the HB
+cells for hold repair. It used 13,106 balancing cells instead of 18,796 and
+6,981 hold cells, but saved only 0.17 points of utilization (59.24%), and its
+coarser steps left skew at 158.1 ps at SS and 100.4 at FF, with setup at
+-34.9 ps, so the flow keeps BUFx2.
+
+Global routing of run 20 was started at the end of the sitting; detailed
+routing, idle power and the other checks on a routed database have not run.
