@@ -123,9 +123,11 @@ Idle power of run 19 E
 
 The idle power check on E's netlist (placement parasitics at TT, the bench of
 765d199) reads 33.46% against 15%: 29.69 mW in the workload window and 9.94 mW
-idle, against 25.25% in run 12. Walking the tree from the clk port (the probe
-of run 12 sorted cells by net name and put many buffers behind gates among the
-free-running ones)::
+idle, against 25.25% in run 12. Walking the tree from the clk port (the
+probe ``scripts/probes/power_split.tcl`` now does so; its earlier version sorted
+cells by net name, put many buffers behind gates among the free-running ones,
+and so overstated run 12's free-running tree as 3,057 cells where the walk
+finds 696)::
 
   free-running tree buffers (560 BUFx12)    688 cells   7.26 mW
   balancing buffers on free nets            488 cells   0.80 mW
