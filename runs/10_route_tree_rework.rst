@@ -180,5 +180,9 @@ cells for hold repair. It used 13,106 balancing cells instead of 18,796 and
 coarser steps left skew at 158.1 ps at SS and 100.4 at FF, with setup at
 -34.9 ps, so the flow keeps BUFx2.
 
-Global routing of run 20 was started at the end of the sitting; detailed
-routing, idle power and the other checks on a routed database have not run.
+The idle power check on run 20's tree netlist (placement parasitics) reads
+33.54%: 29.35 mW in the workload window and 9.85 mW idle, as for E.
+
+Global routing of run 20 was started at the end of the sitting and was still
+in its extra iterations against overflow (15 of 30) when this record was
+written; detailed routing and the checks on a routed database have not run.

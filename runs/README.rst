@@ -28,7 +28,7 @@ without taps and fill; logic cells leave out buffers and inverters.
    "17", "make cts, with setup repair after placement", "3c69ed3 (RTL of 480b15e)", "-235.0 before the placement repair; -60.4 after", "-3.97; -0.35", "-87.8 after 29,402 hold buffers (flow); -189.0 at FF alone", "not measured", "not run", "145,471 synthesized; 9,157 balancing buffers", "59.93% of the core after the tree"
    "18", "placement, with setup repair after placement", "3c69ed3 flow, df7056f RTL", "-92.5 before the placement repair; -3.6 after", "-1.07; -0.01", "not measured", "not measured", "not run", "146,210 synthesized; 36,971 flops", "not recorded"
    "19", "four trees (B to E) on run 18's placement; E is the tree of 85f4d2b without padding", "85f4d2b flow, df7056f RTL", "-31.9 after the tree and repair (E)", "-0.31", "none at SS or FF after 8,163 hold buffers; 1,353 FF misses before repair", "not measured", "not run", "20,100 balancing buffers, 1,302 clock gates", "59.61% of the core after the tree"
-   "20", "placement and tree of 5bb148a from run 18's floorplan; global routing started", "5bb148a flow, df7056f RTL", "-18.2 after the placement repair; -26.3 after the tree and repair (SS alone)", "-0.64", "none at SS or FF after 5,842 hold buffers", "not measured", "not run", "18,796 balancing buffers", "59.41% of the core after the tree"
+   "20", "placement and tree of 5bb148a from run 18's floorplan; global routing still in extra iterations at the end of the sitting; idle power 33.54%", "5bb148a flow, df7056f RTL", "-18.2 after the placement repair; -26.3 after the tree and repair (SS alone)", "-0.64", "none at SS or FF after 5,842 hold buffers", "not measured", "not run", "18,796 balancing buffers", "59.41% of the core after the tree"
 
 Records: ``01_first_synthesis.rst``, ``02_outline.rst`` (runs 02 and 03),
 ``03_rtl_timing.rst`` (runs 04 and 05), ``04_clock_tree.rst`` (run 06),
