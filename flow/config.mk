@@ -82,7 +82,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt.tcl
 # Repair at global route takes hours at this size while setup is far off, so
 # the routed database carries the repair of the tree stage.
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 30
+# First full pass: the router's first iterations rip up and reroute every net,
+# and one of them took more than two hours at this size (run 12), so this pass
+# stops after the first iteration and carries its violations into sign-off. The
+# antenna repair after detailed routing would call the router again from its
+# first iteration, so it is left out too, and antenna violations are listed.
+export DETAILED_ROUTE_END_ITERATION ?= 1
+export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
 # Final
 export GDS_ALLOW_EMPTY = fake.*

@@ -35,3 +35,55 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after synthesis"
+
+# Clock-domain crossings (specification, sections 10.1 Resets and 10.3 Crossings)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta_q", "u_core_reset.sync_q"]
+reason = "rst_n is asynchronous and enters clk through the two-flop reset synchronizer; the core logic is reset synchronously behind it"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.meta_q", "u_reg_reset.sync_q"]
+reason = "reg_rst_n is asynchronous and enters reg_clk through the two-flop reset synchronizer; the register bank is reset synchronously behind it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bank.xfer_req", "u_reg_bank.status_ack", "u_config_shadow.xfer_ack", "u_config_shadow.status_req"]
+reason = "request and acknowledge of the four-phase configuration and status handshakes, each through a two-flop bit synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_q_config_shadow", "u_reg_reset.sync_q"]
+reason = "each domain sees the other's synchronized reset as a level through a two-flop bit synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bank.xfer_cfg"]
+to = ["u_config_shadow.cfg"]
+reason = "the transfer's register file is held while the transfer is open and taken by the core only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_shadow.status_data"]
+to = ["u_reg_bank.status_q"]
+reason = "the status word is held while the status request is open and taken by the bank only after its synchronized request"
+
+# Register port bits that the register map does not use (interface, section
+# Registers: unused bits read as zero and ignore writes)
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "no register has a field above bit 26; unused bits read as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register has a field above bit 24; writes to those bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["side_data[16]", "side_data[17]", "side_data[18]", "side_data[19]", "side_data[20]", "side_data[21]", "side_data[22]", "side_data[23]", "side_data[24]", "side_data[25]", "side_data[26]", "side_data[27]", "side_data[28]", "side_data[29]", "side_data[30]", "side_data[31]"]
+reason = "bits 31 to 16 of a side-information word are unused and ignored by the block (specification, section 3.2 Side-information link)"
