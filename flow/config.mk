@@ -89,6 +89,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # first iteration, so it is left out too, and antenna violations are listed.
 export DETAILED_ROUTE_END_ITERATION ?= 1
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_route.tcl
 
 # Final
 export GDS_ALLOW_EMPTY = fake.*

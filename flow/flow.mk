@@ -49,7 +49,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/padding.tcl flow/pre
 # repeats exactly only at one thread count.
 ROUTE_THREADS ?= 12
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/post_route.tcl
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
