@@ -81,10 +81,10 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt.tcl
 # Run 20's global route took 1 h 45 min in 30 extra iterations against overflow
 # and ended with 18 gcells over by one track, about what it had after 20; it then
-# stopped with an error, which leaves no routes for the detailed router. The stage
-# now stops after 15 such iterations (181 gcells over by about one track in run 20)
-# and hands what is left to the detailed router.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# stopped with an error, which leaves no routes for the detailed router. This
+# first pass stops after 10 such iterations (5,038 gcells over, nearly all by one
+# track, in run 20) and hands what is left to the detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 # Repair at global route takes hours at this size while setup is far off, so
 # the routed database carries the repair of the tree stage.
 export SKIP_INCREMENTAL_REPAIR = 1

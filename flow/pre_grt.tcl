@@ -9,3 +9,16 @@ set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M6 0.10
 
 source [file join [file dirname [info script]] padding.tcl]
+
+# Clock nets lose the tree's non-default rule. With it, the global router answers
+# overflow that it can't remove by dropping the rule of one congested clock net
+# and running all its extra iterations again (GRT-0273), once per such net: run
+# 21 restarted its 15 iterations after the first 35 minutes.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 940 "Non-default rules taken off $ndr_nets clock nets before global routing."
