@@ -76,7 +76,6 @@ utl::info FLW 931 "Clock gates copied for [dict size $gates] shared SRAM gates."
 set tile [ord::microns_to_dbu 60.0]
 set split 0
 set copies 0
-set merged 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
@@ -101,56 +100,6 @@ foreach gate [$block getInsts] {
   }
   if {[dict size $tiles] == 0} {
     continue
-  }
-
-  # A copy costs its clock pin on the free-running tree, which in run 20 carried
-  # 2.8 pF of gate pins and most of the idle power; 692 of the copies drove 16
-  # flops or fewer. Tiles of 16 flops or fewer therefore join the nearest tile of
-  # the same gate that has more, by centroid; a gate with no such tile keeps one.
-  set min_flops 17
-  set centroids {}
-  dict for {key members} $tiles {
-    set sum_x 0
-    set sum_y 0
-    foreach member $members {
-      incr sum_x [lindex $member 1]
-      incr sum_y [lindex $member 2]
-    }
-    dict set centroids $key [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
-  }
-  set large {}
-  dict for {key members} $tiles {
-    if {[llength $members] >= $min_flops} {
-      lappend large $key
-    }
-  }
-  if {[llength $large] > 0} {
-    dict for {key members} $tiles {
-      if {[llength $members] >= $min_flops} {
-        continue
-      }
-      lassign [dict get $centroids $key] x y
-      set best ""
-      set best_distance 0
-      foreach other $large {
-        lassign [dict get $centroids $other] ox oy
-        set distance [expr {abs($x - $ox) + abs($y - $oy)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $other
-          set best_distance $distance
-        }
-      }
-      dict lappend tiles $best {*}$members
-      dict unset tiles $key
-      incr merged
-    }
-  } elseif {[dict size $tiles] > 1} {
-    set all {}
-    dict for {key members} $tiles {
-      lappend all {*}$members
-    }
-    set tiles [dict create [lindex [dict keys $tiles] 0] $all]
-    incr merged
   }
 
   # The largest tile keeps the gate itself.
@@ -192,7 +141,7 @@ foreach gate [$block getInsts] {
     incr split
   }
 }
-utl::info FLW 932 "Split $split clock gates by location into $copies more copies; $merged tiles of fewer than 17 flops joined a larger one."
+utl::info FLW 932 "Split $split clock gates by location into $copies more copies."
 
 # The copies carry each enable net across the die, so the new loads are buffered
 # before the tree is built.
