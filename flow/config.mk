@@ -82,9 +82,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt.tcl
 # Run 20's global route took 1 h 45 min in 30 extra iterations against overflow
 # and ended with 18 gcells over by one track, about what it had after 20; it then
 # stopped with an error, which leaves no routes for the detailed router. This
-# first pass stops after 10 such iterations (5,038 gcells over, nearly all by one
-# track, in run 20) and hands what is left to the detailed router.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# first pass stops after 5 such iterations and hands what is left to the detailed
+# router. Without the clock nets' non-default rules (pre_grt.tcl), 10 iterations
+# left 143 tracks of overflow in run 21.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 # Repair at global route takes hours at this size while setup is far off, so
 # the routed database carries the repair of the tree stage.
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -47,7 +47,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/padding.tcl flow/pre
 # repeats the router's full first iterations and stopped on pins without access
 # points (run 12), so the stage is not split. ROUTE_THREADS is fixed, since a run
 # repeats exactly only at one thread count.
-ROUTE_THREADS ?= 12
+ROUTE_THREADS ?= 14
 
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/post_route.tcl
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
