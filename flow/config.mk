@@ -85,6 +85,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt.tcl
 # first pass stops after 5 such iterations and hands what is left to the detailed
 # router. Without the clock nets' non-default rules (pre_grt.tcl), 10 iterations
 # left 143 tracks of overflow in run 21.
+# The kit has no antenna rules (the stage's repair finds no violation), and the
+# repair left the router without routes when overflow remained (EST-0005 in run
+# 21), so it is skipped.
+export SKIP_ANTENNA_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 # Repair at global route takes hours at this size while setup is far off, so
 # the routed database carries the repair of the tree stage.
