@@ -1,11 +1,11 @@
-Run 21: run 20 routed, and the first sign-off of the layout checks
-==================================================================
+Run 21: run 20 through the router's first iteration, and sign-off on the tree
+==============================================================================
 
 Run 21 takes run 20's tree database (the flow of 5bb148a, RTL df7056f) through
-global and detailed routing, fill, the final stage and GDS, with the routing
-settings of commits 236b5ec, e.g. below. Sign-off groups that do not need wires
-were run first on the tree database, so that the settings they need were in
-place before the layout was.
+global and detailed routing, with the routing settings of commits 236b5ec to
+the one that adds this record (each below with its reason). Sign-off groups
+that do not need wires were run first on the tree database, so that the
+settings they need were in place before the layout was.
 
 Sign-off groups on the tree database
 ------------------------------------
@@ -83,6 +83,55 @@ overflowing gcells. In 21b the stage then failed in the flow's own
 ``global_route -end_incremental``, which sets the allow flag afresh on every
 call; ``flow/pre_grt.tcl`` now wraps ``global_route`` for the stage so that
 each call allows overflow.
+
+Attempt 21d, with the antenna repair of the global-route stage skipped as well
+(the kit has no antenna rules, and after the repair the router had no routes
+to estimate parasitics from, EST-0005, which stopped 21c), passed: 13.5
+minutes in all, 8 min 45 s of routing, 6.1 GB, 3,033,306 um of wire and
+1,457 tracks of overflow after 5 iterations (M6 1,049, M4 359), all handed to
+the detailed router.
+
+Detailed routing
+----------------
+
+The router (14 threads, ``DETAILED_ROUTE_END_ITERATION`` = 1) finished its
+pin access and track assignment in about 8 minutes and its first iteration
+(iteration 0) 61 minutes into detailed routing, at 47.8 GB peak, with 16 GB
+of it in the swap file. Run 12 had needed over two hours at 10 to 11 threads
+for the same iteration. Its progress lines::
+
+  Completing 10% with 0 violations.       elapsed time = 00:04:12, memory = 23788.03 (MB).
+  Completing 50% with 57378 violations.   elapsed time = 00:23:00, memory = 43780.42 (MB).
+  Completing 90% with 76787 violations.   elapsed time = 00:50:21, memory = 46155.37 (MB).
+  Completing 100% with 90889 violations.  elapsed time = 01:00:23, memory = 45528.77 (MB).
+  [INFO DRT-0199]   Number of violations = 110937.
+
+against 125,828 at the same point of run 12, with padding and a fifth of the
+hold buffers this time. By type and layer::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  Corner Spacing       0      1      0      1      0      0      0      1      0      0      0      0
+  Cut Spacing          0      0      2      0      0      0      0      0      0      0      0      0
+  CutSpcTbl            0      0      0      0   1887      0   1017      0    352      0    107      0
+  EOL                  0   5174      0   2017      0   1617      0    127      0     85      0      3
+  Metal Spacing      695   2750      0   6016      0   2987      0    239      0    613      0      5
+  Recheck             56   9078      0   7265      0   2559      0    807      0    264      0     19
+  Short                0  11267    581   4078    139   5340    145    792    102   1587     54     58
+  eolKeepOut           0  24999      0   6738      0   8194      0    789      0    313      0     17
+
+M2 carries 53,269 of them (end-of-line keep-outs and shorts above all), then
+M3 and M4; M5, M6 and M7 have 5,719 together. Wire: 2,644,333 um, 2,733,547
+vias.
+
+The flag names the last iteration counted from 0, so the router went on into
+iteration 1 instead of stopping (the setting had been read as "one
+iteration"). That iteration was still running when this record was written
+(see the run table), and with it the fill, final stage, GDS, sign-off groups
+on the layout and the project's own checks on a routed database were left for
+the next sitting: all of them must follow the router, and the sitting's time
+was up. The databases of run 21 up to global routing are kept in the build
+folder, so the next sitting can route from ``5_1_grt.odb`` at once (about 2 h
+for two iterations, then about 30 minutes to GDS).
 
 A tree with fewer gate copies (rejected)
 ----------------------------------------
