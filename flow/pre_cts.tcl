@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
       utl::error FLW 930 "SRAM clock pin [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate."
     }
     set copy_name "[$gate getName]_[$inst getName]_[[$iterm getMTerm] getName]"
-    regsub -all {[.\[\]]} $copy_name _ copy_name
+    regsub -all {\\?[.\[\]]} $copy_name _ copy_name
     set copy [odb::dbInst_create $block [$gate getMaster] $copy_name]
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
