@@ -93,14 +93,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step
 # Repair at global route takes hours at this size while setup is far off, so
 # the routed database carries the repair of the tree stage.
 export SKIP_INCREMENTAL_REPAIR = 1
-# First full pass: the router's first iterations rip up and reroute every net.
-# DETAILED_ROUTE_END_ITERATION names the last iteration, counted from 0, so 1
-# runs two of them; in run 21 the first took 61 minutes at 14 threads (48 GB,
-# 16 GB of it in swap) and left 110,937 violations. The pass then stops and
-# carries its violations into sign-off. The antenna repair after detailed
-# routing would call the router again from its first iteration (and the kit has
-# no antenna rules), so it is left out.
-export DETAILED_ROUTE_END_ITERATION ?= 1
+# First full pass: the router's first iteration rips up and reroutes every net.
+# DETAILED_ROUTE_END_ITERATION names the last iteration, counted from 0, so 0
+# runs only the first; in run 21 it took 61 minutes at 14 threads (48 GB, 16 GB
+# of it in swap) and left 110,937 violations, and the second would take about
+# as long again. The pass then stops and carries its violations into
+# sign-off. The antenna repair after detailed routing would call the router
+# again from its first iteration (and the kit has no antenna rules), so it is
+# left out.
+export DETAILED_ROUTE_END_ITERATION ?= 0
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_route.tcl
 
