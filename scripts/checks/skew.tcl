@@ -13,6 +13,10 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
+# Arrivals for the whole graph first. After read_spef, get_property alone
+# finds no timing graph and crashes in pinVertices.
+report_worst_slack -max
+
 set sinks [dict get [clock_network clk] sinks]
 set earliest ""
 set latest ""
