@@ -30,6 +30,7 @@ without taps and fill; logic cells leave out buffers and inverters.
    "19", "four trees (B to E) on run 18's placement; E is the tree of 85f4d2b without padding", "85f4d2b flow, df7056f RTL", "-31.9 after the tree and repair (E)", "-0.31", "none at SS or FF after 8,163 hold buffers; 1,353 FF misses before repair", "not measured", "not run", "20,100 balancing buffers, 1,302 clock gates", "59.61% of the core after the tree"
    "20", "placement and tree of 5bb148a from run 18's floorplan; global routing still in extra iterations at the end of the sitting; idle power 33.54%", "5bb148a flow, df7056f RTL", "-18.2 after the placement repair; -26.3 after the tree and repair (SS alone)", "-0.64", "none at SS or FF after 5,842 hold buffers", "not measured", "not run", "18,796 balancing buffers", "59.41% of the core after the tree"
    "21", "run 20 routed: global routing (5 iterations, overflow allowed, no clock non-default rules) and the router's first iteration; its second was still running at the end of the sitting; sign-off groups on the tree database", "5bb148a flow to the tree, routing settings of this commit, df7056f RTL", "as run 20", "as run 20", "as run 20", "1,457 tracks after 5 iterations (allowed)", "110,937 after the router's first iteration", "195,719 instances with taps", "as run 20"
+   "22", "run 21 routed: the router's first iteration, fill, final stage and GDS; the whole sign-off command and the own checks on the result", "7d96dc0 routing and final stage on the databases of runs 20 and 21, df7056f RTL", "-388.1 (SS, routed, TNS -69.7 ns); -59.7 at FF", "-69.7", "-13.7 SS; -25.7 FF (51 endpoints)", "1,457 tracks (run 21)", "110,937 router violations; lvs 4,944 shorts", "195,719 instances with taps, fill not counted", "59.41% of the core"
 
 Records: ``01_first_synthesis.rst``, ``02_outline.rst`` (runs 02 and 03),
 ``03_rtl_timing.rst`` (runs 04 and 05), ``04_clock_tree.rst`` (run 06),
@@ -38,10 +39,13 @@ Records: ``01_first_synthesis.rst``, ``02_outline.rst`` (runs 02 and 03),
 ``09_routing_chunks.rst`` (routing of run 12, runs 16 and 17),
 ``10_route_tree_rework.rst`` (routing of run 12 again, DRC hot spots, runs 19 and 20),
 ``11_first_route.rst`` (run 21: sign-off groups on the tree database, global and
-detailed routing, a rejected tree with fewer gate copies). Run 07's timing after the tree is with
+detailed routing, a rejected tree with fewer gate copies),
+``12_routed_signoff.rst`` (run 22: the first routed database and GDS, the whole
+sign-off and the own checks on it). Run 07's timing after the tree is with
 propagated clocks.
 
-``placed_18.png`` is run 18 after placement and its repair. The pictures after the tree are ``cts_20.png`` (run 20), ``cts_12.png`` (run 12), ``cts_11.png`` (run 11) and ``cts_08.png`` (run 08), and that of run 05 is
+``routed_22.png`` is run 22's GDS and ``congestion_22.png`` its congestion map
+with the router's violations. ``placed_18.png`` is run 18 after placement and its repair. The pictures after the tree are ``cts_20.png`` (run 20), ``cts_12.png`` (run 12), ``cts_11.png`` (run 11) and ``cts_08.png`` (run 08), and that of run 05 is
 ``placed_05.png`` (cells coloured by unit: window blue, filter control cyan,
 region control green, dbk_out red, classify orange, statistics brown, search
 purple, parameter output pink, links olive, SRAMs grey).
