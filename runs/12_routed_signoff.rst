@@ -49,7 +49,17 @@ Sign-off
 --------
 
 ``signoff run signoff/hacksaw_dbf.toml`` in two parts on this database:
-every group but drc and lvs (``-j 8``), and drc and lvs (``-j 2``).
+every group but drc and lvs (``-j 8``, 3 h 16 min), and drc and lvs
+(``-j 2``, 1 h 33 min). The RTL groups (lock, design, bench, coverage,
+mutants) ran in CI at f98cebc on the same RTL and bench. The first part's
+verdict line::
+
+  SIGNOFF FAIL hacksaw_dbf (not signed off): 14 passed; failed: routing, ir, slack,
+  clocks, electrical, goals; open: rtl; not applicable: frozen, antenna, rebuilt,
+  levels, faults; not run: lock, design, bench, coverage, mutants, drc, lvs, record
+
+The power check reports 129.5 mW at TT on the workload run, 99.3 mW of it
+in the SRAMs, 16.9 mW in the clock network and 3.2 mW of leakage.
 
 .. csv-table::
    :header: "Check", "Result", "Time reported"
@@ -69,7 +79,9 @@ every group but drc and lvs (``-j 8``), and drc and lvs (``-j 2``).
    "ir", "fail: 7.87 % on VDD, 6.17 % on VSS (at most 3 %)", "8,968 s"
    "clocks", "fail, 14 of 16: 17 flop clock pins over 60 ps at TT", "8,048 s"
    "power, macros, sdc, constrained, exceptions", "pass", "up to 8,051 s"
-   "routing, levels, goals, faults", "still running when this record was written", ""
+   "routing", "fail, 4 of 46 items: 89,360 rule markers, 18,679 shorts, no open net", "11,742 s"
+   "goals", "error: no bench_region_cycles figure, since this part left the bench group out", "0 s"
+   "levels, faults", "not applicable: no hardened block, no planted fault", ""
 
 The rtl check gives the same counts as on run 20's tree database. The lvs shorts are the router's: its report lists 24,143
 short markers, which lvs counts as 4,944 groups of joined nets. One group joins VDD
@@ -159,7 +171,9 @@ traced further in this run.
 What went unchecked
 -------------------
 
-The database was not taken through further router iterations, timing repair
+The goals check could not judge the throughput figure in this split run;
+the whole command in one run would carry it over from the bench group. The
+database was not taken through further router iterations, timing repair
 or an ECO, since the violations come from congestion that a new floorplan or
 a smaller design has to remove. No test-mode buffer tree was added. The
 whole flow was not rebuilt from a clean checkout in this run: the databases
