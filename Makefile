@@ -45,10 +45,15 @@ ci-flow:
 
 # whole sign-off: the flow to GDS, the sign-off command, then the project's own
 # checks of the targets that the command does not measure
+# The own checks read only the final database and run beside the command.
+SIGNOFF_CORES ?= 12
 signoff: final
+	@mkdir -p build/checks
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks > build/checks/own-checks.log 2>&1 & checks_job=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
+	wait $$checks_job || status=1; \
+	cat build/checks/own-checks.log; \
 	exit $$status
 
 -include flow/flow.mk

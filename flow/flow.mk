@@ -55,6 +55,8 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/post_route.tcl
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The final stage skips the flow's metric reports, which time the routed design
+# again at each corner: the sign-off command times the final database itself.
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/pre_final.tcl
-	$(ORFS) do-finish
+	$(ORFS) SKIP_REPORT_METRICS=1 do-finish
 	$(ORFS) do-gds

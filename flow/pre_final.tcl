@@ -18,3 +18,21 @@ foreach object [concat [$block getInsts] [$block getNets]] {
   }
 }
 puts "pre_final: $renamed instance and net names without backslashes"
+
+# The routing guides and the routers' marker categories are kept in the routed
+# database but nothing after routing reads them. They take 70 MB of the 428 MB
+# database of run 22; the sign-off command sizes each of its OpenROAD runs by
+# the database's size and runs them side by side only while the estimates fit
+# the machine's memory, so the smaller database lets two run at once. The
+# detailed router's markers stay in reports/5_route_drc.rpt.
+set guides 0
+foreach net [$block getNets] {
+  incr guides [llength [$net getGuides]]
+  $net clearGuides
+}
+set categories 0
+foreach category [$block getMarkerCategories] {
+  odb::dbMarkerCategory_destroy $category
+  incr categories
+}
+puts "pre_final: $guides routing guides and $categories marker categories removed"
