@@ -18,6 +18,28 @@ FLOW_FLOORPLAN_HOOKS = flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/
 
 .PHONY: synth floorplan place cts grt route final
 
+# Stage inputs are tracked by content, not date: each stamp holds the checksums
+# of a stage's scripts and changes only when one of them does. A fresh checkout
+# over a kept build folder then reruns only the stages whose inputs differ.
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+
+define flow_stamp
+$(FLOW_STAMPS)/$(1): FORCE
+	@mkdir -p $(FLOW_STAMPS)
+	@sha1sum $(2) > $$@.new; \
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
+endef
+
+$(eval $(call flow_stamp,synth,$(FLOW_RTL) constraints/func.sdc flow/config.mk))
+$(eval $(call flow_stamp,floorplan,$(FLOW_FLOORPLAN_HOOKS)))
+$(eval $(call flow_stamp,place,flow/input_registers.tcl flow/scan_stitch.tcl flow/padding.tcl flow/post_place.tcl))
+$(eval $(call flow_stamp,cts,flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl constraints/func.sdc))
+$(eval $(call flow_stamp,grt,flow/padding.tcl flow/pre_grt.tcl))
+$(eval $(call flow_stamp,route,flow/post_route.tcl))
+$(eval $(call flow_stamp,final,flow/pre_final.tcl))
+
+.PHONY: FORCE
+
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
@@ -27,20 +49,20 @@ route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
 
 # Each stage reruns whole when its inputs change, and the next ones follow.
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) constraints/func.sdc flow/config.mk
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN_HOOKS)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan
 	$(ORFS) do-floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/input_registers.tcl flow/scan_stitch.tcl flow/padding.tcl flow/post_place.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place
 	$(ORFS) do-place
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl constraints/func.sdc
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
 	$(ORFS) do-cts
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/padding.tcl flow/pre_grt.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt
 	$(ORFS) do-grt
 
 # Detailed routing runs in one call. A second call on a partly routed database
@@ -49,7 +71,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/padding.tcl flow/pre
 # repeats exactly only at one thread count.
 ROUTE_THREADS ?= 14
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/post_route.tcl
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
@@ -57,6 +79,6 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 
 # The final stage skips the flow's metric reports, which time the routed design
 # again at each corner: the sign-off command times the final database itself.
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/pre_final.tcl
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final
 	$(ORFS) SKIP_REPORT_METRICS=1 do-finish
 	$(ORFS) do-gds
