@@ -20,16 +20,28 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
 # Functional mode holds the test controls low: scan muxes, clock gate test enables and
-# the reset bypass stay off. The implementation flow leaves scan_en free instead, so that
-# repair buffers its net and also fixes hold on the shift paths.
-set_case_analysis 0 [get_ports test_mode]
-if {![info exists ::env(FLOW_FREE_SCAN_EN)]} {
+# the reset bypass stay off. The implementation flow leaves both free instead, because
+# buffer_ports and repair_design skip a net under case analysis, and test_mode alone
+# has over 1,300 loads once the gates are copied at the tree. Sign-off reads this
+# file without FLOW_FREE_TEST_PORTS and keeps the case analysis.
+if {![info exists ::env(FLOW_FREE_TEST_PORTS)]} {
+  set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 } else {
   # Only in the flow: scan_en is static in this mode and switches only under the
   # 10 ns shift clock, which the shift mode times. Its setup at 909 ps is not a
   # real path, and repairing it would buffer a net of 35,000 SE pins for nothing.
+  # Hold stays timed, so the shift paths get hold repair.
   set_false_path -setup -from [get_ports scan_en]
+
+  # Only in the flow: test_mode is set before a test's first clock and held until
+  # after its last, so its setup to the gates' SE pins, the SRAM enables and the
+  # reset bypass is not a real path either. Hold stays timed as for scan_en, which
+  # keeps the SE pins constrained endpoints. With the bypass open, rst_n and
+  # reg_rst_n also reach the reset loads under their set_max_delay. Those paths
+  # join the synchronizer's at the bypass and have more slack than them, so they
+  # add no tighter bound.
+  set_false_path -setup -from [get_ports test_mode]
 }
 
 # Drivers and loads

@@ -10,7 +10,7 @@ export PLATFORM = asap7
 # Sources
 export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/func.sdc
-export FLOW_FREE_SCAN_EN = 1
+export FLOW_FREE_TEST_PORTS = 1
 export SYNTH_HDL_FRONTEND = slang
 
 # Libraries. LVT comes first, so flops and clock buffers are LVT. RVT holds the
