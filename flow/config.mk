@@ -32,6 +32,7 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 909
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_names.tcl
 
 # Floorplan
 # The core holds the first synthesis at 53% utilization, 1.6:1: 21,247 um2 of cells,

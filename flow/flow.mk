@@ -27,7 +27,7 @@ route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
 
 # Each stage reruns whole when its inputs change, and the next ones follow.
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) constraints/func.sdc flow/config.mk
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) constraints/func.sdc flow/config.mk flow/synth_names.tcl
 	$(ORFS) clean_synth
 	$(ORFS) synth
 

@@ -61,13 +61,13 @@ reason = "each domain sees the other's synchronized reset as a level through a t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_bank.xfer_cfg"]
-to = ["u_config_shadow.cfg"]
+from = ["u_reg_bank.held_q"]
+to = ["u_config_shadow.shadow_q"]
 reason = "the transfer's register file is held while the transfer is open and taken by the core only after its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_shadow.status_data"]
+from = ["u_config_shadow.status_data_q"]
 to = ["u_reg_bank.status_q"]
 reason = "the status word is held while the status request is open and taken by the bank only after its synchronized request"
 
