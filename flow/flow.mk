@@ -30,7 +30,7 @@ $(FLOW_STAMPS)/$(1): FORCE
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 
-$(eval $(call flow_stamp,synth,$(FLOW_RTL) constraints/func.sdc flow/config.mk))
+$(eval $(call flow_stamp,synth,$(FLOW_RTL) constraints/func.sdc flow/config.mk flow/synth_names.tcl))
 $(eval $(call flow_stamp,floorplan,$(FLOW_FLOORPLAN_HOOKS)))
 $(eval $(call flow_stamp,place,flow/input_registers.tcl flow/scan_stitch.tcl flow/padding.tcl flow/post_place.tcl))
 $(eval $(call flow_stamp,cts,flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl constraints/func.sdc))
