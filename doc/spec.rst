@@ -836,8 +836,10 @@ and ``shift`` (both 1).
   in the way of the east-west traffic, and the test pins move east of them.
 
 12.5 Power grid
-  VDD and VSS run on M1 and M2 rails, M5 and M6 straps (M5 also over the SRAMs to
-  their M4 pins) and an M8/M9 mesh that carries nothing else. The static IR
-  analysis feeds each rail from bumps on a 50 um pitch in x and y, VDD and VSS
-  offset by 25 um, each bump on the M9 straps under its 16 um pad, with 4 mW per
-  fakeram_256x128 and 2 mW per fakeregfile_128x64 at full load.
+  VDD and VSS run on M1 and M2 rails, M5 and M6 straps and an M8/M9 mesh of 2 um
+  straps on a 6 um pitch that carries nothing else. Over each SRAM, M5 straps at
+  2.7 um cross its M4 pins and stack straight up to every M8 strap above it, in
+  place of the M6 straps. The static IR analysis feeds each rail from bumps on a
+  50 um pitch in x and y, VDD and VSS offset by 25 um, each bump on the M9 straps
+  under its 16 um pad, with 4 mW per fakeram_256x128 and 2 mW per
+  fakeregfile_128x64 at full load.
