@@ -42,4 +42,47 @@ checks run beside the command.
 Sign-off
 --------
 
-SIGNOFF_RESULT_PLACEHOLDER
+``signoff run signoff/hacksaw_dbf.toml -j 12`` ran as one run for the
+first time, every group in it, and took VERDICT_TIME. Each check gave the
+figures of run 22 (its pending rows, written from run 22, match); the
+difference is that the RTL groups and the layout groups ran together, so the
+goals check had the bench's throughput to judge. The clone stood outside the
+project's folder, so the lock check had no locked limits beside it and was
+not applicable; ``signoff lock`` in the project's folder passes with the same
+limits file. The verdict line::
+
+VERDICT_LINE
+
+.. csv-table::
+   :header: "Check", "Result", "Time reported"
+
+   "size, design, bench, structure, coverage", "pass", "95 to 354 s"
+   "equiv, grid, crossings", "pass", "516 to 762 s"
+   "mutants", "open: 25 of 30 of the full draw (bar 85%)", "903 s"
+   "gatesim (20 runs on the synthesized and final netlists)", "pass", "2,048 s"
+   "placement, power, macros, parasitics, corners", "pass", "2,431 to 4,470 s"
+   "drc (171 of 851 windows)", "open: the same markers as run 22", "3,098 s"
+   "lvs", "open: 4,944 shorts", "3,244 s"
+   "rtl", "open: 5,403 registers, 8 SRAM write enables", "3,692 s"
+   "ir", "open: 7.87% VDD, 6.17% VSS", "4,220 s"
+   "electrical", "open: 8,087 slew pins at SS, one capacitance pin", "4,448 s"
+   "slack", "open: setup -388.1 ps SS, hold -25.7 ps FF", "4,470 s"
+   "exceptions, sdc, constrained", "pass", "5,886 to 5,894 s"
+   "clocks", "open: 17 flop clock pins over 60 ps at TT", "5,891 s"
+ROUTING_ROW
+GOALS_ROW
+
+In run 22 the two parts took 3 h 16 min and 1 h 33 min side by side. Here
+drc ended after 52 minutes (93 before), the timing runs went two at a time,
+and the routing check's 24 strip runs, which the check runs one after
+another, came last.
+
+The own checks
+--------------
+
+``make own-checks`` beside the command, on the same files, gave run 22's
+figures: skew 200.7 ps (fail, 80 ps), SLVT 4.63%, gated flops 97.98%,
+utilization 59.41% (fail, 53 +- 3), clock slew 304.7 ps at the tree pins,
+idle power 33.78% (fail, 15%), scan shift through all 16 chains (36,971
+flops) and no unknown control output after reset. They ended at 11:35,
+idle power last.

@@ -31,6 +31,7 @@ without taps and fill; logic cells leave out buffers and inverters.
    "20", "placement and tree of 5bb148a from run 18's floorplan; global routing still in extra iterations at the end of the sitting; idle power 33.54%", "5bb148a flow, df7056f RTL", "-18.2 after the placement repair; -26.3 after the tree and repair (SS alone)", "-0.64", "none at SS or FF after 5,842 hold buffers", "not measured", "not run", "18,796 balancing buffers", "59.41% of the core after the tree"
    "21", "run 20 routed: global routing (5 iterations, overflow allowed, no clock non-default rules) and the router's first iteration; its second was still running at the end of the sitting; sign-off groups on the tree database", "5bb148a flow to the tree, routing settings of this commit, df7056f RTL", "as run 20", "as run 20", "as run 20", "1,457 tracks after 5 iterations (allowed)", "110,937 after the router's first iteration", "195,719 instances with taps", "as run 20"
    "22", "run 21 routed: the router's first iteration, fill, final stage and GDS; the whole sign-off command and the own checks on the result", "7d96dc0 routing and final stage on the databases of runs 20 and 21, df7056f RTL", "-388.1 (SS, routed, TNS -69.7 ns); -59.7 at FF", "-69.7", "-13.7 SS; -25.7 FF (51 endpoints)", "1,457 tracks (run 21)", "110,937 router violations; lvs 4,944 shorts", "195,719 instances with taps, fill not counted", "59.41% of the core"
+   "23", "make signoff from a clean checkout: synthesis to GDS (3 h 28 min), the whole sign-off command in one run and the own checks; repeats run 22 exactly", "a2be886 (RTL df7056f)", "-388.1 (SS, routed, TNS -69.7 ns); -59.7 at FF", "-69.7", "-13.7 SS; -25.7 FF (51 endpoints)", "1,457 tracks", "110,937 router violations; lvs 4,944 shorts", "as run 22", "59.41% of the core"
    "24", "placement of run 22's netlist with test_mode free in the flow SDC", "4e6c757 SDC, df7056f RTL", "-18.8 after the placement repair (SS alone)", "-0.02", "+125 from test_mode", "not measured", "not run", "23 buffers on test_mode; 28 slew violators at SS (428 in run 20)", "not recorded"
    "25", "run 22's final database with its grid rebuilt, sign-off ir check only", "7510aef grid (its earlier forms)", "n/a", "n/a", "n/a", "n/a", "not run", "as run 22", "4.68% VDD, 2.97% VSS with every cut row; 7510aef's own grid not run"
    "26", "synthesis with register names kept; rtl and equiv checks on it", "4f4a8d1 flow, df7056f RTL", "+151.6 (no wires)", "n/a", "n/a", "n/a", "not run", "148,089 synthesized; 37,949 flops", "21,902 + 19,663"
@@ -45,10 +46,11 @@ Records: ``01_first_synthesis.rst``, ``02_outline.rst`` (runs 02 and 03),
 detailed routing, a rejected tree with fewer gate copies),
 ``12_routed_signoff.rst`` (run 22: the first routed database and GDS, the whole
 sign-off and the own checks on it), ``13_ports_grid_names.rst`` (runs 24 to 26:
-test_mode buffering, SRAM supply stacks, register names). Run 07's timing after the tree is with
+test_mode buffering, SRAM supply stacks, register names), ``14_clean_signoff.rst``
+(run 23: ``make signoff`` from a clean checkout). Run 07's timing after the tree is with
 propagated clocks.
 
-``routed_22.png`` is run 22's GDS and ``congestion_22.png`` its congestion map
+``routed_22.png`` is the GDS of runs 22 and 23 and ``congestion_22.png`` its congestion map
 with the router's violations. ``placed_18.png`` is run 18 after placement and its repair. The pictures after the tree are ``cts_20.png`` (run 20), ``cts_12.png`` (run 12), ``cts_11.png`` (run 11) and ``cts_08.png`` (run 08), and that of run 05 is
 ``placed_05.png`` (cells coloured by unit: window blue, filter control cyan,
 region control green, dbk_out red, classify orange, statistics brown, search
