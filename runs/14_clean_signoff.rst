@@ -43,15 +43,14 @@ Sign-off
 --------
 
 ``signoff run signoff/hacksaw_dbf.toml -j 12`` ran as one run for the
-first time, every group in it, and took VERDICT_TIME. Each check gave the
+first time, every group in it. Each check gave the
 figures of run 22 (its pending rows, written from run 22, match); the
 difference is that the RTL groups and the layout groups ran together, so the
 goals check had the bench's throughput to judge. The clone stood outside the
 project's folder, so the lock check had no locked limits beside it and was
 not applicable; ``signoff lock`` in the project's folder passes with the same
-limits file. The verdict line::
-
-VERDICT_LINE
+limits file. The routing, goals, levels and faults checks had not ended when this record
+was written, so the run has no verdict line here yet.
 
 .. csv-table::
    :header: "Check", "Result", "Time reported"
@@ -69,8 +68,6 @@ VERDICT_LINE
    "slack", "open: setup -388.1 ps SS, hold -25.7 ps FF", "4,470 s"
    "exceptions, sdc, constrained", "pass", "5,886 to 5,894 s"
    "clocks", "open: 17 flop clock pins over 60 ps at TT", "5,891 s"
-ROUTING_ROW
-GOALS_ROW
 
 In run 22 the two parts took 3 h 16 min and 1 h 33 min side by side. Here
 drc ended after 52 minutes (93 before), the timing runs went two at a time,
