@@ -45,13 +45,15 @@ ci-flow:
 
 # whole sign-off: the flow to GDS, the sign-off command, then the project's own
 # checks of the targets that the command does not measure
-# The own checks read only the final database and run beside the command.
+# The own checks read only the final database and run beside the command. The
+# command records its figures in runs/signoff.csv, which is committed after a
+# full run, since its record check compares every later run with that file.
 SIGNOFF_CORES ?= 12
 signoff: final
 	@mkdir -p build/checks
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks > build/checks/own-checks.log 2>&1 & checks_job=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/full || status=1; \
 	wait $$checks_job || status=1; \
 	cat build/checks/own-checks.log; \
 	exit $$status

@@ -43,14 +43,23 @@ Sign-off
 --------
 
 ``signoff run signoff/hacksaw_dbf.toml -j 12`` ran as one run for the
-first time, every group in it. Each check gave the
+first time, every group in it, from 10:19 to 12:57 (2 h 38 min). Each check gave the
 figures of run 22 (its pending rows, written from run 22, match); the
 difference is that the RTL groups and the layout groups ran together, so the
 goals check had the bench's throughput to judge. The clone stood outside the
 project's folder, so the lock check had no locked limits beside it and was
 not applicable; ``signoff lock`` in the project's folder passes with the same
-limits file. The routing, goals, levels and faults checks had not ended when this record
-was written, so the run has no verdict line here yet.
+limits file. The verdict line::
+
+  SIGNOFF FAIL hacksaw_dbf (not signed off): 18 passed; failed: record; open:
+  mutants, rtl, routing, ir, drc, lvs, slack, clocks, electrical; not
+  applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every miss but one was already on the pending list. The record check failed
+because ``runs/signoff.csv`` does not exist: the check compares a run's main
+figures with that file, which only a run with ``--record`` writes. make
+signoff now passes ``--record``, and the miss is on the pending list until
+the next full run writes the file.
 
 .. csv-table::
    :header: "Check", "Result", "Time reported"
@@ -68,6 +77,10 @@ was written, so the run has no verdict line here yet.
    "slack", "open: setup -388.1 ps SS, hold -25.7 ps FF", "4,470 s"
    "exceptions, sdc, constrained", "pass", "5,886 to 5,894 s"
    "clocks", "open: 17 flop clock pins over 60 ps at TT", "5,891 s"
+   "routing", "open: 89,360 rule markers, 18,679 shorts, no open net", "9,444 s"
+   "goals", "pass: 149 cycles per region (at most 256)", "0 s"
+   "levels, faults", "not applicable: no hardened block, no planted fault", ""
+   "record", "fail: no runs/signoff.csv to compare with", "0 s"
 
 In run 22 the two parts took 3 h 16 min and 1 h 33 min side by side. Here
 drc ended after 52 minutes (93 before), the timing runs went two at a time,
