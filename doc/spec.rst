@@ -811,10 +811,15 @@ and ``shift`` (both 1).
 
 12.4 Outline
   The RTL frozen at commit df7056f synthesizes to 21,229 um2 of cells and 19,663
-  um2 of SRAMs, and the scan flops add about 2,700 um2. At 53% utilization that
-  gives 82,200 um2, and the core of 361.58 x 225.99 um (81,713 um2, set from the
-  first synthesis) holds it at 53.3%, 1.6:1, in a 363.744 x 228.15 um die, with the long edges north and south. Macros, pins and the power
-  grid are placed by the scripts in ``flow/`` from the data flow: pre-filter SRAMs
+  um2 of SRAMs, and the scan flops add about 2,700 um2. The first outline, a
+  361.58 x 225.99 um core, was sized from that synthesis at 53%. The clock
+  tree, its balancing buffers and the repairs then added about 3,800 um2, and
+  the routed design of run 22 filled 59.4% of that core with 28,883 um2 of cells.
+  The core is therefore sized from the routed area: 48,800 um2 of cells and SRAMs
+  at 53% asks for 92,000 um2, and the core of 383.62 x 239.76 um (91,976 um2,
+  888 rows of 7,104 sites) keeps 1.6:1 in a 385.776 x 241.92 um die, with the
+  long edges north and south. Placement then fills about 49% of it. Macros,
+  pins and the power grid are placed by the scripts in ``flow/`` from the data flow: pre-filter SRAMs
   along the south edge in pin-facing pairs, the deblocked-row SRAMs continuing
   that row eastwards in the same pairing, statistics SRAMs in two columns
   flush with the north-east corner with their loops in the channel, the search
@@ -836,10 +841,12 @@ and ``shift`` (both 1).
   in the way of the east-west traffic, and the test pins move east of them.
 
 12.5 Power grid
-  VDD and VSS run on M1 and M2 rails, M5 and M6 straps and an M8/M9 mesh of 2 um
-  straps on a 6 um pitch that carries nothing else. Over each SRAM, M5 straps at
-  2.7 um cross its M4 pins and stack straight up to every M8 strap above it, in
-  place of the M6 straps. The static IR analysis feeds each rail from bumps on a
-  50 um pitch in x and y, VDD and VSS offset by 25 um, each bump on the M9 straps
-  under its 16 um pad, with 4 mW per fakeram_256x128 and 2 mW per
-  fakeregfile_128x64 at full load.
+  VDD and VSS run on M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at
+  10.8 um and an M8/M9 mesh of 2 um straps on a 6 um pitch that carries nothing
+  else. In the logic the mesh comes down through the M7 straps to the M6 straps,
+  so that M6, which carries most of the east-west traffic with M4, holds no via
+  stacks. Over each SRAM, M5 straps at 2.7 um cross its M4 pins and stack
+  straight up to every M8 strap above it, in place of the M6 straps. The static
+  IR analysis feeds each rail from bumps on a 50 um pitch in x and y, VDD and
+  VSS offset by 25 um, each bump on the M9 straps under its 16 um pad, with 4 mW
+  per fakeram_256x128 and 2 mW per fakeregfile_128x64 at full load.

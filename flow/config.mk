@@ -35,12 +35,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_names.tcl
 
 # Floorplan
-# The core holds the first synthesis at 53% utilization, 1.6:1: 21,247 um2 of cells,
-# 2,353 um2 more once the 32,276 flops are scan flops, and 19,663 um2 of SRAMs make
-# 43,263 um2, so 81,628 um2 of core, rounded up to 837 rows of 6,696 sites. Die and
-# core share a 1.08 um margin for the pins.
-export DIE_AREA = 0 0 363.744 228.150
-export CORE_AREA = 1.080 1.080 362.664 227.070
+# The core holds the routed design at 53% utilization, 1.6:1. Run 22 routed
+# 28,883 um2 of cells beside 19,663 um2 of SRAMs (59.4% of the first outline,
+# which was sized from the first synthesis), and keeping every register bit adds
+# about 1%, so 48,800 um2 at 53% asks for 92,000 um2 of core: 888 rows of 7,104
+# sites. Die and core share a 1.08 um margin for the pins.
+export DIE_AREA = 0 0 385.776 241.920
+export CORE_AREA = 1.080 1.080 384.696 240.840
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl

@@ -6,8 +6,12 @@ FLOW_CORES ?= 8
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/hacksaw_dbf/base
 
 # The platform sets DONT_USE_CELLS itself, so it goes on the command line. Yosys
-# would map every flop to DFFHQx4, which has no scan twin.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# would map every flop to DFFHQx4, which has no scan twin. Four AND-OR cells whose
+# pins the router can't reach without conflicts between their own stubs carried
+# 7,048 of run 22's M1 and M2 markers on 3,992 cells, at 6 to 11 times their
+# share of the cell area, so they are left out too.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* \
+  AO221x1_ASAP7* AO222x2_ASAP7* AO32x1_ASAP7* OA222x2_ASAP7*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=base \

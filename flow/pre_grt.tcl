@@ -1,12 +1,14 @@
 # Global routing capacity
 
-# The block's traffic runs east-west along its long axis, so the horizontal layers
-# fill while M5 and M7 stay below 40%. Pin access takes little of M4 and M6 away
-# from the router, so their reserve drops from the platform's 25% to 10%; M2 keeps
-# it for the cells' pins.
+# The block's traffic runs east-west along its long axis. In run 22 the global
+# router filled M4 to 77% of its tracks in the core's centre without reporting
+# overflow, and the detailed router's M4 markers there followed that occupancy
+# (309 a 20 um bin above 74%). M4 keeps the platform's 25% reserve, so that such
+# crowding shows at global route. M6 stays at 10%, as the only horizontal layer
+# over the SRAM row, and M7, 8% used in the centre, drops to 10%.
 set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
 
 source [file join [file dirname [info script]] padding.tcl]
 

@@ -50,8 +50,8 @@ set aspect [expr {$core_width / $core_height}]
 result outline [expr {abs($aspect - 1.6) <= 0.016}] \
   [format "core %.2f x %.2f um, aspect %.3f (1.6 within 1%%)" $core_width $core_height $aspect]
 
-# Utilization of cells and macros. The core is sized for 53% at synthesis, and buffers
-# from placement repair may add a few points before the tree.
+# Utilization of cells and macros. The core is sized for 53% after routing, and the
+# tree, its balancing buffers and the repairs add about 4 points after placement.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -69,8 +69,8 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-result utilization [expr {$utilization >= 0.52 && $utilization <= 0.60}] \
-  [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2; 52%% to 60%% before the tree)" \
+result utilization [expr {$utilization >= 0.46 && $utilization <= 0.54}] \
+  [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2; 46%% to 54%% before the tree)" \
      [expr {100 * $utilization}] $cell_area $macro_area]
 
 # Macros: all 22 present, placed and fixed, unrotated, on the grid, inside the core,
