@@ -225,7 +225,19 @@ proc port_net {name} {
 # Connect one chain from scan_in[index] to scan_out[index].
 proc stitch {index order} {
   set block [ord::get_db_block]
-  set previous [port_net "scan_in\[$index\]"]
+
+  # The flow buffered its input ports before the chains existed, so each scan input
+  # gets its own buffer here, kept from repair. Run 27 left scan_in[15] wired straight
+  # to its first flop.
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set input_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+  [$input_buffer findITerm A] connect [port_net "scan_in\[$index\]"]
+  set previous [odb::dbNet_create $block "scan_in_link_$index"]
+  [$input_buffer findITerm Y] connect $previous
+  set pin_box [[lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0] getBBox]
+  $input_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] + [ord::microns_to_dbu 2.0]}]
+  $input_buffer setPlacementStatus PLACED
+  $input_buffer setDoNotTouch 1
   set length 0
   foreach unit $order {
     foreach flop [lindex $unit 2] {
