@@ -237,6 +237,10 @@ proc stitch {index order} {
   set pin_box [[lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0] getBBox]
   $input_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] + [ord::microns_to_dbu 2.0]}]
   $input_buffer setPlacementStatus PLACED
+  # global_connect passes over don't-touch cells, so the supply pins are joined here.
+  foreach supply {VDD VSS} {
+    [$input_buffer findITerm $supply] connect [$block findNet $supply]
+  }
   $input_buffer setDoNotTouch 1
   set length 0
   foreach unit $order {
