@@ -35,6 +35,8 @@ without taps and fill; logic cells leave out buffers and inverters.
    "24", "placement of run 22's netlist with test_mode free in the flow SDC", "4e6c757 SDC, df7056f RTL", "-18.8 after the placement repair (SS alone)", "-0.02", "+125 from test_mode", "not measured", "not run", "23 buffers on test_mode; 28 slew violators at SS (428 in run 20)", "not recorded"
    "25", "run 22's final database with its grid rebuilt, sign-off ir check only", "7510aef grid (its earlier forms)", "n/a", "n/a", "n/a", "n/a", "not run", "as run 22", "4.68% VDD, 2.97% VSS with every cut row; 7510aef's own grid not run"
    "26", "synthesis with register names kept; rtl and equiv checks on it", "4f4a8d1 flow, df7056f RTL", "+151.6 (no wires)", "n/a", "n/a", "n/a", "not run", "148,089 synthesized; 37,949 flops", "21,902 + 19,663"
+   "27", "make signoff from a clean checkout: synthesis to GDS (3 h 26 min), the whole sign-off command with --record and the own checks", "bc1f2c7 (RTL df7056f)", "-18.6 placed; -47.2 after the tree; -94.9 at global route; -167.7 routed (SS, 445 endpoints)", "-13.38 routed", "-11.7 FF, -4.3 TT (9 endpoints); SS met", "377 tracks after 5 iterations", "98,144 router violations; drc 4,949 judged markers; lvs 5,146 shorts", "148,636 synthesized; 20,650 balancing and 8,081 hold buffers", "59.45% of the core routed"
+   "28", "synthesis to global route with the 53% outline, M7 straps, four AND-OR cells left out and M4's 25% reserve", "8a05bd1 (RTL df7056f)", "-41.2 placed; -13.6 after the tree; -132.1 at global route", "-4.44 at global route", "7,031 hold buffers; not measured", "617 tracks after 5 iterations", "not run", "151,227 synthesized; 20,568 balancing buffers", "48.8% of the core placed"
 
 Records: ``01_first_synthesis.rst``, ``02_outline.rst`` (runs 02 and 03),
 ``03_rtl_timing.rst`` (runs 04 and 05), ``04_clock_tree.rst`` (run 06),
@@ -47,9 +49,13 @@ detailed routing, a rejected tree with fewer gate copies),
 ``12_routed_signoff.rst`` (run 22: the first routed database and GDS, the whole
 sign-off and the own checks on it), ``13_ports_grid_names.rst`` (runs 24 to 26:
 test_mode buffering, SRAM supply stacks, register names), ``14_clean_signoff.rst``
-(run 23: ``make signoff`` from a clean checkout). Run 07's timing after the tree is with
+(run 23: ``make signoff`` from a clean checkout), ``15_clean_signoff_27.rst`` (run 27:
+``make signoff`` from a clean checkout of bc1f2c7, the first layout with the fixes of
+runs 24 to 26), ``16_outline_grid.rst`` (run 28: the 53% outline and the grid through
+M7 straps, to global route). Run 07's timing after the tree is with
 propagated clocks.
 
+``routed_27.png`` is the GDS of run 27, ``cts_28.png`` run 28 after the tree, and
 ``routed_22.png`` is the GDS of runs 22 and 23 and ``congestion_22.png`` its congestion map
 with the router's violations. ``placed_18.png`` is run 18 after placement and its repair. The pictures after the tree are ``cts_20.png`` (run 20), ``cts_12.png`` (run 12), ``cts_11.png`` (run 11) and ``cts_08.png`` (run 08), and that of run 05 is
 ``placed_05.png`` (cells coloured by unit: window blue, filter control cyan,
