@@ -29,9 +29,11 @@ FLOW_FLOORPLAN_HOOKS = flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/
 GRT_SETTINGS = POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/post_grt.tcl
 # The detailed router runs iterations 0 to ROUTE_END_ITERATION (this replaces
 # config.mk's first-pass value), or until no violation is left. ROUTE_THREADS
-# is fixed, since a run repeats exactly only at one thread count.
+# is fixed, since a run repeats exactly only at one thread count. Run 29 left
+# 79,758 violations after iteration 0 and 13,068 after iteration 1 (67 and 97
+# minutes), so the router now runs a third iteration.
 ROUTE_THREADS ?= 14
-ROUTE_END_ITERATION ?= 1
+ROUTE_END_ITERATION ?= 2
 ROUTE_SETTINGS = NUM_CORES=$(ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
 # The fill stage starts with the routed database's timing ECO (route_eco.tcl).
 ECO_SETTINGS = PRE_FILLCELL_TCL=$(CURDIR)/flow/route_eco.tcl
