@@ -214,7 +214,87 @@ foreach {inst flavor} $todo {
   incr swapped [clock_eco_swap $inst $flavor]
 }
 utl::info FLW 976 "Clock ECO: $swapped buffers swapped."
-clock_eco_spread [clock_eco_leaves] after
+set median [clock_eco_spread [clock_eco_leaves] after]
+
+# SRAM clock pins: the tree stage sets each one ahead of the flops' median by
+# the plan's lead (44 ps at SS, clock_balance.tcl). Routed, run 29's
+# deblocked-row SRAMs arrived up to 30 ps later than that and failed hold at
+# their data inputs at FF in sign-off, and other SRAM pins came early. The
+# buffers between a pin and its gate copy that feed that pin alone are swapped
+# as for the flops, the last one included (it drives a single pin).
+proc clock_eco_sram_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {$name ni {clk rclk wclk}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      set pin [sta::Instance_find_pin [sta::find_instance [$inst getName]] $name]
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival]} {
+        continue
+      }
+      set exclusive [expr {[llength [$net getITerms]] == 2 && $driver ne ""
+        && [string match BUF* [[$driver getMaster] getName]]}]
+      lappend pins [list [$inst getName]/$name $arrival [expr {$exclusive ? [$driver getName] : ""}]]
+    }
+  }
+  return $pins
+}
+
+proc clock_eco_sram_report {pins goal label} {
+  set arrivals [lsort -real [lmap pin $pins {lindex $pin 1}]]
+  utl::info FLW 977 [format "Clock ECO SRAM pins %s: %d from %.1f to %.1f ps at SS, goal %.1f." \
+    $label [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $goal]
+}
+
+set sram_lead 44.0
+set sram_goal [expr {$median - $sram_lead}]
+set sram_pins [clock_eco_sram_pins]
+clock_eco_sram_report $sram_pins $sram_goal before
+set todo {}
+foreach pin $sram_pins {
+  lassign $pin name arrival driver
+  if {$driver eq ""} {
+    continue
+  }
+  set leaf [[ord::get_db_block] findInst $driver]
+  if {$arrival > $sram_goal + 4.0} {
+    set flavor SL
+    set count [expr {int(ceil(($arrival - $sram_goal) / 4.0))}]
+  } elseif {$arrival < $sram_goal - 4.0} {
+    set flavor R
+    set count [expr {int(ceil(($sram_goal - $arrival) / 5.0))}]
+  } else {
+    continue
+  }
+  foreach inst [concat [list $leaf] [clock_eco_chain $leaf]] {
+    if {$count > 0 && ![string match *_75t_$flavor [[$inst getMaster] getName]]} {
+      lappend todo $inst $flavor
+      incr count -1
+    }
+  }
+}
+set swapped 0
+foreach {inst flavor} $todo {
+  incr swapped [clock_eco_swap $inst $flavor]
+}
+utl::info FLW 978 "Clock ECO: $swapped buffers swapped at SRAM clock pins."
+clock_eco_sram_report [clock_eco_sram_pins] $sram_goal after
 
 set slvt_limit 0.20
 set slvt_share [route_eco_report "after the clock"]
