@@ -16,7 +16,14 @@ What was run
   after its last check without writing ``report.json`` or a verdict. Its
   tools' own reports stayed in the output folder and were read for the
   timing and IR figures below; no other check's figure from that run is
-  quoted. The command was started again at 09:19 with its output in a file.
+  quoted. The command was started again at 09:19 with its output in a file,
+  and stopped at 09:57, before its layout checks, since the session's time
+  was up. By then it had printed: lock, size, design (14 of 14), bench (14 of
+  14), structure (7 of 7), coverage (3 of 3), equiv (6 of 6), rtl (6 of 6),
+  placement (4 of 4) and crossings (8 of 8) pass; mutants is open on its
+  pending row (25 of 30 of the full draw, against 85%); rebuilt, frozen and
+  antenna are not applicable. The rtl check, which failed in run 27 on a
+  stale pending row, passes.
   For most of its time the first run shared the machine with run 30's router
   (below), which slowed both.
 
