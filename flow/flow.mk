@@ -31,9 +31,11 @@ GRT_SETTINGS = POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/post_grt.tcl
 # config.mk's first-pass value), or until no violation is left. ROUTE_THREADS
 # is fixed, since a run repeats exactly only at one thread count. Run 29 left
 # 79,758 violations after iteration 0 and 13,068 after iteration 1 (67 and 97
-# minutes), so the router now runs a third iteration.
+# minutes). A third iteration would take about another 90 minutes; with it, the
+# route, ECO, final and sign-off stages (about 7.5 hours) no longer fit in one
+# working session, so the router stays at two until a session can run it alone.
 ROUTE_THREADS ?= 14
-ROUTE_END_ITERATION ?= 2
+ROUTE_END_ITERATION ?= 1
 ROUTE_SETTINGS = NUM_CORES=$(ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
 # The fill stage starts with the routed database's timing ECO (route_eco.tcl).
 ECO_SETTINGS = PRE_FILLCELL_TCL=$(CURDIR)/flow/route_eco.tcl
@@ -57,7 +59,7 @@ $(eval $(call flow_stamp,place,flow/input_registers.tcl flow/scan_stitch.tcl flo
 $(eval $(call flow_stamp,cts,flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl constraints/func.sdc))
 $(eval $(call flow_stamp,grt,flow/padding.tcl flow/pre_grt.tcl flow/post_grt.tcl,$(subst $(CURDIR)/,,$(GRT_SETTINGS))))
 $(eval $(call flow_stamp,route,flow/post_route.tcl,$(ROUTE_SETTINGS)))
-$(eval $(call flow_stamp,eco,flow/route_eco.tcl,$(subst $(CURDIR)/,,$(ECO_SETTINGS))))
+$(eval $(call flow_stamp,eco,flow/route_eco.tcl flow/route_eco_extract.tcl,$(subst $(CURDIR)/,,$(ECO_SETTINGS))))
 $(eval $(call flow_stamp,final,flow/pre_final.tcl))
 
 .PHONY: FORCE

@@ -3,7 +3,9 @@
 # Runs at the start of the fill stage (PRE_FILLCELL_TCL), on the detailed
 # router's database before fill, against parasitics extracted from its wires.
 # A cell and its twins in the other threshold flavors share one footprint and
-# one pin layout, so a swap needs no placement or routing change.
+# one pin layout, so a swap needs no placement or routing change: each swap is
+# a change of master in the database (dbInst swapMaster), which the timer
+# follows, and the wires stay as the detailed router left them.
 #
 # Clock: the buffers of each clock leaf move its flops towards their median
 # arrival. Setup: every cell on the worst path of each violating endpoint that
@@ -12,20 +14,48 @@
 # the shortest path of each hold-violating endpoint moves one flavor slower
 # (SLVT, LVT, RVT) where its worst setup slack covers the change.
 #
-# The resizer's own repair was not used: on a detail-routed database each of
-# its moves stopped the program, in the global router's record of changed
-# nets when that router was not set up, and in building trees from the
-# detailed routes (RSZ-0074) when it was. The router is set up here, since
-# any change of master is recorded by it.
+# Neither the resizer's repair nor its replace_cell is used, and the global
+# router is not set up. Run 29's ECO swapped through replace_cell inside the
+# global router's incremental mode; closing that mode took away the detailed
+# wires of every net that a swap had touched, and 16,383 nets reached the
+# final database unwired. Its extraction, in the same session, also dropped
+# all 387,625 of the router's patch shapes (counted on run 29's 5_2_route.odb
+# against its 5_3_fillcell.odb), so parasitics now come from a session of
+# their own. Before that, the resizer's own repair stopped the program on each
+# move on a detail-routed database (in the global router's record of changed
+# nets, or in RSZ-0074 when building trees from the detailed routes).
+#
+# Each corner reads the extracted parasitics under its own name, as sign-off
+# times one corner at a time.
 
+set ::route_eco_dir [file dirname [file normalize [info script]]]
 set_propagated_clock [all_clocks]
 
-set ::route_eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::route_eco_spef
-read_spef $::route_eco_spef
-global_route -start_incremental
+# Nets with detailed wires, and the router's patch shapes in them: the ECO
+# changes masters only, so both counts must come out as they went in
+proc route_eco_wires {} {
+  set nets 0
+  set patches 0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    incr nets
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while 1 {
+      set op [$decoder next]
+      if {$op == $::odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op == $::odb::dbWireDecoder_RECT} {
+        incr patches
+      }
+    }
+  }
+  return [list $nets $patches]
+}
 
 proc route_eco_report {label} {
   set cells 0
@@ -79,8 +109,28 @@ proc route_eco_path_cells {path_end} {
   return $cells
 }
 
+# A change of master in the database; the timer follows it by callback
+proc route_eco_swap_master {inst master} {
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
 proc route_eco_swap {pin master} {
-  replace_cell [get_cells -of_objects $pin] [lindex [get_lib_cells */$master] 0]
+  route_eco_swap_master [[sta::sta_to_db_pin $pin] getInst] $master
+}
+
+set ::route_eco_wires_before [route_eco_wires]
+utl::info FLW 979 "Route ECO: [lindex $::route_eco_wires_before 0] nets with detailed wires, [lindex $::route_eco_wires_before 1] patch shapes."
+
+# Parasitics come from a separate session on the routed database
+# (route_eco_extract.tcl), since extraction rewrites the wires of the session
+# that runs it and loses the router's patch shapes.
+set ::route_eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+exec env ECO_ODB=$::env(RESULTS_DIR)/5_2_route.odb ECO_SPEF=$::route_eco_spef \
+  ECO_RULES=$::env(PLATFORM_DIR)/rcx_patterns.rules \
+  $::env(OPENROAD_EXE) -exit -no_init -threads 1 [file join $::route_eco_dir route_eco_extract.tcl] \
+  >@ stdout 2>@ stderr
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::route_eco_spef
 }
 
 route_eco_report before
@@ -158,7 +208,7 @@ proc clock_eco_swap {inst flavor} {
   if {$cell eq "" || [[ord::get_db] findMaster $twin] eq "NULL"} {
     return 0
   }
-  replace_cell [sta::find_instance [$inst getName]] $cell
+  route_eco_swap_master $inst $twin
   return 1
 }
 
@@ -381,5 +431,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 
-global_route -end_incremental -allow_congestion
 route_eco_report after
+set wires_after [route_eco_wires]
+utl::info FLW 979 "Route ECO: [lindex $wires_after 0] nets with detailed wires, [lindex $wires_after 1] patch shapes."
+if {$wires_after ne $::route_eco_wires_before} {
+  utl::error FLW 980 "Route ECO changed the detailed wires ($::route_eco_wires_before before, $wires_after after)."
+}
