@@ -38,6 +38,8 @@ without taps and fill; logic cells leave out buffers and inverters.
    "27", "make signoff from a clean checkout: synthesis to GDS (3 h 26 min), the whole sign-off command with --record and the own checks", "bc1f2c7 (RTL df7056f)", "-18.6 placed; -47.2 after the tree; -94.9 at global route; -167.7 routed (SS, 445 endpoints)", "-13.38 routed", "-11.7 FF, -4.3 TT (9 endpoints); SS met", "377 tracks after 5 iterations", "98,144 router violations; drc 4,949 judged markers; lvs 5,146 shorts", "148,636 synthesized; 20,650 balancing and 8,081 hold buffers", "59.45% of the core routed"
    "28", "synthesis to global route with the 53% outline, M7 straps, four AND-OR cells left out and M4's 25% reserve", "8a05bd1 (RTL df7056f)", "-41.2 placed; -13.6 after the tree; -132.1 at global route", "-4.44 at global route", "7,031 hold buffers; not measured", "617 tracks after 5 iterations", "not run", "151,227 synthesized; 20,568 balancing buffers", "48.8% of the core placed"
    "29", "main's layout to GDS: placement, tree, global routing with its new repair, the router's first two iterations, the flavor-swap ECO (clock leaves, setup, hold), fill and final; no sign-off run", "ca7e9e4 flow, 0259ae9 ECO (RTL df7056f)", "-41.2 placed; -13.6 after the tree; -136.0 at global route, +16.6 after its repair; -66.4 routed, -12.3 after the ECO (flow's extraction)", "-0.05 after the ECO", "-0.7 at global route; +0.1 after the ECO", "608 tracks after 5 iterations", "79,758 after iteration 0; 13,068 after iteration 1 (1,264 shorts)", "203,771 instances with taps before fill; 20,568 balancing buffers", "54% of the core routed"
+   "30", "run 29's global route with a third router iteration, beside a sign-off run; stopped in the second iteration", "c0d1446", "n/a", "n/a", "n/a", "as run 29", "79,758 after iteration 0 (as run 29)", "as run 29", "as run 29"
+   "31", "run 29's detailed route through the wire-keeping ECO, fill, final and GDS, then make signoff (the sign-off command with --record and the own checks)", "b8f9ab2 ECO on run 29's route (ca7e9e4 flow, RTL df7056f); sign-off at 8c63d14", "-12.3 routed (SS, 8 clock gate enables, TNS -44.1 ps); TT and FF met", "-0.04", "met at every corner (+1.7 FF in a one-corner session)", "as run 29", "13,068 router violations (run 29); drc 12 judged rules, 487 markers in the windows run; lvs 628 shorts", "203,771 instances with taps before fill", "53.51% of the core routed"
 
 Records: ``01_first_synthesis.rst``, ``02_outline.rst`` (runs 02 and 03),
 ``03_rtl_timing.rst`` (runs 04 and 05), ``04_clock_tree.rst`` (run 06),
@@ -54,7 +56,11 @@ test_mode buffering, SRAM supply stacks, register names), ``14_clean_signoff.rst
 ``make signoff`` from a clean checkout of bc1f2c7, the first layout with the fixes of
 runs 24 to 26), ``16_outline_grid.rst`` (run 28: the 53% outline and the grid through
 M7 straps, to global route), ``17_route_repair_eco.rst`` (run 29: repair at global route,
-two router iterations and the flavor-swap ECO on the routed database). Run 07's timing after the tree is with
+two router iterations and the flavor-swap ECO on the routed database), ``18_signoff_29.rst``
+(run 29 through the own checks and the sign-off tools' reports; run 30), ``19_eco_wires_31.rst``
+(run 31: run 29's ECO had left 16,383 nets unwired and dropped the router's patch shapes;
+the fixed ECO and the sign-off run on its result). Run 29's routed figures after its ECO
+were read on that broken database. Run 07's timing after the tree is with
 propagated clocks.
 
 ``routed_29.png`` is the GDS of run 29, ``routed_27.png`` that of run 27, ``cts_28.png`` run 28 after the tree, and
