@@ -30,8 +30,8 @@ if {![info exists ::env(FLOW_FREE_TEST_PORTS)]} {
 } else {
   # Only in the flow: scan_en is static in this mode and switches only under the
   # 10 ns shift clock, which the shift mode times. Its setup at 909 ps is not a
-  # real path, and repairing it would buffer a net of 35,000 SE pins for nothing.
-  # Hold stays timed, so the shift paths get hold repair.
+  # real path, and repairing it would buffer a net of 37,000 SE pins for nothing.
+  # Hold stays timed, so the scan_en and SI paths get hold repair.
   set_false_path -setup -from [get_ports scan_en]
 
   # Only in the flow: test_mode is set before a test's first clock and held until

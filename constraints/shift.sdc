@@ -19,10 +19,12 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
-# Shift mode holds both test controls high: chains shift, clock gates are open and the
-# reset synchronizers are bypassed.
-set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode runs with test_mode and scan_en high, but both stay free here. With
+# test_mode held at 1 the clock gates' SE pins are constant and OpenSTA passes no
+# clock through a gate, which would leave every scan hop between gated flops
+# untimed. Free, the clocks pass the gates, each SI hop is timed behind its own
+# branch, and scan_en and test_mode are timed as inputs of the shift clock, which
+# bounds their transitions to the SE pins, the gates and the reset bypass.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk rst_n reg_clk reg_rst_n}]

@@ -207,20 +207,18 @@ module config_shadow
     end
   end
 
+  // The word is held through a core reset too: the bank may still take it for a few
+  // reg_clk edges after the request falls, until it sees the core in reset and clears
+  // its own copy. It has no reset, and is always loaded before a request rises.
   clock_gate u_status_gate (
     .clk_in      (clk),
-    .enable      (status_load_q | rst),
+    .enable      (status_load_q),
     .test_enable (test_mode),
     .clk_out     (status_clk)
   );
 
   always_ff @(posedge status_clk) begin
-    if (rst) begin
-      status_data_q <= 24'd0;
-    end
-    else begin
-      status_data_q <= status_now;
-    end
+    status_data_q <= status_now;
   end
 
   assign xfer_ack = ack_q;

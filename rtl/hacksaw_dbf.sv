@@ -61,8 +61,8 @@ module hacksaw_dbf
   // Core reset copies, one flop per unit, so that each unit's reset tree starts from a
   // flop placed among its own registers. The keep attribute stops synthesis from merging
   // the copies back into one flop. link_in, dbk_out and param_out take the synchronizer
-  // output itself, because their port registers must be in reset from the third edge
-  // with rst_n low, and a copy would make them one edge late. Units with gates spread
+  // output itself, because their port registers must be in reset from the second edge
+  // with rst_n low (the first in test mode), and a copy would make them one edge late. Units with gates spread
   // across the die also take rst as rst_next and load a kept copy of it next to each
   // gate, so that a gate enable sees its reset from a nearby flop in the same cycle as
   // the unit's copy.

@@ -4,7 +4,9 @@
 // copies the file into the held copy and opens a four-phase transfer to the core; a
 // commit that comes while a transfer is open is remembered and opens the next one.
 // Transfers also open by themselves after the register reset and after the core
-// leaves reset. Status comes back from the core as held values with its own handshake.
+// leaves reset. A commit withdraws such an automatic transfer while the core has not
+// taken it, so that the commit's own transfer follows at once. Status comes back
+// from the core as held values with its own handshake.
 module reg_bank
   import hacksaw_pkg::*;
 (
@@ -187,6 +189,8 @@ module reg_bank
   xfer_state_t state_q;
   logic        commit_waiting_q;
   logic        auto_pending_q;
+  logic        auto_open_q;
+  logic        withdraw;
   logic        start_wait_q;
   logic        core_rst_seen_q;
   logic [7:0]  seq_q;
@@ -203,6 +207,10 @@ module reg_bank
   // of reset, so that an old acknowledge is never taken for the new request.
   assign start = !transfer_open & !xfer_ack_sync & !core_rst_sync & (commit | commit_waiting_q | auto_pending_q);
 
+  // An open transfer that the bank opened by itself, with no commit behind it, is
+  // withdrawn when a commit comes, as for a core reset, and the commit opens the next.
+  assign withdraw = auto_open_q & (commit | commit_waiting_q);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state_q <= XFER_IDLE;
@@ -210,6 +218,7 @@ module reg_bank
       drain_q <= 2'd0;
       commit_waiting_q <= 1'b0;
       auto_pending_q <= 1'b1;
+      auto_open_q <= 1'b0;
       start_wait_q <= 1'b1;
       seq_q <= 8'd0;
     end
@@ -219,13 +228,15 @@ module reg_bank
       start_wait_q <= ((commit_waiting_q | commit) | (auto_pending_q | core_rst_seen_q & !core_rst_sync)) & !start;
       if (start) begin
         seq_q <= seq_q + 8'd1;
+        auto_open_q <= !(commit | commit_waiting_q);
       end
 
       // The core drops a request that it has not taken when it resets, so an open
       // transfer is withdrawn and a new one follows once the core is out of reset.
-      // The core may still have answered the withdrawn request in the few core
-      // cycles before it saw it fall, so that answer is given three cycles to show
-      // before a low acknowledge is believed.
+      // An automatic transfer is withdrawn the same way by a commit. The core may
+      // still have answered a withdrawn request in the few core cycles before it
+      // saw it fall, so that answer is given three cycles to show before a low
+      // acknowledge is believed.
       case (state_q)
         XFER_IDLE: begin
           if (start) begin
@@ -233,7 +244,7 @@ module reg_bank
           end
         end
         XFER_LOAD: begin
-          if (core_rst_sync) begin
+          if (core_rst_sync | withdraw) begin
             state_q <= XFER_IDLE;
           end
           else begin
@@ -242,11 +253,11 @@ module reg_bank
           end
         end
         XFER_REQ: begin
-          if (xfer_ack_sync | core_rst_sync) begin
+          if (xfer_ack_sync | core_rst_sync | withdraw) begin
             state_q <= XFER_DROP;
             req_q <= 1'b0;
           end
-          if (!xfer_ack_sync & core_rst_sync) begin
+          if (!xfer_ack_sync & (core_rst_sync | withdraw)) begin
             drain_q <= 2'd3;
           end
         end
