@@ -81,10 +81,12 @@ Address Name              Access Fields                                         
                                  opened
 ======= ================= ====== ============================================== =========
 
-Unused bits read as zero. A transfer carries CONTROL, PICTURE_SIZE, LAMBDA,
-DEBLOCK_OFFSETS and the transfer's sequence number. The sequence number counts
-transfers opened since the register reset, including the automatic ones after a
-reset, and wraps at 256.
+Unused bits read as zero. COMMIT reads as zero. Writes to STATUS and COMMIT_SEQ
+are ignored. A transfer carries CONTROL, PICTURE_SIZE, LAMBDA, DEBLOCK_OFFSETS
+and the transfer's sequence number. The sequence number counts transfers opened
+since the register reset, including the automatic ones after a reset and those
+later withdrawn, and wraps at 256. STATUS[24] is 1 from the cycle a transfer
+opens until it has closed or its withdrawal has ended.
 
 STATUS follows the core with a bounded delay. The core advances the picture
 count, and takes the sequence number of an open transfer, when a picture starts
@@ -94,19 +96,38 @@ sampled high more than two clk cycles plus two reg_clk cycles after the change
 returns the new values. Software should allow one more reg_clk cycle for
 synchronizer resolution (14 ns in all at the specified clocks), and longer
 during the first 20 reg_clk cycles after either reset input rises, while the
-core sends its status again.
+core sends its status again. During a core reset STATUS[23:0] reads zero, from at
+most one reg_clk cycle after STATUS[26] rises. A read as the core reset begins
+shows the last word that the core sent, or zero, never a mix, because the core
+holds its word through its own reset.
 
 Outcomes where requests meet
 ----------------------------
 
 - A register write and a commit are never simultaneous, because the port takes
-  one request at a time. A write after a commit changes the register file but not
-  the open transfer.
-- A commit while a transfer is open sets *commit waiting*; one transfer with the
-  file's values at the time it opens follows the first. Further commits while
-  waiting add nothing.
-- A transfer that is open when a picture's first region is about to enter is
-  taken for that picture. One that opens later waits for the next picture.
+  one request at a time. A write after a commit changes the register file but
+  not a transfer that is already open. It goes with the commit's transfer if
+  that transfer has not opened yet (commit waiting).
+- A transfer that is open at least four reg_clk cycles before a picture's first
+  rec word is offered is taken at that picture's start (spec 8.1). A transfer
+  that opens later, even after the picture's first rec word is offered, may be
+  taken for it or wait for the next picture.
+- A commit while a transfer opened by an earlier commit is open sets *commit
+  waiting*, and one transfer with the file's values at the time it opens follows
+  the first. Further commits while waiting add nothing.
+- A commit while an automatic transfer (spec 8.2) is open and not yet taken
+  withdraws it. The commit's transfer, with the file's values when it opens and
+  the next sequence number, opens a few reg_clk cycles later, so the withdrawn
+  transfer's number is used up. Until then STATUS shows commit waiting and
+  COMMIT_SEQ the withdrawn transfer's number. A picture that starts as the commit
+  comes takes either the withdrawn transfer or none, and a picture in flight
+  finishes with its own settings.
+- A core reset withdraws an open transfer and keeps a waiting commit. STATUS[24]
+  can stay 1 for a few reg_clk cycles until the withdrawal has ended. While the
+  core is in reset no transfer opens, and a commit sets commit waiting (STATUS
+  reads 0x06000000 once the withdrawal has ended). When the core leaves reset the
+  bank opens one transfer of the register file as it then stands, which the core
+  takes at once.
 - The statistics of a class hit by consecutive samples, by both luma lanes in the
   same cycle, or across a CTU boundary are exact (spec 6); no hit is lost.
 - The order in which the rec, side and org words of one region arrive relative to

@@ -10,8 +10,8 @@ The block is one flat level, ``hacksaw_dbf``, in ASAP7, clocked at 1.1 GHz
 
 This document is the plan worked out to the bit. The reference model
 (``model/hacksaw_model.py``) implements sections 2 to 8 exactly, and the testbench
-checks every output word against it. Ports and registers are in the interface
-document (``doc/interface.rst``).
+checks every output word against it. Ports and registers are in the Hacksaw-DBF
+interface.
 
 .. contents::
    :local:
@@ -122,7 +122,9 @@ Deblocking changes samples next to the edges of the 8x8 luma grid and the 8x8
 chroma grid (16x16 luma). It is done by region (section 4.5), and the result is
 the same as filtering every vertical edge of the picture first and every
 horizontal edge afterwards, because no vertical edge reads a sample that a
-horizontal edge has already changed.
+horizontal edge has already changed. The boundary strengths, thresholds and
+filters of this section and the classes of section 5 are the block's own
+definition, not the loop filter and SAO classification of the AVS3 standard.
 
 4.1 Which edges are filtered
   A luma vertical edge lies at every column ``X`` that is a multiple of 8 with
@@ -331,9 +333,10 @@ All settings it uses are those of the picture that the CTU belongs to.
   If ``CONTROL.merge_enable`` is 1, ``cy > 0``, the CTU did not merge left, and the
   signature of its final set equals the stored signature of CTU ``(cx, cy-1)``, the
   CTU merges above. Every CTU stores the signature of its final set for the CTU
-  below it. A signature collision codes merge-above for a slightly different set;
-  the decoder and the encoder's own SAO stage both follow the coded flag, so only
-  that CTU's choice is off.
+  below it. A signature collision codes merge-above for a slightly different set.
+  The decoder and the encoder's own SAO stage both apply the set that the coded
+  flag names, so only coding efficiency is lost, in that CTU and in CTUs that
+  merge from it.
 
   Note that a CTU whose components are all off merges left when the left set is
   all off too (both costs are 0), and otherwise merges above when the set above is
@@ -375,26 +378,50 @@ All settings it uses are those of the picture that the CTU belongs to.
   reaches it, so the last CTU of picture ``N`` is searched with picture ``N``'s
   lambda even when picture ``N+1`` has begun.
 
-  The core decides at the picture's start, which is the cycle in which the first
-  rec word of the picture is available to it. A transfer that is open at least
-  four ``reg_clk`` cycles before that word is offered on the link is taken for
-  the picture. Software that wants settings applied to a picture therefore writes
-  them, writes ``COMMIT``, waits until ``COMMIT_SEQ`` shows the new transfer open
-  and ``STATUS`` shows no commit waiting, and waits four more ``reg_clk`` cycles
-  before it offers the picture.
+  The core decides at the picture's *start*, the cycle after its first rec word
+  has been accepted and every rec word of the previous picture has been loaded.
+  A transfer that is open at least four ``reg_clk`` cycles before that word is
+  offered on the link is taken for the picture. Software that wants settings
+  applied to a picture therefore writes them, writes ``COMMIT``, waits until
+  ``COMMIT_SEQ`` shows the new transfer open and ``STATUS`` shows no commit
+  waiting, and waits four more ``reg_clk`` cycles before it offers the picture.
+  After a register reset alone this finishes without a picture being offered,
+  because the commit withdraws the automatic transfer (8.2).
 
 8.2 Commit
   Ordinary register writes change only the register file. A write to ``COMMIT``
-  opens a *transfer* that carries the whole register file to the core. The core
-  takes an open transfer when the next picture's first region is about to enter,
-  or at once if it has just left reset and has taken none yet. A commit written
-  while a transfer is open is remembered, and a new transfer with the register
-  file's values at that time opens as soon as the first one has closed.
+  opens a *transfer* that carries the whole register file and the next sequence
+  number to the core. The bank also opens *automatic* transfers by itself, after
+  the register reset and when the core leaves reset (10.1). The core takes an
+  open transfer at the next picture start (8.1), or at once if it has just left
+  reset and has taken none yet. A transfer that opens less than four ``reg_clk``
+  cycles before the picture's first rec word is offered, or after it, may be
+  taken for that picture or wait for the next one.
+
+  A commit written while a transfer opened by an earlier commit is open sets
+  *commit waiting*, and a new transfer with the register file's values at that
+  time opens as soon as the first one has closed. The first one closes at a
+  picture start, or at once if the core has just left reset.
+
+  A commit written while an automatic transfer is open and not yet taken
+  withdraws that transfer, and the commit's transfer opens as soon as the
+  withdrawal has ended, a few ``reg_clk`` cycles later. It carries the register
+  file as it stands when it opens, with the next sequence number, so the
+  withdrawn transfer's number is used up. Until then ``STATUS`` shows commit
+  waiting and ``COMMIT_SEQ`` shows the withdrawn transfer's number. A picture in
+  flight finishes with its own settings, and the commit's transfer is taken at a
+  later picture start like any other. A picture that starts as the commit comes
+  may take the withdrawn transfer, or take none and keep the settings that the
+  core has.
+
+  While the core is in reset no transfer opens. A commit in this time sets
+  commit waiting, and the transfer that opens when the core leaves reset
+  carries it.
 
 8.3 Picture count and status
-  The core counts pictures since its reset; the count becomes 1 when the first
-  region of the first picture enters. ``STATUS`` shows the count, the sequence
-  number of the last commit that the core took, and whether a transfer is open.
+  The core counts pictures since its reset, and the count becomes 1 at the first
+  picture's start (8.1). ``STATUS`` shows the count, the sequence number of the
+  last transfer that the core took, and the state of the transfer.
 
 9. Memory maps
 --------------
@@ -469,8 +496,11 @@ clk    clk      909 ps  10 ns    core flops; 32 SRAM clock pins on the 22 SRAMs
 reg    reg_clk  4 ns    10 ns    register bank
 ====== ======== ======= ======== ==================================================
 
-The clocks are asynchronous. Modes: ``func`` (``test_mode`` = 0, ``scan_en`` = 0)
-and ``shift`` (both 1).
+The clocks are asynchronous. In ``func`` mode ``test_mode`` and ``scan_en`` are
+held at 0, and in ``shift`` mode the tester holds both at 1. The shift
+constraints leave both free, so that the clocks pass the clock gates and every
+scan hop and the transitions of the two controls are timed at the 10 ns shift
+clock.
 
 10.1 Resets
   ``rst_n`` and ``reg_rst_n`` are active low and asynchronous. Each passes a
@@ -480,24 +510,27 @@ and ``shift`` (both 1).
   for the synchronizer, one for the clock gate's latch, and the rest to clear the
   handshakes that cross to the other domain (10.3).
 
-  The logic behind a reset is in reset from the third rising edge of its clock
-  with the reset input low (the second in test mode) until two edges after the
-  input rises. Input ready is low from that edge on, and words offered before it
-  may be dropped.
+  The logic behind a reset is in reset from the second rising edge of its clock
+  with the reset input low (the first in test mode) until two edges after the
+  input rises, or in test mode until the input rises. Input ready is low from the
+  reset's first edge on, and words offered before it may be dropped.
 
   A core reset alone discards every picture in flight, empties all pipelines and
   output links (``dbk_valid`` and ``par_valid`` fall), clears the ten statistics
   SRAMs (128 cycles after the reset ends), and keeps the input links not ready
-  until the sweep has ended and the core has taken a configuration transfer. The
-  register bank sees the core leave reset and opens a transfer of its register
-  file without a commit. The picture count restarts at 0.
+  until the sweep has ended and the core has taken a configuration transfer. A
+  core reset withdraws an open transfer and keeps a waiting commit. When the core
+  leaves reset the bank opens one transfer of the register file as it then
+  stands, which the core takes at once. The picture count restarts at 0.
 
   A register reset alone returns the register file to its defaults and opens a
-  transfer of them. The core finishes the current picture with the settings it
-  has, and takes the new transfer at the next picture. ``reg_ack`` stays low
-  during the reset, and a request must not be raised before the reset ends.
+  transfer of them, sequence number 1. The core finishes the current picture with
+  the settings it has, and takes the new transfer at the next picture start. A
+  commit before then withdraws it (8.2). ``reg_ack`` stays low during the reset,
+  and a request must not be raised before the reset ends.
 
-  With both in reset, both of the above apply.
+  With both in reset, the bank opens one transfer of the defaults, sequence
+  number 1, which the core takes at once.
 
 10.2 Register port
   Four-phase: the requester raises ``reg_req`` with ``reg_write``, ``reg_addr``
@@ -509,9 +542,12 @@ and ``shift`` (both 1).
   Configuration crosses from ``reg_clk`` to ``clk`` as held values with a
   four-phase request and acknowledge, each through a two-flop synchronizer
   (``bit_sync``). The held values change only while no transfer is open. Status
-  crosses back the same way. Each side also sees the other's reset as a
-  synchronized level. Each crossing's data path is bounded by a ``set_max_delay``
-  of one destination period.
+  crosses back the same way. The core holds its status word through its own
+  reset, because the bank may still take it in the few ``reg_clk`` cycles before
+  it sees the core in reset. The bank clears its copy while it sees the core in
+  reset. Each side also sees the other's reset as a synchronized level. Each
+  crossing's data path is bounded by a ``set_max_delay`` of one destination
+  period.
 
 10.4 Clock gating
   Register groups are clocked through ``clock_gate`` (ICGx*_ASAP7_75t_R, test
@@ -793,13 +829,19 @@ and ``shift`` (both 1).
   A 3840 x 4320 tile column at 60 pictures a second is 995 million luma samples a
   second, or 3.89 million regions. At 256 cycles a region that needs 995 MHz, and
   10% for picture-level work gives the 1.1 GHz (909 ps) clock. The block takes a
-  region in about 150 cycles when the links never stall, so paced input leaves the
-  pipeline idle for about 40% of each slot.
+  region in about 150 cycles when the links never stall and the search keeps up
+  (12.2), so paced input leaves the pipeline idle for about 40% of each slot.
 
 12.2 Search margin
-  At ``CANDIDATES`` = 2 a CTU's search takes 384 x 4 + 43 = 1,579 cycles, against
-  4,096 cycles of the next CTU's accumulation at the required rate (2,048 in the
-  two-region-row CTUs of an 8K picture's last row).
+  A CTU's search takes 384 x ceil(7 / ``CANDIDATES``) + 43 cycles whatever the
+  CTU's size, 1,579 at ``CANDIDATES`` = 2. At the required rate the next CTU
+  accumulates for 256 cycles a region, 4,096 cycles in a CTU of 4x4 regions and
+  2,048 in the two-region-row CTUs of an 8K picture's last row. The rate holds
+  while each CTU's search fits in the next CTU's accumulation, which at
+  ``CANDIDATES`` = 2 needs a next CTU of at least seven regions, as every CTU of
+  an 8K picture has. In smaller CTUs, such as those of a picture one region wide
+  or of a CTU row one region high (four regions, 1,024 cycles), the search sets
+  the pace at one CTU per search.
 
 12.3 Planned size
   The plan estimated 50,000 cells. The first synthesis at full size gave 155,823
