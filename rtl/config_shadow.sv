@@ -168,9 +168,16 @@ module config_shadow
   // The bank loses its copy in its own reset, so the status is sent again after one.
   // The status word is registered in the load state, a cycle after the start, and
   // goes out with the request.
+  //
+  // After a core reset an acknowledge of a request from before the reset can still
+  // be on its way through the synchronizer, and would be taken for the next one. So
+  // no status goes out until the core has taken a transfer: the bank opens that only
+  // after it has seen the core in reset and out of it, by which time its acknowledge
+  // has fallen. Until then the word is zero, as is the bank's cleared copy.
   logic status_load_q;
 
-  assign status_start = (status_state_q == STATUS_IDLE) & !status_ack_sync & (resend_q | (status_now != status_data_q));
+  assign status_start = (status_state_q == STATUS_IDLE) & !status_ack_sync & cfg_valid_q
+                        & (resend_q | (status_now != status_data_q));
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -42,6 +42,7 @@ module hacksaw_dbf_tb;
   // watchdogs
   localparam longint STALL_LIMIT = 40000;
   localparam int POLL_LIMIT = 20000;
+  localparam int RECIPE_LIMIT = 2000;
 
   // register clock, and the STATUS delay after a picture start
   localparam real REG_PERIOD_NS = 4.0;
@@ -394,6 +395,15 @@ module hacksaw_dbf_tb;
     endcase
   endfunction
 
+  function automatic logic [31:0] reset_setting(input int r);
+    case (r)
+      0: return RESET_CONTROL;
+      1: return RESET_PICTURE_SIZE;
+      2: return RESET_LAMBDA;
+      default: return RESET_DEBLOCK_OFFSETS;
+    endcase
+  endfunction
+
   // case loading and checking
 
   task automatic require_file(input string path);
@@ -534,7 +544,9 @@ module hacksaw_dbf_tb;
       if (core_high_run < 1000000) core_high_run = core_high_run + 1;
     end
 
-    // The logic behind rst_n is reset from the third edge that sees it low (the second in test mode), and the sweep keeps the links closed.
+    // The logic behind rst_n is reset from the second edge that sees it low (the first in test
+    // mode). This block reads the ports as the edge before left them, so ready is checked from
+    // the third edge (the second in test mode), and the sweep keeps the links closed after it.
     if (core_low_run >= 3 || (test_mode && core_low_run >= 2) || (core_high_run >= 1 && core_high_run <= SWEEP_CYCLES + 2)) begin
       if (rec_ready || org_ready || side_ready) begin
         error($sformatf("input link ready during core reset or sweep (rec %0b org %0b side %0b; rst_n low for %0d edges, then high for %0d)", rec_ready, org_ready, side_ready, core_low_run, core_high_run));
@@ -1161,6 +1173,34 @@ module hacksaw_dbf_tb;
     commit_settings();
   endtask
 
+  // every setting of a picture, as software writes them
+  task automatic write_picture_settings(input int pic);
+    for (int r = 0; r < 4; r++) reg_write_word(8'(r), pic_settings[pic][r]);
+  endtask
+
+  // The commit recipe of the settings: commit, wait until COMMIT_SEQ shows the new transfer
+  // and STATUS no commit waiting, then wait four more register cycles before the picture.
+  task automatic commit_by_recipe(input string what);
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [7:0] previous;
+    real deadline;
+    reg_read(ADDR_COMMIT_SEQ, data);
+    previous = data[7:0];
+    reg_write_word(ADDR_COMMIT, 32'h1);
+    deadline = $realtime + RECIPE_LIMIT * REG_PERIOD_NS;
+    forever begin
+      reg_read(ADDR_COMMIT_SEQ, data);
+      read_status(status);
+      if (data[7:0] != previous && !status[25]) break;
+      if ($realtime > deadline) begin
+        fatal($sformatf("%s: no transfer of the commit within %0d register cycles (COMMIT_SEQ %h, %h before the commit; STATUS %h)", what, RECIPE_LIMIT, data[7:0], previous, status));
+      end
+    end
+    last_commit_seq = data[7:0];
+    reg_cycles(4);
+  endtask
+
   // After a register reset its own transfer opens first, so that the file can be written again behind it.
   task automatic rewrite_settings(input int pic);
     logic [7:0] seq;
@@ -1452,6 +1492,40 @@ module hacksaw_dbf_tb;
     core_reset_wait();
     expect_register(ADDR_LAMBDA, RESET_LAMBDA, "LAMBDA after a register reset of one edge in test mode");
     drain(SWEEP_CYCLES + 200);
+
+    // The last picture changes every setting from its default and from the first picture.
+    for (int r = 0; r < 4; r++) begin
+      if (pic_settings[n_pics - 1][r] === pic_settings[0][r] || pic_settings[n_pics - 1][r] === reset_setting(r)) begin
+        fatal("case regs: the last picture does not change every setting");
+      end
+    end
+
+    // both resets, then a picture by the commit recipe
+    core_reset_start(8, play_len);
+    reg_reset(8, 1'b0, 8'h0, 32'h0);
+    core_reset_wait();
+    since_reset = 0;
+    write_picture_settings(0);
+    expect_register(ADDR_COMMIT_SEQ, 32'h1, "COMMIT_SEQ after both resets");
+    commit_by_recipe("after both resets");
+    add_picture(0, 1'b1);
+    wait_all_done();
+    drain(500);
+
+    // register reset alone, then the recipe again for the next picture
+    reg_reset(8, 1'b0, 8'h0, 32'h0);
+    write_picture_settings(n_pics - 1);
+    expect_register(ADDR_COMMIT_SEQ, 32'h1, "COMMIT_SEQ after a register reset alone");
+    commit_by_recipe("after a register reset alone");
+    add_picture(n_pics - 1, 1'b1);
+    wait_picture_count(since_reset);
+    read_status(status);
+    if (status[23:16] !== last_commit_seq) begin
+      error($sformatf("STATUS %h once the picture after the register reset started: expected taken sequence %h", status, last_commit_seq));
+    end
+    wait_all_done();
+    drain(500);
+    $display("regs: picture of new settings committed after a register reset alone");
   endtask
 
   task automatic wait_middle(output int entry);

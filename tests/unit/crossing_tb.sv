@@ -243,16 +243,40 @@ module crossing_tb;
     held_before = xfer_cfg;
   end
 
-  // status data steady while its request is high
-  logic [23:0] status_before;
-  logic status_req_before = 1'b0;
+  // The status word must hold from its request's rise until the bank takes it. A core
+  // reset drops the request, but the bank can still take the word until its synchronized
+  // view of that reset is up, so the window stays open until then. The word loads on the
+  // request's edge and the bank samples on the closing edge, so both ends move a picosecond later.
+  logic status_open = 1'b0;
+  logic [23:0] status_word;
+  int status_reset_offset = -1;
 
-  always @(posedge clk) begin
-    if (!rst && status_req_before && status_req && status_data !== status_before) begin
-      fail("status data changes during its transfer");
+  always @(posedge status_req) begin
+    #0.001;
+    status_open = 1'b1;
+    status_word = status_data;
+    if ($isunknown(status_data)) begin
+      fail("status request raised with an unknown word");
     end
-    status_before <= status_data;
-    status_req_before <= status_req;
+    if (status_ack) begin
+      fail("status request raised while the bank's acknowledge is still high");
+    end
+  end
+
+  always @(posedge status_ack or posedge u_reg_bank.core_rst_sync) begin
+    #0.001;
+    status_open = 1'b0;
+  end
+
+  always @(status_data) begin
+    string during;
+    during = "";
+    if (status_reset_offset >= 0) begin
+      during = $sformatf(" (core reset at core cycle %0d of the handshake)", status_reset_offset);
+    end
+    if (status_open) begin
+      fail($sformatf("status word changes from %h to %h before the bank has taken it%s", status_word, status_data, during));
+    end
   end
 
   // core side: take_ack and when cfg may change
@@ -492,6 +516,39 @@ module crossing_tb;
       if (offset % 10 == 0) begin
         commit_and_take("after a core reset");
       end
+    end
+
+    // core reset of the minimum length rising in each core cycle of a status handshake,
+    // from the cycle of the request to the first one after the acknowledge
+    begin
+      bit acknowledged;
+      bit ack_before_reset;
+      int offset;
+      offset = 0;
+      acknowledged = 1'b0;
+      while (!acknowledged && offset < 40) begin
+        ack_before_reset = 1'b0;
+        fork
+          picture_start();
+          begin
+            @(posedge u_config_shadow.status_load_q);
+            repeat (offset) @(posedge clk);
+            #0.2;
+            status_reset_offset = offset;
+            ack_before_reset = status_ack;
+            core_reset_pulse(8);
+          end
+        join
+        wait (!rst);
+        check_settled($sformatf("core reset at core cycle %0d of a status handshake", offset));
+        status_reset_offset = -1;
+        acknowledged = ack_before_reset;
+        offset++;
+      end
+      if (!acknowledged) begin
+        fail("the status handshake is not acknowledged within 40 core cycles");
+      end
+      $display("status handshakes with a core reset at core cycles 0 to %0d", offset - 1);
     end
 
     // a picture start in the first core cycle after a core reset
