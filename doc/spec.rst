@@ -512,8 +512,8 @@ clock.
 
   The logic behind a reset is in reset from the second rising edge of its clock
   with the reset input low (the first in test mode) until two edges after the
-  input rises, or in test mode until the input rises. Input ready is low from the
-  reset's first edge on, and words offered before it may be dropped.
+  input rises, or in test mode until the input rises. Input ready is low after that
+  edge, and words offered before it may be dropped.
 
   A core reset alone discards every picture in flight, empties all pipelines and
   output links (``dbk_valid`` and ``par_valid`` fall), clears the ten statistics
@@ -545,7 +545,11 @@ clock.
   crosses back the same way. The core holds its status word through its own
   reset, because the bank may still take it in the few ``reg_clk`` cycles before
   it sees the core in reset. The bank clears its copy while it sees the core in
-  reset. Each side also sees the other's reset as a synchronized level. Each
+  reset. After its reset the core sends no status until it has taken a transfer,
+  because an acknowledge of a request from before the reset may still be on its
+  way. The bank opens that transfer only after it has seen the core leave reset,
+  when its acknowledge has fallen, and the word is zero until then, as is the
+  bank's copy. Each side also sees the other's reset as a synchronized level. Each
   crossing's data path is bounded by a ``set_max_delay`` of one destination
   period.
 
