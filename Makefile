@@ -60,6 +60,7 @@ signoff: final
 
 -include flow/flow.mk
 -include scripts/checks/checks.mk
+-include scripts/handoff/handoff.mk
 -include tests/unit/*.mk
 
 clean:
