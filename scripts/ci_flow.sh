@@ -23,11 +23,10 @@ make --no-print-directory -f flow/flow.mk place FLOW_WORK="$work" > "$work/flow.
 }
 echo "flow through placement took $(( $(date +%s) - start )) s"
 
-# Constraints: in each mode every name in the SDC matches something, and in func every
-# endpoint is constrained. check_setup also lists the scan inputs that are not stitched yet,
-# and the reset synchronizer inputs, which only a set_max_delay bounds; neither counts here.
-# In shift the kit's clock gate model passes no edge with its test enable held high, so
-# OpenSTA loses the gated clocks there, and sign-off's early run judges that mode instead.
+# Constraints: in each mode every name in the SDC matches something and every endpoint
+# is constrained. check_setup also lists the scan inputs that are not stitched yet, and
+# the reset synchronizer inputs, which only a set_max_delay bounds; neither counts here.
+# With test_mode held at 1 in shift, the gated flops would lose their clocks and fail here.
 libraries=$(ls "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{L,R,SL}VT_SS_nldm_*.lib* \
   "$FLOW_HOME"/platforms/asap7/lib/NLDM/{fakeram_256x128,fakeregfile_128x64}.lib)
 for mode in func shift; do
@@ -37,10 +36,8 @@ foreach library {$libraries} { read_liberty \$library }
 read_db $placed
 read_sdc constraints/$mode.sdc
 set report ""
-if {"$mode" eq "func"} {
-  with_output_to_variable report {
-    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
-  }
+with_output_to_variable report {
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }
 set open 0
 foreach line [split \$report "\n"] {
@@ -72,7 +69,7 @@ EOF
     exit 1
   }
 done
-echo "constraints: every name matches in func and shift, and every endpoint is constrained in func"
+echo "constraints: every name matches and every endpoint is constrained in func and shift"
 
 # Sign-off's early checks: lock, SDC against the limits, constrained, exceptions, taps
 signoff run signoff/hacksaw_dbf.toml --early "$placed"
