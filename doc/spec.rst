@@ -561,30 +561,35 @@ clock.
   register group. Activity is the unit's input valid (itself a flop, so the
   first beat after an idle cycle is captured) ORed with a flop computed a cycle
   ahead that covers a non-empty pipeline, staged writes, the statistics sweep,
-  the reset exit and any open crossing handshake.
-  Each domain's synchronized reset is ORed into every gate enable. In the
-  front end (filter_control included), classify, rd_search and the FIFOs each gate ORs in its own kept copy
-  of the unit's reset flop, loaded from the same synchronizer output in the same
-  cycle, because one reset flop fanned out to every gate of a unit missed the
-  gates' early clock by up to 232 ps. In a FIFO deeper than four entries each
-  entry gate ANDs its own bit of a one-hot write pointer with a kept copy of the
-  push, each copy serving at most eight gates and loaded a cycle ahead from the
-  producer's next valid (the org buffer's next valid and the splitter's next mode
-  in classify) and the FIFO's next ready. The valid fanned out to 64 gates missed
-  their clock by 122 ps after the tree (run 11), and a ready decoded into every
-  entry missed setup by 117 ps (run 12). Where one flop enables many, as
-  region_control's load_valid (about 150 work registers) and the five flops
-  behind its walker's start, kept copies loaded with the flop's exact next value
-  share the load, each serving about 30 flops. Each kept copy is a flop in its
-  own generate block, because synthesis merges equal bits of a kept vector (in
-  run 15 one push copy drove all 64 entry gates of a FIFO). Every enable comes from flops, through at most a three-input AND or OR, because a gate sees
-  the clock one branch ahead of the flops that compute its enable. The
-  synchronizers, the reset synchronizers, the link input registers and each
-  unit's activity flops stay ungated, as do region_control's copies of the
-  last column and row, because the first settings after a reset can arrive
-  while its root gate is closed. Each statistics bank has its own gate on its ``rclk`` and ``wclk``,
-  enabled by the bank's current user, and each row SRAM has its own gate on its
-  chip enable.
+  the reset exit and any open crossing handshake. Every enable comes from
+  flops, through at most a three-input AND or OR, because a gate sees the clock
+  one branch ahead of the flops that compute its enable.
+
+  Each domain's synchronized reset is ORed into every gate enable. In the front
+  end (filter_control included), classify, rd_search and the FIFOs each gate ORs
+  in its own kept copy of the unit's reset flop, loaded from the same
+  synchronizer output in the same cycle, because one reset flop fanned out to
+  every gate of a unit misses the gates' early clock by up to 232 ps.
+
+  In a FIFO deeper than four entries each entry gate ANDs its own bit of a
+  one-hot write pointer with a kept copy of the push. Each copy serves at most
+  eight gates and is loaded a cycle ahead from the producer's next valid (the
+  org buffer's next valid and the splitter's next mode in classify) and the
+  FIFO's next ready. A valid fanned out to 64 gates misses their clock by up to
+  122 ps, and a ready decoded into every entry misses setup by up to 117 ps.
+  Where one flop enables many, as region_control's load_valid (about 150 work
+  registers) and the five flops behind its walker's start, kept copies loaded
+  with the flop's exact next value share the load, each serving about 30 flops.
+  Each kept copy is a flop in its own generate block, because synthesis merges
+  equal bits of a kept vector into one flop, which would then drive every gate
+  of the group (all 64 entry gates of a FIFO).
+
+  The synchronizers, the reset synchronizers, the link input registers and each
+  unit's activity flops stay ungated, as do region_control's copies of the last
+  column and row, because the first settings after a reset can arrive while its
+  root gate is closed. Each statistics bank has its own gate on its ``rclk`` and
+  ``wclk``, enabled by the bank's current user, and each row SRAM has its own
+  gate on its chip enable.
 
 10.5 Scan
   Every flop is a scan flop (SDFHx1, whose only output is inverted, so each
@@ -602,12 +607,12 @@ clock.
   it. Before the tree is built, every gate is copied once for each 60 um tile
   that its flops occupy, each copy placed at the centroid of its flops, and every
   SRAM clock pin gets its own copy of its gate beside the pin. A gate whose flops
-  spread over the die had up to eight buffer levels and 170 ps of spread behind
-  it, and leaf wire delay does not scale between the corners as buffer delay
-  does, so a spread that is balanced at SS reopens at FF. Leaves hold at most 12
-  flops within 20 um. After the tree, each early leaf is delayed by buffers
-  behind its gate until its arrival is as close as possible to the target at
-  both SS and FF. The target is the latest flop, or the 99th percentile when the
+  spread over the die would have up to eight buffer levels and about 170 ps of
+  spread behind it, and leaf wire delay does not scale between the corners as
+  buffer delay does, so a spread that is balanced at SS reopens at FF. Leaves
+  hold at most 12 flops within 20 um. After the tree, each early leaf is
+  delayed by buffers behind its gate until its arrival is as close as possible
+  to the target at both SS and FF. The target is the latest flop, or the 99th percentile when the
   last percent spans more than 15 ps. The SRAM clock pins are set 25 ps ahead of
   that at FF (44 ps at SS), so that read data leaves the macro early enough for
   the flops behind it.
@@ -715,7 +720,7 @@ clock.
   statistics sweep has ended and the first configuration has been taken.
   The root gate of ``region_control`` wakes on a flop registered from the rec
   link's pin stage (``rec_pin_valid`` of ``link_in``), so it opens a cycle
-  before the word reaches the core stage and never later than before.
+  before the word reaches the core stage.
 
   ``filter_window`` ports (every write lands one edge after its enable, because
   the window registers the index and word first, so the filter starts only
@@ -765,7 +770,8 @@ clock.
   - serves ``rd_search``'s signature reads and writes on ``u_dbk_row_2``.
 
   The registered luma row select is kept in three copies, one for each group of
-  seven columns of the row port, because one copy drove 210 multiplexer bits.
+  seven columns of the row port, because a single copy would drive 210
+  multiplexer bits.
   For the same reason ``first_row``, which selects the start rows, is kept in
   15 copies, one for each seven luma columns of a row and one for each chroma
   row. The dbk link's ready only chooses between two next states worked out
@@ -848,43 +854,45 @@ clock.
   the pace at one CTU per search.
 
 12.3 Planned size
-  The plan estimated 50,000 cells. The first synthesis at full size gave 155,823
-  cells at ``CANDIDATES`` = 4 and 145,303 at 2 (about 21,000 um2 of cells, 34,800
-  flops), mostly in the filter window, the output window and rings, the org FIFOs
-  and the offset files that the function needs. ``CANDIDATES`` is therefore 2, the
-  end of its range nearest the plan, and the planned size is about 150,000 cells,
-  under the ceiling of 1.5 x 100,000 synthesized logic cells.
+  The plan estimates 50,000 cells. The run record "Run 01: first synthesis at
+  full size" measures the design at 155,823 cells with ``CANDIDATES`` = 4 and
+  145,303 with 2 (about 21,000 um2 of cells, 34,800 flops). Most of them sit in
+  the filter window, the output window and rings, the org FIFOs and the offset
+  files that the function needs.
+  ``CANDIDATES`` is therefore 2, the end of its range nearest the plan, and the
+  planned size is about 150,000 cells, under the ceiling of 1.5 x 100,000
+  synthesized logic cells. The RTL as frozen synthesizes to 150,773 cells and
+  41,344 um2 with its SRAMs, by Yosys's count.
 
 12.4 Outline
-  The RTL frozen at commit df7056f synthesizes to 21,229 um2 of cells and 19,663
-  um2 of SRAMs, and the scan flops add about 2,700 um2. The first outline, a
-  361.58 x 225.99 um core, was sized from that synthesis at 53%. The clock
-  tree, its balancing buffers and the repairs then added about 3,800 um2, and
-  the routed design of run 22 filled 59.4% of that core with 28,883 um2 of cells.
-  The core is therefore sized from the routed area: 48,800 um2 of cells and SRAMs
-  at 53% asks for 92,000 um2, and the core of 383.62 x 239.76 um (91,976 um2,
-  888 rows of 7,104 sites) keeps 1.6:1 in a 385.776 x 241.92 um die, with the
-  long edges north and south. Placement then fills about 49% of it. Macros,
-  pins and the power grid are placed by the scripts in ``flow/`` from the data flow: pre-filter SRAMs
-  along the south edge in pin-facing pairs, the deblocked-row SRAMs continuing
-  that row eastwards in the same pairing, statistics SRAMs in two columns
+  The outline is sized from the synthesis and routed area of the RTL as frozen.
+  In that sizing, synthesis gives 21,229 um2 of cells and 19,663 um2 of SRAMs,
+  the scan flops add about 2,700 um2, and the clock tree, its balancing buffers
+  and the repairs add about 3,800 um2. A core sized from the synthesis alone at
+  53% (361.58 x 225.99 um) is 59.4% full once routed, with 28,883 um2 of cells.
+  The core is therefore sized from the routed area. At 53%, the 48,800 um2 of
+  routed cells and SRAMs ask for 92,000 um2, and the core of 383.62 x 239.76 um
+  (91,976 um2, 888 rows of 7,104 sites) keeps 1.6:1 in a 385.776 x 241.92 um
+  die, with the long edges north and south. Placement fills about 49% of it.
+  The synthesis of the RTL as frozen (12.3) is 1.1% larger than that of the
+  sizing.
+
+  Macros, pins and the power grid are placed by the scripts in ``flow/`` from
+  the data flow: pre-filter SRAMs along the south edge in pin-facing pairs, the
+  deblocked-row SRAMs continuing that row eastwards in the same pairing, the
+  test pins east of them on the south edge, statistics SRAMs in two columns
   flush with the north-east corner with their loops in the channel, the search
   and parameter output west of those columns, the register bank south-east, and
   the dbk pins on the east edge below the columns.
 
   The SRAMs close M1 to M4, so over them only M6 runs east-west, and the
-  block's traffic runs east-west along its long axis. The first arrangement
-  stacked the deblocked rows above the east end of the pre-filter row, which
-  left a 58 um band for M2 and M4 there, and put the statistics columns at 63% of
-  the width, across dbk_out's buses. Global routing of that placement overflowed
-  by 231,210 tracks; with no two SRAM rows overlapping in x and the columns at
-  the edge it overflowed by 97,848, and by 24,464 once the router keeps 10%
-  instead of 25% of M4 and M6 in reserve (runs 09 and 10). At the north edge the
-  deblocked rows still stood across the north band, and dbk_out spread to both
-  sides of them: 1,158 nets crossed them on M6 and global routing overflowed by
-  8,949 tracks there (run 11). The plan put these SRAMs at the north edge; they
-  now continue the pre-filter row along the south edge, so that no SRAM stands
-  in the way of the east-west traffic, and the test pins move east of them.
+  block's traffic runs east-west along its long axis. The SRAMs therefore stand
+  along the south and east edges, out of the way of that traffic. No two SRAM
+  rows overlap in x, because every east-west route on M2 and M4 there would
+  have to pass the band between them. No row of SRAMs stands in the north band,
+  because dbk_out would spread to both sides of it and about 1,160 nets would
+  cross it on M6, more than M6 can carry over an SRAM. The statistics columns stand at
+  the east edge because further west they would stand across dbk_out's buses.
 
 12.5 Power grid
   VDD and VSS run on M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at
