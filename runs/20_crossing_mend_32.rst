@@ -1,0 +1,78 @@
+Run 32: the crossing mends laid out
+===================================
+
+Run 32 is the layout of main's RTL from a clean build folder: the register
+bank and config shadow of 0452a0e (a commit withdraws the bank's own
+transfer, the status word holds through a core reset, and no status goes out
+after a core reset before the first transfer is taken), with the flow of
+ca7e9e4 unchanged. Every stage reran because the RTL changed. A first start
+on fe9b414 was stopped in placement when the new crossing bench found the
+old acknowledge after a short core reset, and the flow started again on
+0452a0e.
+
+Stages
+------
+
+.. csv-table::
+   :header: "Stage", "Ended", "Elapsed"
+
+   "synthesis (150,773 cells, 41,344 um2 with SRAMs by Yosys's count)", "23:30", "5.4 min"
+   "floorplan, macros, taps, grid", "23:33", "3.4 min"
+   "placement (global, timing- and routability-driven, 19.7 min; repair_design 7.5 min; detailed with setup repair 5.7 min)", "00:07", "34 min"
+   "clock tree, balancing and repair", "00:35", "27 min"
+   "global route (5 iterations) and its bounded repair", "01:22", "47 min"
+
+Timing through the tree
+-----------------------
+
+.. csv-table::
+   :header: "", "Run 29 (df7056f)", "Run 32 (0452a0e)"
+
+   "Setup at placement, before / after repair", "not recorded / -41.2 ps", "-84.8 / +3.1 ps"
+   "Balancing buffers", "20,568", "15,388"
+   "Flop clock arrivals after balancing, SS", "683.8 to 714.4 ps", "652.7 to 744.9 ps (1%, 50%, 99%: 656.2, 666.5, 676.3)"
+   "SRAM clock pins after balancing, SS", "644.4 to 661.7 ps", "612.3 to 639.2 ps"
+   "Setup after the tree and its repair", "-13.6 ps", "-14.8 ps (8 endpoints, ENA of dbk_out's chroma stream buffer gate copies)"
+   "Hold after the tree's repair (10 ps margin)", "not recorded", "-16.9 ps, TNS -40.2 ps, area +1.0%"
+   "Global route overflow after 5 iterations", "608 tracks", "490 tracks"
+   "Setup at global route, before / after its repair", "-136.0 / +16.6 ps", "-75.9 / -9.9 ps (24 endpoints, TNS -52.3 ps, ENA of dbk_out's luma row gate copies)"
+   "Hold at global route after its repair", "-0.7 ps", "+9.7 ps; 22 slew and 0 capacitance violations"
+
+The tree stage's worst hold endpoint is the first flop of scan chain 11
+(``u_filter_control...flat_beta_c[10]``), whose scan input comes from the
+``scan_in[11]`` port. Its clock arrives 50 ps after the mean at FF (400.7
+against 350.8 ps), the latest of all 37,079 flops, and the port's minimum
+input delay counts from the mean arrival, so its hold needs about 65 ps of
+delay; the repair left it at -16.9 ps after three buffers.
+
+Shift mode with the clocks through the gates
+---------------------------------------------
+
+The shift constraints now leave ``test_mode`` and ``scan_en`` free. On the
+tree database with placement estimates and the FF Liberty, a timing session
+of that mode (a scratch script, not kept) timed all 37,276 SI pins. Four
+missed hold, all of them ones that the flow's own constraints also show,
+since the flow leaves both test controls free too:
+
+::
+
+  u_filter_control.g_chroma_line[0].u_line.flat_beta_c[10]$_DFF_P_/SI  -14.61 (VIOLATED)
+  u_classify.u_luma_store.g_entry[6].entry_rst$_DFF_P_/SI                -7.07 (VIOLATED)
+  u_filter_window.g_chroma[0].g_row[2].g_sample[0].sample_q[5]$_DFF_P_/SI -6.29 (VIOLATED)
+  u_dbk_out.g_chroma_row[0].cb_samples[70]$_DFF_P_/SI                    -3.77 (VIOLATED)
+
+The global-route stage repairs hold again against its routes, and its
+worst hold after that repair was +9.7 ps in the flow's two-corner session. The CI
+constraint check now also runs ``check_setup`` in shift mode: 0 open
+endpoints on this run's placement, and 72,309 unconstrained endpoints with
+``set_case_analysis 1`` on ``test_mode`` added to a copy of the shift
+constraints, which is the fault that the old shift constraints had.
+
+``grt_32.png`` shows the cells at global route by unit, coloured as in
+``placed_05.png``.
+
+Not run
+-------
+
+Detailed routing, the routed ECO, the final stage and the GDS, the sign-off
+command, the own checks and the hand-off views have not been run on run 32.
