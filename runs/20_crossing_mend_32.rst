@@ -21,12 +21,15 @@ Stages
    "placement (global, timing- and routability-driven, 19.7 min; repair_design 7.5 min; detailed with setup repair 5.7 min)", "00:07", "34 min"
    "clock tree, balancing and repair", "00:35", "27 min"
    "global route (5 iterations) and its bounded repair", "01:22", "47 min"
+   "detailed route, iterations 0 and 1 at 14 threads (48.9 GB peak, with swap)", "02:47", "84 min"
+   "fill-stage ECO (flavor swaps)", "02:57", "8 min"
+   "final stage and GDS", "03:19", "16 min"
 
 Timing through the tree
 -----------------------
 
 .. csv-table::
-   :header: "", "Run 29 (df7056f)", "Run 32 (0452a0e)"
+   :header: "", "Runs 29 and 31 (df7056f)", "Run 32 (0452a0e)"
 
    "Setup at placement, before / after repair", "not recorded / -41.2 ps", "-84.8 / +3.1 ps"
    "Balancing buffers", "20,568", "15,388"
@@ -37,6 +40,11 @@ Timing through the tree
    "Global route overflow after 5 iterations", "608 tracks", "490 tracks"
    "Setup at global route, before / after its repair", "-136.0 / +16.6 ps", "-75.9 / -9.9 ps (24 endpoints, TNS -52.3 ps, ENA of dbk_out's luma row gate copies)"
    "Hold at global route after its repair", "-0.7 ps", "+9.7 ps; 22 slew and 0 capacitance violations"
+   "Router violations after iterations 0 and 1", "79,758; 13,068", "77,396; 12,897"
+   "Routed setup at SS before / after the ECO (flow's extraction)", "-66.4 / -12.3 ps", "-61.5 (TNS -1.44 ns) / -16.0 ps (TNS -76.9 ps)"
+   "Routed hold after the ECO (flow's two-corner session)", "+1.7 ps", "+1.1 ps"
+   "SLVT share after the ECO", "8.20%", "6.91% of 196,602 cells"
+   "Nets with detailed wires, patch shapes, kept by the ECO", "194,656; 387,625", "187,487; 376,904"
 
 The tree stage's worst hold endpoint is the first flop of scan chain 11
 (``u_filter_control...flat_beta_c[10]``), whose scan input comes from the
@@ -68,11 +76,15 @@ endpoints on this run's placement, and 72,309 unconstrained endpoints with
 ``set_case_analysis 1`` on ``test_mode`` added to a copy of the shift
 constraints, which is the fault that the old shift constraints had.
 
+The router's 12,897 violations after its second iteration are end-of-line
+keep-out 4,884, metal spacing 3,153, recheck 1,884, shorts 1,275, end-of-line
+spacing 1,217 and cut spacing tables 458 (``5_route_drc.rpt``), much as in run
+29. The ECO's last setup pass found no cell left to swap on the 16 ps miss.
+
 ``grt_32.png`` shows the cells at global route by unit, coloured as in
-``placed_05.png``.
+``placed_05.png``, and ``routed_32.png`` the GDS.
 
 Not run
 -------
 
-Detailed routing, the routed ECO, the final stage and the GDS, the sign-off
-command, the own checks and the hand-off views have not been run on run 32.
+The whole sign-off command and the own checks have not been run on run 32.
