@@ -47,9 +47,12 @@ proc check_annotation {} {
     }
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-      set pin [get_ports $name]
+      # a port's net carries the port's name in this flat netlist
+      get_ports $name
+      set net [get_nets -quiet $name]
+    } else {
+      set net [get_nets -quiet -of_objects $pin]
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {$net in {"" NULL}} {
       continue
     }
