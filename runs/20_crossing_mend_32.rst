@@ -84,7 +84,51 @@ spacing 1,217 and cut spacing tables 458 (``5_route_drc.rpt``), much as in run
 ``grt_32.png`` shows the cells at global route by unit, coloured as in
 ``placed_05.png``, and ``routed_32.png`` the GDS.
 
+The sign-off command's timing checks
+------------------------------------
+
+``signoff run signoff/hacksaw_dbf.toml --only timing -j 4`` on the final
+database (33 minutes) read every mode and corner with its own extraction.
+Its verdict is PARTIAL: corners, parasitics, sdc, constrained and exceptions
+pass, and slack, clocks and electrical are OPEN, each failing item under its
+pending row:
+
+::
+
+  OPEN  slack        35 of 36 items passed
+        fail setup/func/SS: -0.015962 ns (at least 0), u_region_control.area_copy$_SDFF_PP0_/QN
+             to u_dbk_out_g_luma_row_18_u_row_gate_u_icg_tile_0_2/ENA; 9 of 78135 endpoints miss, by 0.07689 ns in all
+  OPEN  clocks       14 of 16 items passed
+        fail slew/func/TT: 82.105 ps (at most 60), u_dbk_out.g_luma_row[17].row_samples[90]$_DFF_P_/CLK; 13 of 37276 pins over
+  OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 82 pins over; worst u_dbk_out.g_chroma_row[8].cr_samples[77]$_DFF_P_/D 0.546 ns (at most 0.32)
+
+.. csv-table::
+   :header: "Mode", "Setup SS", "Setup TT", "Setup FF", "Hold SS", "Hold TT", "Hold FF"
+
+   "func", "-16.0 ps", "+140.5 ps", "+224.7 ps", "+8.0 ps", "+2.8 ps", "+1.1 ps"
+   "shift", "+602.0 ps", "+2,030.4 ps", "+2,703.1 ps", "+8.0 ps", "+2.8 ps", "+1.1 ps"
+
+In shift mode at FF, with the clocks through the gates, the worst hold
+endpoint is a scan hop, ``u_param_out.g_entry[0].word_q[47]/SI`` at +1.1 ps;
+the four SI misses seen at the tree stage were mended by the global-route
+stage's hold repair. The port skew figure is 100.7 ps and the clock skew
+figure 143.1 ps.
+
+Hand-off views
+--------------
+
+``make handoff`` wrote every view of run 32 in about 12 minutes at three
+jobs: both netlists, the DEF, the LEF abstract (385.776 x 241.92 um, 341
+pins), SPEF at SS, TT and FF, a Liberty model per corner (154 setup and hold
+arcs and 153 clock-to-output arcs each, read back by sta and yosys with the
+LEF's pins) and the func and shift SDCs (1,036 and 1,034 lines, read back
+without the helper script and unchanged when written again). Its first try
+stopped in the SPEF step's annotation check, on an unread input port in the
+list of unannotated drivers (STA-0100), which 50ac74f mends.
+
 Not run
 -------
 
-The whole sign-off command and the own checks have not been run on run 32.
+The whole sign-off command has not been run on run 32, so its routing,
+drc, lvs, ir, gate-level and equivalence checks have no figures of it.
