@@ -115,6 +115,47 @@ the four SI misses seen at the tree stage were mended by the global-route
 stage's hold repair. The port skew figure is 100.7 ps and the clock skew
 figure 143.1 ps.
 
+Crossings with the shift mode free
+----------------------------------
+
+The crossings check searches each mode with its own case analysis. With
+``test_mode`` free in shift mode the reset synchronizers' bypass and
+``test_mode``'s own loads are live there, and a run of the structure,
+equivalence and crossings checks on run 32 failed on them:
+
+::
+
+  FAIL  crossings    9 of 10 items passed
+        fail unlisted/shift: 1100 crossings with no [[crossing]] entry: reg_rst_n (asynchronous) to
+             u_config_shadow.u_reg_rst_sync.meta_q (clk), ... rst_n (asynchronous) to ... (clk) and 1 more
+
+They are 830 from ``rst_n`` and 132 from ``reg_rst_n`` through the bypass,
+and 137 from ``test_mode`` (timed on ``clk``) into the register bank. Two
+entries for shift mode alone now take them: the bypass as ``other`` (the
+tester drives the resets straight and holds them inactive while the chains
+shift) and ``test_mode`` as ``static``. Func mode keeps its reset and
+synchronizer entries. A run of the crossings check alone then passed (12 of
+12). Structure (7 of 7) and equivalence (6 of 6) passed.
+
+Own checks
+----------
+
+.. csv-table::
+   :header: "Check", "Limit", "Run 31", "Run 32"
+
+   "skew", "80 ps", "144.3 ps SS, 104.1 FF", "172.3 ps SS, 106.7 FF (FAIL)"
+   "idle power", "15%", "36.45%", "36.51% (FAIL; 32.54 mW workload, 11.88 mW idle)"
+   "SLVT share, gated flops", "25%, 90%", "8.67%, 98.00%", "7.33%, 98.00%"
+   "utilization", "53% +- 3", "53.51%", "52.87%"
+   "clock slew at tree pins", "320 ps", "196.5 ps", "197.5 ps"
+   "scan shift, four-state", "all chains, no X", "pass", "pass (16 chains, 37,276 flops; 0 unknown)"
+
+The earliest sinks at SS are now a statistics SRAM's write clock (547.4 ps,
+``u_stat_l1_b1_hi``) and the latest a classify luma store entry (719.7 ps).
+The checks were started side by side, and three of them built the shared
+cell models at once and wrote them twice into one file; they were run again
+after one build. ``make own-checks`` runs them one after another.
+
 Hand-off views
 --------------
 
@@ -131,4 +172,5 @@ Not run
 -------
 
 The whole sign-off command has not been run on run 32, so its routing,
-drc, lvs, ir, gate-level and equivalence checks have no figures of it.
+drc, lvs, ir, antenna, gate-level, rtl and function checks have no figures
+of it.

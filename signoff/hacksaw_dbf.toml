@@ -49,6 +49,21 @@ from = ["reg_rst_n"]
 to = ["u_reg_reset.meta_q", "u_reg_reset.sync_q"]
 reason = "reg_rst_n is asynchronous and enters reg_clk through the two-flop reset synchronizer; the register bank is reset synchronously behind it"
 
+# Test mode (specification, sections 10 and 10.1). The shift constraints leave
+# test_mode free so that clocks pass the clock gates, so the reset bypass and
+# test_mode's own loads are live in that mode.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in test mode each reset synchronizer is bypassed, so that the tester drives the resets of the logic straight from rst_n and reg_rst_n and holds them inactive while the chains shift"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+modes = ["shift"]
+reason = "test_mode is set before a test's first clock and held until after its last, so its paths into the reg_clk domain never switch while that clock runs"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_bank.xfer_req", "u_reg_bank.status_ack", "u_config_shadow.xfer_ack", "u_config_shadow.status_req"]
