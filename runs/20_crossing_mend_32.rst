@@ -135,7 +135,8 @@ entries for shift mode alone now take them: the bypass as ``other`` (the
 tester drives the resets straight and holds them inactive while the chains
 shift) and ``test_mode`` as ``static``. Func mode keeps its reset and
 synchronizer entries. A run of the crossings check alone then passed (12 of
-12). Structure (7 of 7) and equivalence (6 of 6) passed.
+12). Structure (7 of 7), equivalence (6 of 6) and the gate-level bench on
+the synthesized and final netlists (20 of 20) passed.
 
 Own checks
 ----------
@@ -172,5 +173,4 @@ Not run
 -------
 
 The whole sign-off command has not been run on run 32, so its routing,
-drc, lvs, ir, antenna, gate-level, rtl and function checks have no figures
-of it.
+drc, lvs, ir, antenna, rtl and record checks have no figures of it.
