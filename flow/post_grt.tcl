@@ -41,6 +41,11 @@ post_grt_reroute setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 post_grt_reroute hold
 
+# Slew and capacitance once more: on run 34's global routes, the setup and hold
+# repairs left 49 pins over the slew limit after the first pass had cleared them.
+repair_design -slew_margin 20 -cap_margin 10 -verbose
+post_grt_reroute final
+
 check_placement -verbose
 global_connect
 report_worst_slack -max -digits 1

@@ -12,6 +12,11 @@ simplemap t:\$dff t:\$dffe t:\$adff t:\$adffe t:\$sdff t:\$sdffe t:\$sdffce t:\$
 # after the register (g_sample[3].sample_q[7]) rather than after a port that
 # the register feeds (luma[1237]).
 splitnets t:\$_*DFF*_ %co:+\[Q\] w:* %i
+# splitnets creates the new wires in an order that changes from run to run (it
+# follows object addresses), and the order reaches ABC, so the same RTL gave
+# 150,773, 151,117 and 151,694 cells. sort puts every module's objects in name
+# order, which makes the canonical netlist and the rest of synthesis repeat.
+sort
 setattr -set keep 1 t:\$_*DFF*_
 
 # Flops start at 0 for the optimizer. Without it, a flop with no reset that

@@ -14,6 +14,7 @@ module dbk_out
   input  logic                   test_mode,
 
   input  logic                   area_copy,
+  input  logic [30:0]            window_copy,
   input  region_t                area_region,
   input  cfg_t                   area_cfg,
   output logic                   area_ready,
@@ -281,20 +282,18 @@ module dbk_out
       ring_open <= area_free & ~area_ready;
   end
 
-  // output window, one gate per row
+  // output window, one gate per row. Each row gate opens on its own copy of area_copy
+  // (window_copy, luma rows first, then chroma rows), which equals area_copy in every cycle.
   logic [19:0][19:0][9:0] window_luma;
   logic [10:0][10:0][9:0] window_cb;
   logic [10:0][10:0][9:0] window_cr;
-  logic                   window_enable;
-
-  assign window_enable = area_copy | rst;
 
   for (genvar r = 0; r < 20; r++) begin : g_luma_row
     logic row_clk;
 
     clock_gate u_row_gate (
       .clk_in(clk),
-      .enable(window_enable),
+      .enable(window_copy[r] | rst),
       .test_enable(test_mode),
       .clk_out(row_clk)
     );
@@ -313,7 +312,7 @@ module dbk_out
 
     clock_gate u_row_gate (
       .clk_in(clk),
-      .enable(window_enable),
+      .enable(window_copy[20 + r] | rst),
       .test_enable(test_mode),
       .clk_out(row_clk)
     );

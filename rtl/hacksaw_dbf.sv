@@ -218,6 +218,7 @@ module hacksaw_dbf
   logic                      filter_done;
   logic                      area_ready;
   logic                      area_copy;
+  logic [30:0]               window_copy;
   region_t                   area_region;
   cfg_t                      area_cfg;
   logic                      area_desc_valid;
@@ -271,6 +272,7 @@ module hacksaw_dbf
     .filter_done     (filter_done),
     .area_ready      (area_ready),
     .area_copy       (area_copy),
+    .window_copy     (window_copy),
     .area_region     (area_region),
     .area_cfg        (area_cfg),
     .area_desc_valid (area_desc_valid),
@@ -393,6 +395,7 @@ module hacksaw_dbf
     .rst           (rst),
     .test_mode     (test_mode),
     .area_copy     (area_copy),
+    .window_copy   (window_copy),
     .area_region   (area_region),
     .area_cfg      (area_cfg),
     .area_ready    (area_ready),

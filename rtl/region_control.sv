@@ -54,6 +54,7 @@ module region_control
   // output window
   input  logic                    area_ready,
   output logic                    area_copy,
+  output logic [30:0]             window_copy,
   output region_t                 area_region,
   output cfg_t                    area_cfg,
 
@@ -593,6 +594,23 @@ module region_control
       else if (copy_fire)
         copy_pending <= 1'b0;
       area_copy <= copy_fire;
+    end
+  end
+
+  // Copies of area_copy for the output window's row gates, one per gate (luma rows 0 to
+  // 19, then chroma rows 0 to 10). Each loads what area_copy loads, at the same edge, on
+  // the same clock and reset, so each equals area_copy in every cycle. The row gates and
+  // their tile copies lie across the core, and their enables are timed against a gate
+  // clock that arrives ahead of the flops' clock: with one register driving all of them,
+  // the wire from it alone used up the cycle. A copy of its own lets each row's enable
+  // start beside its gates. keep stops synthesis from merging the copies.
+  for (genvar g = 0; g < 31; g++) begin : g_window_copy
+    (* keep *)
+    always_ff @(posedge root_clock) begin
+      if (rst)
+        window_copy[g] <= 1'b0;
+      else
+        window_copy[g] <= copy_fire;
     end
   end
 

@@ -26,6 +26,7 @@ module dbk_out_tb;
 
   // dut
   logic                   area_copy = 1'b0;
+  logic [30:0]            window_copy;
   region_t                area_region = '0;
   cfg_t                   area_cfg = '0;
   logic                   area_ready;
@@ -58,6 +59,9 @@ module dbk_out_tb;
   logic                   sig_req_ready;
   logic                   sig_rsp_valid;
   logic [63:0]            sig_rsp_data;
+
+  // region_control loads every window_copy bit with area_copy's value
+  assign window_copy = {31{area_copy}};
 
   dbk_out dut (.*);
 

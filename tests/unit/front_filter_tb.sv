@@ -70,6 +70,7 @@ module front_filter_tb;
   logic                   filter_done;
   logic                   area_ready = 1'b0;
   logic                   area_copy;
+  logic [30:0]            window_copy;
   region_t                area_region;
   cfg_t                   area_cfg;
   logic                   area_desc_valid;
@@ -103,7 +104,7 @@ module front_filter_tb;
     .shift_up (shift_up), .luma (luma), .cb (cb), .cr (cr),
     .filter_start (filter_start), .filter_region (filter_region), .filter_cfg (filter_cfg),
     .filter_side (filter_side), .filter_done (filter_done),
-    .area_ready (area_ready), .area_copy (area_copy), .area_region (area_region), .area_cfg (area_cfg),
+    .area_ready (area_ready), .area_copy (area_copy), .window_copy (window_copy), .area_region (area_region), .area_cfg (area_cfg),
     .area_desc_valid (area_desc_valid), .area_desc (area_desc), .area_desc_ready (1'b1),
     .ctu_desc_valid (ctu_desc_valid), .ctu_desc (ctu_desc), .ctu_desc_ready (1'b1),
     .pre_ce (pre_ce), .pre_we (pre_we), .pre_addr (pre_addr), .pre_wd (pre_wd), .pre_rd (pre_rd)

@@ -78,6 +78,7 @@ module region_control_tb;
   logic                   filter_done = 1'b0;
   logic                   area_ready = 1'b0;
   logic                   area_copy;
+  logic [30:0]            window_copy;
   region_t                area_region;
   cfg_t                   area_cfg;
   logic                   area_desc_valid;
@@ -106,7 +107,7 @@ module region_control_tb;
     .shift_up (shift_up), .luma (luma), .cb (cb), .cr (cr),
     .filter_start (filter_start), .filter_region (filter_region), .filter_cfg (filter_cfg),
     .filter_side (filter_side), .filter_done (filter_done),
-    .area_ready (area_ready), .area_copy (area_copy), .area_region (area_region), .area_cfg (area_cfg),
+    .area_ready (area_ready), .area_copy (area_copy), .window_copy (window_copy), .area_region (area_region), .area_cfg (area_cfg),
     .area_desc_valid (area_desc_valid), .area_desc (area_desc), .area_desc_ready (area_desc_ready),
     .ctu_desc_valid (ctu_desc_valid), .ctu_desc (ctu_desc), .ctu_desc_ready (ctu_desc_ready),
     .pre_ce (pre_ce), .pre_we (pre_we), .pre_addr (pre_addr), .pre_wd (pre_wd), .pre_rd (pre_rd)
@@ -645,6 +646,13 @@ module region_control_tb;
       else if (!area_ready)
         area_ready = ($urandom % 8) == 0;
     end
+  end
+
+  // Each output-window row gate opens on its own copy of area_copy, which must equal
+  // area_copy in every cycle.
+  always @(posedge clk) begin
+    if (!rst && window_copy !== {31{area_copy}})
+      fail($sformatf("window_copy %b differs from area_copy %b", window_copy, area_copy));
   end
 
   always @(posedge clk) begin
