@@ -580,6 +580,11 @@ clock.
   Where one flop enables many, as region_control's load_valid (about 150 work
   registers) and the five flops behind its walker's start, kept copies loaded
   with the flop's exact next value share the load, each serving about 30 flops.
+  region_control's ``area_copy`` opens the 31 row gates of ``dbk_out``'s output
+  window (20 luma, 11 chroma), whose tile copies lie across the core: each row
+  gate takes its own kept copy (``window_copy``), loaded with ``area_copy``'s
+  next value on its clock and reset, because one flop driving every row gate
+  missed their clock by 122.7 ps at SS.
   Each kept copy is a flop in its own generate block, because synthesis merges
   equal bits of a kept vector into one flop, which would then drive every gate
   of the group (all 64 entry gates of a FIFO).

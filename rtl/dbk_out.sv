@@ -282,8 +282,11 @@ module dbk_out
       ring_open <= area_free & ~area_ready;
   end
 
-  // output window, one gate per row. Each row gate opens on its own copy of area_copy
-  // (window_copy, luma rows first, then chroma rows), which equals area_copy in every cycle.
+  // output window, one gate per row. Each row gate opens on its own enable flop in
+  // region_control (window_copy, luma rows first, then chroma rows), which holds area_copy
+  // ORed with region_control's reset, one edge after this unit's. The window registers
+  // have no reset, so the gates open during reset from its second edge, and once more
+  // after it, which loads the window only while no area is in it.
   logic [19:0][19:0][9:0] window_luma;
   logic [10:0][10:0][9:0] window_cb;
   logic [10:0][10:0][9:0] window_cr;
@@ -293,7 +296,7 @@ module dbk_out
 
     clock_gate u_row_gate (
       .clk_in(clk),
-      .enable(window_copy[r] | rst),
+      .enable(window_copy[r]),
       .test_enable(test_mode),
       .clk_out(row_clk)
     );
@@ -312,7 +315,7 @@ module dbk_out
 
     clock_gate u_row_gate (
       .clk_in(clk),
-      .enable(window_copy[20 + r] | rst),
+      .enable(window_copy[20 + r]),
       .test_enable(test_mode),
       .clk_out(row_clk)
     );

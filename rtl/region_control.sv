@@ -597,21 +597,24 @@ module region_control
     end
   end
 
-  // Copies of area_copy for the output window's row gates, one per gate (luma rows 0 to
-  // 19, then chroma rows 0 to 10). Each loads what area_copy loads, at the same edge, on
-  // the same clock and reset, so each equals area_copy in every cycle. The row gates and
-  // their tile copies lie across the core, and their enables are timed against a gate
-  // clock that arrives ahead of the flops' clock: with one register driving all of them,
-  // the wire from it alone used up the cycle. A copy of its own lets each row's enable
-  // start beside its gates. keep stops synthesis from merging the copies.
+  // Enables of the output window's row gates in dbk_out, one kept flop per gate (luma
+  // rows 0 to 19, then chroma rows 0 to 10), each equal to area_copy | rst in every
+  // cycle: loaded with rst_next, or with copy_fire outside reset, which is what area_copy
+  // and rst load at the same edge. They run on the free-running clock so that they follow
+  // rst_next while the root gate is shut. The row gates and their tile copies lie across
+  // the core, and their enables are timed against a gate clock that arrives ahead of the
+  // flops' clock: from one area_copy flop and one reset flop, through a shared OR, the
+  // wire alone used up the cycle. With a flop of its own, each row's enable starts beside
+  // its gates and needs no gate after it. Each flop is in its own generate block, so that
+  // synthesis keeps them apart.
   for (genvar g = 0; g < 31; g++) begin : g_window_copy
-    (* keep *)
-    always_ff @(posedge root_clock) begin
-      if (rst)
-        window_copy[g] <= 1'b0;
-      else
-        window_copy[g] <= copy_fire;
+    (* keep *) logic copy_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      copy_q <= rst_next | (!rst && copy_fire);
     end
+
+    assign window_copy[g] = copy_q;
   end
 
   logic work_clock;

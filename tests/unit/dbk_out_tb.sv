@@ -60,8 +60,11 @@ module dbk_out_tb;
   logic                   sig_rsp_valid;
   logic [63:0]            sig_rsp_data;
 
-  // region_control loads every window_copy bit with area_copy's value
-  assign window_copy = {31{area_copy}};
+  // region_control's window gate enables: area_copy ORed with its reset, which is one
+  // edge after dbk_out's
+  logic rst_late = 1'b1;
+  always @(posedge clk) rst_late <= rst;
+  assign window_copy = {31{area_copy | rst_late}};
 
   dbk_out dut (.*);
 

@@ -648,11 +648,13 @@ module region_control_tb;
     end
   end
 
-  // Each output-window row gate opens on its own copy of area_copy, which must equal
-  // area_copy in every cycle.
+  // Each output-window row gate opens on its own enable flop, which must equal
+  // area_copy | rst in every cycle after the first edge.
+  bit window_checked = 1'b0;
   always @(posedge clk) begin
-    if (!rst && window_copy !== {31{area_copy}})
-      fail($sformatf("window_copy %b differs from area_copy %b", window_copy, area_copy));
+    if (window_checked && window_copy !== {31{area_copy | rst}})
+      fail($sformatf("window_copy %b differs from area_copy | rst (%b | %b)", window_copy, area_copy, rst));
+    window_checked <= 1'b1;
   end
 
   always @(posedge clk) begin
