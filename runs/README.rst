@@ -43,6 +43,7 @@ without taps and fill; logic cells leave out buffers and inverters.
    "32", "main's RTL (0452a0e) from a clean build folder to the GDS (router's second iteration, flavor-swap ECO); the sign-off command's checks in parts and the own checks; a whole sign-off run on it was cut off before its verdict when the machine was replaced", "0452a0e (flow of ca7e9e4)", "+3.1 placed; -14.8 after the tree; -9.9 after the repair at global route; -16.0 routed (SS, 9 clock gate enables, TNS -76.9 ps)", "-0.08 routed", "+9.7 at global route; routed met in both modes at every corner (+1.1 FF)", "490 tracks after 5 iterations", "12,897 router violations; lvs 576 groups of shorted nets", "150,773 synthesized; 15,388 balancing buffers", "52.87% of the core routed"
    "33", "run 32's tree database through global route with clock nets kept to M4 to M7 (a trial for the clock slew at TT), stopped in the stage's repair", "an uncommitted change of flow/pre_grt.tcl over 79b32c2", "n/a", "n/a", "n/a", "490 tracks, the same demand on every layer as run 32", "not run", "as run 32", "as run 32"
    "34", "main's RTL and flow from a clean build folder on a new machine to the GDS, then make signoff (the whole sign-off command with --record, SIGNOFF OPEN, and the own checks)", "889aa7b (RTL 0452a0e, flow of ca7e9e4)", "+1.0 placed; -23.9 after the tree; -95.5 after the repair at global route; -122.7 routed (SS, 165 endpoints); TT +25.9", "-9.41 routed", "met at every corner in both modes (+1.6 FF)", "476 tracks after 5 iterations", "12,993 router violations; drc 14 judged rules; lvs 574 shorts; routing 11,295 markers, 1,110 shorts", "151,117 synthesized; 19,632 balancing buffers", "53.32% of the core routed"
+   "35", "main at 60be92a (window-gate enable copies, repeatable synthesis, second slew repair at global route) from an empty flow folder to the GDS, then make signoff", "60be92a", "+1.6 placed; -104.0 after the tree; -52.7 after the repair at global route; -100.0 routed (SS, flow's extraction, region_control walker start); TT +35.8", "-1.93 routed", "met at every corner (+0.2 FF, flow's extraction)", "209 tracks after 5 iterations", "13,377 router violations (1,306 shorts)", "152,041 synthesized; 18,686 balancing buffers", "not yet read"
 
 Records: ``01_first_synthesis.rst``, ``02_outline.rst`` (runs 02 and 03),
 ``03_rtl_timing.rst`` (runs 04 and 05), ``04_clock_tree.rst`` (run 06),
@@ -66,11 +67,12 @@ the fixed ECO and the sign-off run on its result), ``20_crossing_mend_32.rst``
 (run 32: main's RTL with the crossing mends to global route, and shift-mode
 timing through the clock gates), ``21_signoff_34.rst`` (the cut-off sign-off
 run on run 32 with its clock slew, skew and router-violation readings, run 33,
-and run 34 with the whole sign-off run). Run 29's routed figures after its ECO
+and run 34 with the whole sign-off run), ``22_run_35.rst`` (run 35: the window-gate enable
+copies, repeatable synthesis, and its flow and sign-off figures). Run 29's routed figures after its ECO
 were read on that broken database. Run 07's timing after the tree is with
 propagated clocks.
 
-``routed_34.png`` is the GDS of run 34. ``grt_32.png`` is run 32 at global route, coloured by unit as ``placed_05.png``. ``routed_29.png`` is the GDS of run 29, ``routed_27.png`` that of run 27, ``cts_28.png`` run 28 after the tree, and
+``routed_35.png`` is the GDS of run 35, ``routed_34.png`` that of run 34. ``grt_32.png`` is run 32 at global route, coloured by unit as ``placed_05.png``. ``routed_29.png`` is the GDS of run 29, ``routed_27.png`` that of run 27, ``cts_28.png`` run 28 after the tree, and
 ``routed_22.png`` is the GDS of runs 22 and 23 and ``congestion_22.png`` its congestion map
 with the router's violations. ``placed_18.png`` is run 18 after placement and its repair. The pictures after the tree are ``cts_20.png`` (run 20), ``cts_12.png`` (run 12), ``cts_11.png`` (run 11) and ``cts_08.png`` (run 08), and that of run 05 is
 ``placed_05.png`` (cells coloured by unit: window blue, filter control cyan,
