@@ -94,4 +94,47 @@ north-west quarter (x 20 to 120 um, y 120 to 200 um).
 Sign-off
 --------
 
-The whole sign-off run on run 35 was still running at this commit.
+``make signoff`` over run 35's build folder (the stamps matched, so only the
+sign-off command with ``--record`` and the own checks ran, 1 h 36 min, most of
+it the routing check at 5,567 s) ended SIGNOFF FAIL. The only item that
+failed outside its row is the mutants check's pending row, under which
+nothing failed: in this run the check proved a fifth survivor (the window
+strip-hit gate's test pin inverted) equivalent, so the full draw passed with
+25 of 29 caught (86.2%, bar 85%). Its proof took 28.9 s of PDR under a fixed
+36 s CPU limit that ``patience`` does not scale. Run on the same RTL beside
+the flow at ``-j 4``, and once more at patience 8 beside this sign-off run,
+the same proof stopped at 10 to 11 s, and the check caught 25 of 30 (83.3%).
+The figure so follows machine load, and the row stays for the CI run, which
+shares the machine with the flow (``signoff/pending`` gives the row's reason,
+marked as a tool matter). Every other failing item stood under its row:
+
+.. csv-table::
+   :header: "Check", "Result", "Figures"
+
+   "lock, size, bench, structure, design, placement, coverage, equiv, crossings, rtl, gatesim, grid, parasitics, corners, macros, power, exceptions, constrained, sdc, ir, goals", "pass", "bench 14 of 14; coverage 99.9% lines, 99.6% branches; equiv 6 of 6; rtl 6 of 6; gatesim 20 of 20; crossings 12 of 12; IR drop 1.36% (9.53 mV) on VSS, 1.26% on VDD"
+   "frozen, rebuilt, antenna, levels, faults, record", "n/a", "record wrote 18 figures to ``runs/signoff.csv``"
+   "mutants", "fail", "the pending row had nothing under it (above); control draw 95%"
+   "slack", "open", "setup/func/SS -100.0 ps, 52 of 78,062 endpoints, TNS -1.93 ns (region_control walker start to the work slices' load_valid copies); TT +35.8, FF +120.6; shift SS +69.9; hold +1.8 SS, +3.3 TT, +0.2 FF in both modes"
+   "electrical", "open", "slew 53 pins over at SS, 29 at TT, 43 at FF, worst 393.7 ps; no load over"
+   "clocks", "open", "slew at TT in both modes: 11 of 37,307 flop clock pins over 60 ps, worst 64.3 ps"
+   "drc", "open", "13 judged rules on 195 of 975 windows, 461 markers: M4.AUX.3 150, M4.S.2 142, M4.S.1 104, V4.S.1-2-3 34, V6.S.1-2-3 8, M6.S.1 6, M5.S.2 4, M6.AUX.3 4, V3.S.2 3, M6.S.2 2, V5.S.1-2-3 2, M3.S.6 1, V3.W.1 1"
+   "lvs", "open", "663 groups of shorted nets, one joining VDD and VSS; opens, ports and wells pass"
+   "routing", "open", "11,537 markers in 33 rule items (end-of-line keep-out M2 3,129, metal spacing M3 2,049), 1,231 shorts, no open net"
+
+Own checks on run 35 (``make own-checks`` beside the command): skew 83.6 ps
+at SS (62.9 at FF) against 80, from a statistics SRAM's write clock at
+623.0 ps to a dbk_out top-ring flop at 706.6 ps (fail; run 34 read 160.1);
+idle power 34.57% against 15% (fail; 31.44 mW workload, 10.87 mW idle);
+SLVT 7.73%; gating 97.91%; utilization 53.15%; tree-pin clock slew 195.4 ps;
+scan shift (16 chains, 37,307 flops) and four-state pass.
+
+``make handoff`` then wrote every view of run 35 and read each back: LEF
+385.776 x 241.92 um with 341 pins, netlists of 189,776 instances, DEF, SPEF
+and Liberty at SS, TT and FF (each model with 154 setup and hold arcs), and
+the func and shift SDC, each read back standalone and unchanged when written
+again.
+
+Against the figures that the README gave before run 34: routed setup at SS
+is -100.0 ps against -12.3 ps (run 31), so it is still worse; skew (83.6 ps
+against 144.3), worst slew (393.7 ps against 485.5) and judged DRC markers
+(461 in 13 rules against 487 in 12) are fewer, in one rule more.

@@ -43,7 +43,7 @@ without taps and fill; logic cells leave out buffers and inverters.
    "32", "main's RTL (0452a0e) from a clean build folder to the GDS (router's second iteration, flavor-swap ECO); the sign-off command's checks in parts and the own checks; a whole sign-off run on it was cut off before its verdict when the machine was replaced", "0452a0e (flow of ca7e9e4)", "+3.1 placed; -14.8 after the tree; -9.9 after the repair at global route; -16.0 routed (SS, 9 clock gate enables, TNS -76.9 ps)", "-0.08 routed", "+9.7 at global route; routed met in both modes at every corner (+1.1 FF)", "490 tracks after 5 iterations", "12,897 router violations; lvs 576 groups of shorted nets", "150,773 synthesized; 15,388 balancing buffers", "52.87% of the core routed"
    "33", "run 32's tree database through global route with clock nets kept to M4 to M7 (a trial for the clock slew at TT), stopped in the stage's repair", "an uncommitted change of flow/pre_grt.tcl over 79b32c2", "n/a", "n/a", "n/a", "490 tracks, the same demand on every layer as run 32", "not run", "as run 32", "as run 32"
    "34", "main's RTL and flow from a clean build folder on a new machine to the GDS, then make signoff (the whole sign-off command with --record, SIGNOFF OPEN, and the own checks)", "889aa7b (RTL 0452a0e, flow of ca7e9e4)", "+1.0 placed; -23.9 after the tree; -95.5 after the repair at global route; -122.7 routed (SS, 165 endpoints); TT +25.9", "-9.41 routed", "met at every corner in both modes (+1.6 FF)", "476 tracks after 5 iterations", "12,993 router violations; drc 14 judged rules; lvs 574 shorts; routing 11,295 markers, 1,110 shorts", "151,117 synthesized; 19,632 balancing buffers", "53.32% of the core routed"
-   "35", "main at 60be92a (window-gate enable copies, repeatable synthesis, second slew repair at global route) from an empty flow folder to the GDS, then make signoff", "60be92a", "+1.6 placed; -104.0 after the tree; -52.7 after the repair at global route; -100.0 routed (SS, flow's extraction, region_control walker start); TT +35.8", "-1.93 routed", "met at every corner (+0.2 FF, flow's extraction)", "209 tracks after 5 iterations", "13,377 router violations (1,306 shorts)", "152,041 synthesized; 18,686 balancing buffers", "not yet read"
+   "35", "main at 60be92a (window-gate enable copies, repeatable synthesis, second slew repair at global route) from an empty flow folder to the GDS (3 h 40 min), then make signoff (the whole sign-off command with --record, SIGNOFF FAIL on the mutants row alone, and the own checks) and make handoff", "60be92a", "+1.6 placed; -104.0 after the tree; -52.7 after the repair at global route; -100.0 routed (SS, 52 endpoints, region_control walker start); TT +35.8", "-1.93 routed", "met at every corner in both modes (+0.2 FF)", "209 tracks after 5 iterations", "13,377 router violations; drc 13 judged rules, 461 markers; lvs 663 shorts; routing 11,537 markers, 1,231 shorts", "152,041 synthesized; 18,686 balancing buffers", "53.15% of the core routed"
 
 Records: ``01_first_synthesis.rst``, ``02_outline.rst`` (runs 02 and 03),
 ``03_rtl_timing.rst`` (runs 04 and 05), ``04_clock_tree.rst`` (run 06),
