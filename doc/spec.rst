@@ -578,8 +578,13 @@ clock.
   FIFO's next ready. A valid fanned out to 64 gates misses their clock by up to
   122 ps, and a ready decoded into every entry misses setup by up to 117 ps.
   Where one flop enables many, as region_control's load_valid (about 150 work
-  registers) and the five flops behind its walker's start, kept copies loaded
-  with the flop's exact next value share the load, each serving about 30 flops.
+  registers), kept copies loaded with the flop's exact next value share the
+  load, each serving about 30 flops. region_control's region start is itself a
+  flop, loaded a cycle ahead from the next values of the five flops behind it
+  (load_valid, the two descriptor valids, next_first and take_done), because
+  decoded from those flops in the cycle of use it reached the descriptor
+  registers, the walker and the work slices across the core 100 ps late at SS;
+  the walker and the work slices each take a kept copy of it.
   region_control's ``area_copy`` opens the 31 row gates of ``dbk_out``'s output
   window (20 luma, 11 chroma), whose tile copies lie across the core: each row
   gate takes its own kept copy (``window_copy``), loaded with ``area_copy``'s

@@ -493,8 +493,39 @@ module classify
     end
   end
 
+  // The stage's data registers (hood, original and flags, some 100 selects) move on
+  // a term of their own, formed from kept copies of chroma_slice_valid and
+  // chroma_stage_valid loaded with the same next values, so that the two flops'
+  // control loads (the pops and the stage state) and the data selects are apart.
+  // With one move for both, the data selects lay across classify from the slice
+  // flop and missed setup at SS. Since ~v | (v & r) = ~v | r, the copy of the
+  // stage valid stands in the output move too.
+  (* keep *) logic chroma_slice_copy;
+  (* keep *) logic chroma_stage_copy;
+  logic            chroma_data_move;
+
+  (* keep *) always_ff @(posedge chroma_slice_clk) begin
+    if (rst) begin
+      chroma_slice_copy <= 1'b0;
+    end else if (chroma_slice_load) begin
+      chroma_slice_copy <= chroma_org_valid;
+    end
+  end
+
+  (* keep *) always_ff @(posedge chroma_stage_clk) begin
+    if (rst) begin
+      chroma_stage_copy <= 1'b0;
+    end else if (chroma_stage_move) begin
+      chroma_stage_copy <= 1'b1;
+    end else if (chroma_out_move) begin
+      chroma_stage_copy <= 1'b0;
+    end
+  end
+
+  assign chroma_data_move = chroma_valid & chroma_slice_copy & (~chroma_stage_copy | ~lane_valid[2] | lane_ready[2]);
+
   always_ff @(posedge chroma_stage_clk) begin
-    if (chroma_stage_move) begin
+    if (chroma_data_move) begin
       chroma_hood <= chroma_hood_next;
       chroma_original <= chroma_org_word[chroma_index * 10 +: 10];
       chroma_stage_comp <= item_comp;

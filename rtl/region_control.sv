@@ -305,8 +305,8 @@ module region_control
   end
 
   // region start and picture settings
-  logic start_fire;
-  logic walk_start;
+  (* keep *) logic start_fire;
+  (* keep *) logic walk_start;
   logic take_fire;
   logic filter_fire;
   logic copy_fire;
@@ -316,7 +316,44 @@ module region_control
   // when the last region of this picture has all its rec words.
   assign take_fire = next_first && (!load_valid || rec_count == 7'd96) && !take_wait && !take_done &&
                      rec_s_valid;
-  assign start_fire = !load_valid && !area_desc_valid && !ctu_desc_valid && (!next_first || take_done);
+
+  // The region starts when no region is loading, both descriptors are taken and
+  // either the picture goes on or its settings are taken:
+  //   !load_valid && !area_desc_valid && !ctu_desc_valid && (!next_first || take_done)
+  // start_fire is a flop loaded with that term's value at the next edge, formed from
+  // the five flops' next values. A start sets load_valid, so no start follows a start;
+  // without one, load_valid falls on filter_fire, the descriptor valids on their
+  // readies, take_done rises on the take acknowledge, and next_first holds. Decoded
+  // from the five flops in the cycle of use, the start reached some 300 descriptor
+  // selects, the walker and the work slices across the core too late. The walker
+  // and the work slices take kept copies loaded with the same value.
+  logic start_next;
+  (* keep *) logic work_start;
+
+  assign start_next = !start_fire && !(load_valid && !filter_fire) &&
+                      !(area_desc_valid && !area_desc_ready) && !(ctu_desc_valid && !ctu_desc_ready) &&
+                      (!next_first || take_done || (take_ack && take_wait));
+
+  always_ff @(posedge root_clock) begin
+    if (rst)
+      start_fire <= 1'b0;
+    else
+      start_fire <= start_next;
+  end
+
+  (* keep *) always_ff @(posedge root_clock) begin
+    if (rst)
+      walk_start <= 1'b0;
+    else
+      walk_start <= start_next;
+  end
+
+  (* keep *) always_ff @(posedge root_clock) begin
+    if (rst)
+      work_start <= 1'b0;
+    else
+      work_start <= start_next;
+  end
 
   always_ff @(posedge root_clock) begin
     if (rst) begin
@@ -445,34 +482,6 @@ module region_control
   assign side_count_next = start_fire ? 3'd0 : side_count + 3'(side_take);
   assign load_valid_next = start_fire | (load_valid & !filter_fire);
   assign window_free_next = !(filter_fire | (filtering & !filter_done)) & !(filter_done | (copy_pending & !copy_fire));
-
-  // The walker forms its own start from kept copies of the five flops behind
-  // start_fire, each loaded with its flop's next value, because start_fire also
-  // selects the descriptor registers.
-  (* keep *) logic walk_load_valid;
-  (* keep *) logic walk_area_valid;
-  (* keep *) logic walk_ctu_valid;
-  (* keep *) logic walk_next_first;
-  (* keep *) logic walk_take_done;
-
-  (* keep *) always_ff @(posedge root_clock) begin
-    if (rst) begin
-      walk_load_valid <= 1'b0;
-      walk_area_valid <= 1'b0;
-      walk_ctu_valid <= 1'b0;
-      walk_next_first <= 1'b1;
-      walk_take_done <= 1'b0;
-    end else begin
-      walk_load_valid <= load_valid_next;
-      walk_area_valid <= start_fire | (area_desc_valid & !area_desc_ready);
-      walk_ctu_valid <= start_fire ? walk_region.ctu_first : ctu_desc_valid & !ctu_desc_ready;
-      walk_next_first <= start_fire ? walk_ctu_bottom & walk_last_col & walk_last_row : next_first;
-      walk_take_done <= (take_ack & take_wait) | (take_done & !start_fire);
-    end
-  end
-
-  assign walk_start = !walk_load_valid && !walk_area_valid && !walk_ctu_valid &&
-                      (!walk_next_first || walk_take_done);
 
   // The store of the filtered region starts on filter_done and never waits, so it
   // reads the strip and rows 16..19 out of the window before the next region's rec
@@ -634,7 +643,8 @@ module region_control
 
   // The work registers load on filter_fire, which takes load_valid into some 150
   // multiplexer selects. Each of five slices gets its own kept copy of load_valid,
-  // loaded with the same next value, and forms its own fire from it.
+  // loaded with the same next value (from the work slices' copy of the start and
+  // the slice's own copy), and forms its own fire from it.
   localparam int WORK_BITS = $bits(region_t) + $bits(cfg_t) + 27;
   localparam int WORK_SLICES = 5;
 
@@ -655,7 +665,7 @@ module region_control
       if (rst)
         slice_valid <= 1'b0;
       else
-        slice_valid <= load_valid_next;
+        slice_valid <= work_start | (slice_valid & !fire_ready);
     end
 
     always_ff @(posedge work_clock) begin

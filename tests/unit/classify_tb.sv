@@ -197,6 +197,21 @@ module classify_tb;
     end
   end
 
+  // The chroma stage's data registers move on kept copies of the slice and stage
+  // valids: once reset has dropped, each copy must equal its flop in every cycle.
+  bit copies_checked = 1'b0;
+  always @(posedge clk) begin
+    if (copies_checked && (dut.chroma_slice_copy !== dut.chroma_slice_valid ||
+                           dut.chroma_stage_copy !== dut.chroma_stage_valid)) begin
+      if (errors < 20)
+        $display("ERROR: chroma copies slice %b stage %b differ from their flops %b %b",
+                 dut.chroma_slice_copy, dut.chroma_stage_copy, dut.chroma_slice_valid, dut.chroma_stage_valid);
+      errors++;
+    end
+    if (!rst)
+      copies_checked <= 1'b1;
+  end
+
   // ready ports are low during reset
   always @(posedge clk) begin
     if (rst & (org_s_ready | area_desc_ready | lp_ready | cp_ready) & cycle > 2) begin

@@ -657,6 +657,29 @@ module region_control_tb;
     window_checked <= 1'b1;
   end
 
+  // The region start is a flop loaded a cycle ahead. Once reset has dropped it must
+  // equal, in every cycle, the start term of the five flops behind it, the walker's
+  // and the work slices' kept copies must equal it, and each work slice's copy of
+  // load_valid must equal load_valid.
+  bit start_checked = 1'b0;
+  always @(posedge clk) begin
+    if (start_checked) begin
+      if (dut.start_fire !== (!dut.load_valid && !dut.area_desc_valid && !dut.ctu_desc_valid &&
+                              (!dut.next_first || dut.take_done)))
+        fail($sformatf("start_fire %b differs from its term (load %b area %b ctu %b first %b taken %b)",
+                       dut.start_fire, dut.load_valid, dut.area_desc_valid, dut.ctu_desc_valid,
+                       dut.next_first, dut.take_done));
+      if (dut.walk_start !== dut.start_fire || dut.work_start !== dut.start_fire)
+        fail($sformatf("start copies walk %b work %b differ from start_fire %b",
+                       dut.walk_start, dut.work_start, dut.start_fire));
+      if ({dut.g_work_slice[4].slice_valid, dut.g_work_slice[3].slice_valid, dut.g_work_slice[2].slice_valid,
+           dut.g_work_slice[1].slice_valid, dut.g_work_slice[0].slice_valid} !== {5{dut.load_valid}})
+        fail($sformatf("a work slice's copy of load_valid differs from load_valid %b", dut.load_valid));
+    end
+    if (!rst)
+      start_checked <= 1'b1;
+  end
+
   always @(posedge clk) begin
     if (area_copy) begin
       int n;
