@@ -585,6 +585,10 @@ clock.
   decoded from those flops in the cycle of use it reached the descriptor
   registers, the walker and the work slices across the core 100 ps late at SS;
   the walker and the work slices each take a kept copy of it.
+  classify's chroma slice entry and stage data registers (about 140 flops)
+  load on kept copies of the slice and stage valids, whose next values are
+  formed from the copies themselves, so that the copies can be placed with the
+  registers they load and apart from the pops and gates of the two flops.
   region_control's ``area_copy`` opens the 31 row gates of ``dbk_out``'s output
   window (20 luma, 11 chroma), whose tile copies lie across the core: each row
   gate takes its own kept copy (``window_copy``), loaded with ``area_copy``'s

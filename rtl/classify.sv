@@ -410,6 +410,7 @@ module classify
   logic [41:0]          chroma_slice_entry;
   logic                 chroma_slice_load;
   logic                 chroma_slice_pop;
+  logic                 chroma_copy_load;
   logic [39:0]          chroma_org_word;
   logic [1:0]           chroma_org_last;
 
@@ -449,8 +450,10 @@ module classify
     end
   end
 
+  // The slice entry loads on the copies' load term (chroma_copy_load, below), which
+  // has the value of chroma_slice_load.
   always_ff @(posedge chroma_slice_clk) begin
-    if (chroma_slice_load) begin
+    if (chroma_copy_load) begin
       chroma_slice_entry <= chroma_org_entry;
     end
   end
@@ -493,21 +496,31 @@ module classify
     end
   end
 
-  // The stage's data registers (hood, original and flags, some 100 selects) move on
-  // a term of their own, formed from kept copies of chroma_slice_valid and
-  // chroma_stage_valid loaded with the same next values, so that the two flops'
-  // control loads (the pops and the stage state) and the data selects are apart.
-  // With one move for both, the data selects lay across classify from the slice
-  // flop and missed setup at SS. Since ~v | (v & r) = ~v | r, the copy of the
-  // stage valid stands in the output move too.
+  // The stage's data registers (hood, original and flags, some 100 selects) and the
+  // slice entry move on terms of their own, formed from kept copies of
+  // chroma_slice_valid and chroma_stage_valid. The copies' next values are formed
+  // from the copies themselves, so that only the store's valid, the lane handshake,
+  // the item index and the slice's last index reach them from outside, and the
+  // copies and the data registers they load can lie together, apart from the two
+  // flops' control loads (the pops, the gates and the stage state). With one move
+  // for both, the data selects lay across classify from the slice flop and missed
+  // setup at SS. Since ~v | (v & r) = ~v | r, the copy of the stage valid stands in
+  // the output move too. chroma_copy_out, chroma_data_move and chroma_copy_load have
+  // the values of chroma_out_move, chroma_stage_move and chroma_slice_load, as the
+  // copies have the values of the flops they copy.
   (* keep *) logic chroma_slice_copy;
   (* keep *) logic chroma_stage_copy;
+  logic            chroma_copy_out;
   logic            chroma_data_move;
+
+  assign chroma_copy_out = chroma_stage_copy & (~lane_valid[2] | lane_ready[2]);
+  assign chroma_data_move = chroma_valid & chroma_slice_copy & (~chroma_stage_copy | ~lane_valid[2] | lane_ready[2]);
+  assign chroma_copy_load = ~chroma_slice_copy | (chroma_data_move & (chroma_index == chroma_org_last));
 
   (* keep *) always_ff @(posedge chroma_slice_clk) begin
     if (rst) begin
       chroma_slice_copy <= 1'b0;
-    end else if (chroma_slice_load) begin
+    end else if (chroma_copy_load) begin
       chroma_slice_copy <= chroma_org_valid;
     end
   end
@@ -515,14 +528,12 @@ module classify
   (* keep *) always_ff @(posedge chroma_stage_clk) begin
     if (rst) begin
       chroma_stage_copy <= 1'b0;
-    end else if (chroma_stage_move) begin
+    end else if (chroma_data_move) begin
       chroma_stage_copy <= 1'b1;
-    end else if (chroma_out_move) begin
+    end else if (chroma_copy_out) begin
       chroma_stage_copy <= 1'b0;
     end
   end
-
-  assign chroma_data_move = chroma_valid & chroma_slice_copy & (~chroma_stage_copy | ~lane_valid[2] | lane_ready[2]);
 
   always_ff @(posedge chroma_stage_clk) begin
     if (chroma_data_move) begin
