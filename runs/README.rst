@@ -45,6 +45,7 @@ without taps and fill; logic cells leave out buffers and inverters.
    "34", "main's RTL and flow from a clean build folder on a new machine to the GDS, then make signoff (the whole sign-off command with --record, SIGNOFF OPEN, and the own checks)", "889aa7b (RTL 0452a0e, flow of ca7e9e4)", "+1.0 placed; -23.9 after the tree; -95.5 after the repair at global route; -122.7 routed (SS, 165 endpoints); TT +25.9", "-9.41 routed", "met at every corner in both modes (+1.6 FF)", "476 tracks after 5 iterations", "12,993 router violations; drc 14 judged rules; lvs 574 shorts; routing 11,295 markers, 1,110 shorts", "151,117 synthesized; 19,632 balancing buffers", "53.32% of the core routed"
    "35", "main at 60be92a (window-gate enable copies, repeatable synthesis, second slew repair at global route) from an empty flow folder to the GDS (3 h 40 min), then make signoff (the whole sign-off command with --record, SIGNOFF FAIL on the mutants row alone, and the own checks) and make handoff", "60be92a", "+1.6 placed; -104.0 after the tree; -52.7 after the repair at global route; -100.0 routed (SS, 52 endpoints, region_control walker start); TT +35.8", "-1.93 routed", "met at every corner in both modes (+0.2 FF)", "209 tracks after 5 iterations", "13,377 router violations; drc 13 judged rules, 461 markers; lvs 663 shorts; routing 11,537 markers, 1,231 shorts", "152,041 synthesized; 18,686 balancing buffers", "53.15% of the core routed"
    "36", "main at 8888b9f (region start a cycle ahead, first chroma copies) from an empty flow folder to the GDS (3 h 57 min), then make signoff (whole command with --record; its report and the own checks' log were lost with the machine) and make handoff", "8888b9f (RTL 0b87c8d)", "-46.5 placed; -90.2 after the tree; -202.3 after the repair at global route; -65.2 routed (SS, classify chroma stage)", "-1.08 routed", "+0.05 (sign-off record)", "514 tracks after 5 iterations", "13,860 router violations; drc 3 of 17 items pass; lvs 683 shorts", "151,306 synthesized; 15,201 balancing buffers", "not read"
+   "37", "main's RTL (99f6552) from an empty flow folder on a new machine to the GDS (3 h 36 min), then make signoff (the whole command with --record, SIGNOFF FAIL on one hold endpoint outside the pending list, and the own checks) and make handoff", "f4794d3 (RTL 99f6552)", "+0.1 placed; +0.1 after the tree; -3.3 after the repair at global route; +1.9 routed (SS); TT +163.1", "0 routed", "-1.4 SS on one endpoint (scan_in[6]); TT +2.4, FF +1.3", "293 tracks after 5 iterations", "13,783 router violations; drc 13 judged rules, 607 markers; lvs 696 shorts; routing 12,041 markers, 1,337 shorts", "152,168 synthesized; 17,213 balancing buffers", "53.19% of the core routed"
 
 Records: ``01_first_synthesis.rst``, ``02_outline.rst`` (runs 02 and 03),
 ``03_rtl_timing.rst`` (runs 04 and 05), ``04_clock_tree.rst`` (run 06),
@@ -70,11 +71,12 @@ timing through the clock gates), ``21_signoff_34.rst`` (the cut-off sign-off
 run on run 32 with its clock slew, skew and router-violation readings, run 33,
 and run 34 with the whole sign-off run), ``22_run_35.rst`` (run 35: the window-gate enable
 copies, repeatable synthesis, and its flow and sign-off figures), ``23_run_36.rst``
-(run 36: the region start a cycle ahead and classify's first chroma copies). Run 29's routed figures after its ECO
+(run 36: the region start a cycle ahead and classify's first chroma copies),
+``24_run_37.rst`` (run 37: classify's chroma copies on their own loop, routed setup met). Run 29's routed figures after its ECO
 were read on that broken database. Run 07's timing after the tree is with
 propagated clocks.
 
-``routed_35.png`` is the GDS of run 35, ``routed_34.png`` that of run 34. ``grt_32.png`` is run 32 at global route, coloured by unit as ``placed_05.png``. ``routed_29.png`` is the GDS of run 29, ``routed_27.png`` that of run 27, ``cts_28.png`` run 28 after the tree, and
+``routed_37.png`` is the GDS of run 37, ``routed_35.png`` that of run 35, ``routed_34.png`` that of run 34. ``grt_32.png`` is run 32 at global route, coloured by unit as ``placed_05.png``. ``routed_29.png`` is the GDS of run 29, ``routed_27.png`` that of run 27, ``cts_28.png`` run 28 after the tree, and
 ``routed_22.png`` is the GDS of runs 22 and 23 and ``congestion_22.png`` its congestion map
 with the router's violations. ``placed_18.png`` is run 18 after placement and its repair. The pictures after the tree are ``cts_20.png`` (run 20), ``cts_12.png`` (run 12), ``cts_11.png`` (run 11) and ``cts_08.png`` (run 08), and that of run 05 is
 ``placed_05.png`` (cells coloured by unit: window blue, filter control cyan,
